@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements alone, by working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the specification, and the testbench run (``+test=NAME``)
+or flow run that covers it. A run listed as open does not exist yet or does not pass; the README lists what is open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At a source step of 1.0, block t reads columns x0 to x0+16 and block t+1 needs x0+16 to x0+32. Column x0+32 is
+       column x0 in the 32-pixel window, so a fill for t+1 overwrites pixels that t still reads. An earlier rule also
+       deadlocked when a held packet blocked the shared fill port ahead of a packet that the running command needed.
+     - serious
+     - A block's fill per slot is an ahead packet, written on arrival outside the running footprint, and a tail packet
+       that waits until every started block on the slot has issued its last read. The fetch engine sends a block's
+       packets after the previous command is accepted and a command after its packets, so a held tail never blocks a
+       packet that a running block needs.
+     - ``tail_alias`` (bit-exact, with a tail sent early), the throughput figure of ``workload``
+   * - R2
+     - The solver started when both lanes had started the next frame parity, about 10 cycles before the last old-parity
+       block's sums reached the update queue, so they were lost. With one lane idle, its memory was never released and
+       the next frame waited forever.
+     - serious
+     - A lane-enable field. A memory is solved only when no enabled lane is in its frame, no block of its parity is in a
+       pipeline and no update for it is queued. A lane that has sent nothing since reset holds no memory.
+     - ``frames`` (frame change right after a low seam cell), ``lane_disabled`` (three frames on lane 0)
+   * - R3
+     - With toggle handshakes, a ring reset alone cleared the request toggle and the core saw a phantom access, and a
+       core reset alone replayed the last write. During a core reset the ring answered with stale data.
+     - serious
+     - Level handshakes in three channels. After a core reset a channel is served only after its request was seen low.
+       An answer that finds no acknowledge carries the status "core not available".
+     - ``reset_core``, ``reset_ring`` (reset in mid-traffic, ring access in the first cycle after)
+   * - R4
+     - The gated solver's registers take their synchronous reset only at a clock edge, so with the gate closed the gains
+       survived a core reset.
+     - serious
+     - The synchronized reset forces every clock gate open.
+     - ``reset_core`` (gains read back as 1.0 after a reset during an idle solver), the four-state reset simulation
+   * - R5
+     - A reset asserted between two edges cleared the input registers while ``cmd_tready`` was still high, so the
+       fabric counted a beat that the block dropped. ``fill_tready`` and ``out_tvalid`` behaved alike.
+     - serious
+     - Resets are synchronized for assertion too. The ready and valid flops are cleared first, and the logic behind
+       them one cycle later, so a transfer at that edge is taken by both sides.
+     - assertion in ``reset_core``: no handshake completes from the fourth core edge after ``core_rst_n`` falls
+   * - R6
+     - An output stall of 10 cycles left a backlog in the output queue that never drained while blocks ran back to
+       back, and later blocks came out after 32 cycles instead of 22.
+     - serious
+     - The last beat of a command is accepted only when the lane's output path has no backlog.
+     - ``backpressure`` (latency of every block after the stall), first-pixel figures of ``workload``
+   * - R7
+     - With the statistics macros in the south-west, the west half carried about 67% of its free area before growth in
+       placement, against 44% in the east.
+     - serious
+     - The statistics macros stand at the south edge on the boundary between the lanes.
+     - floorplan check (``make check-floorplan``) and the first placement's run record
+   * - R8
+     - The planned outline did not match its stated area, and the cell estimate left out hold buffers.
+     - minor
+     - The outline is computed from the measured synthesized area at 66%.
+     - first synthesis run record
+   * - R9
+     - The SRAMs have typical views only, so their 218 ps read is derated to 240 ps, leaving about 200 ps for skew.
+     - minor
+     - Budget 240 ps and hang the SRAM clock pins on the register tree.
+     - bank-to-tap paths at SS in the placement run record; clock tree work is open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Loading each toggle from the other side's synchronized toggle during a ring reset made the request toggle cycle
+       1, 0, 0 and start two false core accesses every three ring cycles.
+     - serious
+     - Replaced by the level handshake of R3, which has no toggle to load.
+     - ``reset_ring``
+   * - S2
+     - Seam sums were stored as camera A then B but solved as camera s then s+1, so a block with A = s+1 reversed the
+       gains.
+     - serious
+     - The word holds camera s then camera s+1, the lane swaps its sums when A = s+1, and a statistics command whose
+       cameras are not the seam's is discarded as a framing error.
+     - ``seam_swap``, ``errors`` (mismatched seam counted)
+   * - S3
+     - An asynchronously asserted reset gated the ready and valid outputs in mid-cycle, inside the neighbours' setup
+       windows.
+     - serious
+     - Reset assertion is synchronized, so these outputs change only at a clock edge (as R5).
+     - ``reset_core`` assertion
+   * - S4
+     - Ring requests every two cycles arrive faster than one toggle handshake of about three cycles can carry them.
+     - serious
+     - Three request channels used in turn, and a fixed node delay of six cycles that covers the round trip.
+     - ``ring`` (back-to-back bursts)
+   * - S5
+     - A one-cycle output stall just before a command's acceptance, which the registered ``cmd_tready`` cannot see,
+       gave a latency of 23 cycles.
+     - serious
+     - At least four idle issue cycles between blocks, so such a word drains before the next block's first pixel.
+     - ``stall_latency``

@@ -1,0 +1,386 @@
+Kurtatsch-SVH specification
+===========================
+
+Kurtatsch-SVH is a photometric harmonizer for a four-camera surround view. It has two lanes. Each lane composites one
+16x16 output block at a time, one pixel per core cycle, from the source windows of at most two cameras. A gain solver
+measures the brightness of neighbouring cameras along the four seams once per frame and matches their gains. The block
+is one flat hard macro, ``svh_top``, on ASAP7 at 1.485 GHz with 18 SRAM macros.
+
+Port, beat and register formats are in the interface description (``doc/interface.rst``). This document gives the
+behaviour and the exact arithmetic. The reference model in ``model/`` follows it bit for bit.
+
+Clocks and throughput
+---------------------
+
+============  ===========  ===========================================================
+clock         period       contents
+============  ===========  ===========================================================
+core_clk      673.4 ps     everything except the ring node (2.5 x 594 MHz)
+ring_clk      10 ns        ring node and its side of the register handshakes
+============  ===========  ===========================================================
+
+The clocks are asynchronous to each other. Four 4K60 views need 4 x 3840 x 2160 x 60 = 1.99 Gpixel/s. Two lanes at
+1.485 GHz give 2.97 Gpixel/s at most. Each block costs 256 issue cycles plus at least four idle issue cycles (see
+`Command acceptance and latency`_) plus any wait for a held tail packet, so the sustained rate is about 2.5 Gpixel/s.
+
+Lanes
+-----
+
+The parameter ``LANES`` (1 or 2, default 2) sets the number of lanes. Views 0 and 1 go to lane 0, views 2 and 3 to
+lane 1 (the lane is view bit 1). With ``LANES = 1`` a command for lane 1 is a framing error.
+
+Each lane has two camera slots. Slot 0 holds the window of the command's camera A and slot 1 that of camera B. A slot
+is four two-port tile banks of 128 words of 64 bits. It holds a rolling 32x32 window of one camera: source pixel
+(X, Y) is stored at window position (X mod 32, Y mod 32).
+
+Window layout
+~~~~~~~~~~~~~
+
+With x = X mod 32 and y = Y mod 32:
+
+* bank = 2 x (y bit 0) + (x bit 1), so the bank number is {row bit 0, pair bit 0} where pair = x / 2,
+* word address = 8 x (y bits 4:1) + (x bits 4:2),
+* half = x bit 0 (bits 31:0 of the word for an even x, bits 63:32 for an odd x).
+
+A stored pixel is 32 bits: the 30-bit RGB value (R in 29:20, G in 19:10, B in 9:0), bit 30 is the even parity of bits
+14:0 and bit 31 the even parity of bits 29:15 (each parity bit makes the XOR of its group and itself zero). The parity
+code is the plain parity of Fast Error Correction Code Generation, section 3.1. Any 2x2 window
+{x, x+1} x {y, y+1} reads from the four banks in one cycle.
+
+Fill
+~~~~
+
+A fill beat writes a 4x2 patch (four columns, two rows) into one slot: one word into each of the slot's four banks at
+the same address. Parity is generated on arrival. A fill packet is one or more beats to one slot, the last with
+``fill_tlast``. Packets are numbered per slot, modulo 64, and each beat carries its packet's number. When the last beat
+of a packet is written, the slot's completed packet number becomes that number. After a core reset it is 63.
+
+A packet whose first beat carries the tail flag is a tail packet. Its first beat is held at the fill input, and
+``fill_tready`` stays low, until no block started on that slot has a bank read still to issue. The rest of the packet
+then follows without a hold. Other packets are written on arrival. The fetch engine must keep these rules, and the
+design relies on them to read consistent windows:
+
+1. A block's packets for a slot are an ahead packet, written outside the footprint of the block running on that slot,
+   and a tail packet for the part that aliases it. Either can be missing.
+2. A block's packets are sent only after the previous block's command on that lane has been accepted, and a command
+   only after all the packets it names.
+3. Every source pixel that a block reads is resident when its command is accepted.
+
+A bank read and a write to the same word in the same cycle return the old word. Rules 1 and 2 keep this case from
+reaching a pixel that is used.
+
+Commands
+--------
+
+A command is five beats on the command port. The last beat carries ``cmd_tlast``. The command input assembles the
+beats, checks the framing and passes the command to its lane. A command is discarded and counted in the framing error
+counter when any of these holds:
+
+* ``cmd_tlast`` comes on beat 0 to 3 (the beats so far are dropped and the next beat is beat 0),
+* beat 4 comes without ``cmd_tlast`` (beats are dropped up to and including the next one with ``cmd_tlast``),
+* the lane is disabled in the lane-enable field, or does not exist,
+* statistics are enabled on a two-camera command whose cameras are not the seam's cameras s and s+1 mod 4 (in either
+  order), where s is bits 7:6 of the seam cell index.
+
+A discarded command is accepted at the port as usual and has no other effect.
+
+Command acceptance and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first four beats are accepted whenever the command input has room. The last beat is accepted only when all of
+these hold, so that the latency does not depend on what came before:
+
+* the lane's issue stage has issued the last pixel of its previous block (if any),
+* the lane's output path holds no backlog (no word that has waited longer than its fixed passage),
+* the slots that the command uses have completed the packets that it names,
+* the command's statistics memory may be opened (see `Frames`_),
+* the statistics memories have been cleared after reset.
+
+``cmd_tready`` is registered, so it reflects these conditions one cycle late. The first pixel of the command's block is
+issued three cycles after the cycle in which the last beat is accepted, so at least four issue cycles stay idle between
+two blocks of a lane. An output stall in the cycle before acceptance, which ``cmd_tready`` cannot see, leaves at most one
+word of backlog, and that word drains in the idle cycles.
+
+With every source pixel resident and ``out_tready`` high from the acceptance on, the block's first pixel is valid on
+``out_tdata`` exactly 22 cycles after the cycle in which the last beat was accepted. Its remaining pixels follow one per
+cycle in raster order. An output stall only stops the issue stage (see `Output`_), never the pipeline.
+
+Pixel pipeline
+--------------
+
+Pixel (u, v) of a block (u the column and v the row, both 0 to 15, raster order with u fastest) is computed for each
+camera k in use as follows. All values are unsigned unless said otherwise, and every step is exact until the single
+rounding.
+
+Source position
+~~~~~~~~~~~~~~~
+
+The command gives four corners per camera, P00, P10, P01 and P11, the 13.6 source positions of output positions
+(0,0), (16,0), (0,16) and (16,16). x and y are treated alike. With dL = P01 - P00 and dR = P11 - P10 (signed), the
+position in units of 2^-14 pixel is
+
+    S(u, v) = 256 P00 + 16 dL v + 16 (P10 - P00) u + (dR - dL) u v
+
+which is the exact bilinear map of the corners. The lane computes it incrementally: at the start of row v,
+S = 256 P00 + 16 dL v and the step along the row is 16 (P10 - P00) + (dR - dL) v, and each pixel adds the step to the
+previous pixel's position in one cycle. The sampled position is
+
+    xi = S_x >> 14 (13 bits),  fx = (S_x >> 8) mod 64,  and the same for y.
+
+Corners must lie within 0 to 8191 + 63/64. Positions are then never negative.
+
+Bilinear sample
+~~~~~~~~~~~~~~~
+
+The taps are T00 = W(xi, yi), T10 = W(xi+1, yi), T01 = W(xi, yi+1) and T11 = W(xi+1, yi+1), where W is the camera's
+window and the coordinates are taken modulo 32. For each channel c (R, G, B):
+
+    B_c = T00_c (64 - fx)(64 - fy) + T10_c fx (64 - fy) + T01_c (64 - fx) fy + T11_c fx fy
+
+B_c is a 22-bit value in units of 2^-12. A tap whose stored parity does not match counts as a parity failure; the
+stored value is used as it is.
+
+Gain
+~~~~
+
+    G_c = B_c x gain(k, c)
+
+where gain(k, c) is the frame's Q2.14 gain of camera k and channel c (16 bits). G_c has 38 bits in units of 2^-26.
+
+Blend
+~~~~~
+
+The blend weight is a Q0.10 value w. From the command's start weight w0 (10 bits) and signed steps sx and sy (12 bits
+each, in units of 2^-10),
+
+    w(u, v) = min(1023, max(0, w0 + sx u + sy v))
+
+computed in signed arithmetic. For a two-camera command
+
+    Sum_c = G_A,c (1024 - w) + G_B,c w
+
+and for a one-camera command Sum_c = 1024 G_A,c. Sum_c has at most 49 bits in units of 2^-36.
+
+Rounding and clamp
+~~~~~~~~~~~~~~~~~~
+
+Sum_c is rounded once to an integer, half to even: with q = Sum_c >> 36 and r = Sum_c mod 2^36, q is incremented when
+r > 2^35, or when r = 2^35 and q is odd. The output channel is min(q, 1023).
+
+The output word carries the 30-bit result, an error flag that is set when any tap of any camera in use failed its
+parity (all four taps of each camera are checked, whatever their weight), and a last flag on pixel (15, 15).
+
+Stage allocation
+~~~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle in which the command's last beat is accepted. The pipeline positions are fixed.
+
+=========  ===============================================================================
+cycle      stage
+=========  ===============================================================================
+1 to 2     header and corner registers, edge and row steps from the corner differences
+3          position register of pixel n and the step to pixel n+1 (issue)
+4          bank addresses, half and bank selects of the next position, registered by each bank
+5          bank read (218 ps typical, budgeted 240 ps) and sample multiplexer into the tap registers
+6          parity check and bilinear weights
+7 to 9     bilinear products and sum, 22 bits per channel
+10 to 12   camera gain, 22 x 16 bits
+13 to 16   blend products and sum, full precision
+17         round half to even
+18         clamp and pack with the error and last flags
+19 to 21   output queue and merge
+22         output register (``out_tdata``)
+=========  ===============================================================================
+
+Output
+~~~~~~
+
+Each lane has an output queue of 32 words. A pixel is issued into the pipeline only when a queue place is reserved for
+it, so an output stall stops the issue stage and never a pipeline stage or a bank read in flight. The merge takes the
+head word of each lane whose queue is not empty and places it in that lane's half of the output beat. The lanes are not
+aligned with each other: ``out_tkeep`` marks the valid halves (``out_tkeep[3:0]`` for lane 0, ``out_tkeep[7:4]`` for
+lane 1) and ``out_tvalid`` is their OR. A beat is taken when ``out_tvalid`` and ``out_tready`` are both high.
+
+Statistics
+----------
+
+A two-camera command with statistics enabled adds its block's samples to one seam cell. The seam cell index (8 bits)
+holds the seam s in bits 7:6 and the cell in bits 5:0. Seam s lies between cameras s and s+1 mod 4. For each camera in
+use and each channel, the lane sums the sample B_c >> 12 (the bilinear value truncated to 10 bits) over the block's 256
+pixels, giving six sums of 18 bits.
+
+When the block's last pixel has been sampled, the lane queues an update of the cell's word in the statistics memory of
+the command's frame parity. The word holds camera s's sums (R, G, B) in bits 59:0 and camera s+1's sums in bits 119:60,
+20 bits each. When camera A is s+1 the lane's sums are swapped into that order. The update reads the word, corrects it,
+adds the six sums with saturation at 2^20 - 1, and writes it back. Updates from both lanes are served one at a time in
+the order in which they were queued. Addition is commutative, so the order between lanes does not change a result.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+Each 128-bit word is a Hamming code over 127 positions plus an overall parity bit, as in Fast Error Correction Code
+Generation, section 3.1, with check bits at the power-of-two positions:
+
+* data bit i (0 to 119) sits at the i-th position from 1 to 127 that is not a power of two (data bit 0 at position 3,
+  bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9 and so on),
+* check bit j (0 to 6) sits at position 2^j and is stored in word bit 120 + j; it makes the XOR of all positions whose
+  index has bit j set equal to zero,
+* word bit 127 makes the XOR of all 128 bits zero.
+
+On a read the syndrome is the XOR of the indices of all positions that hold a 1, and P is the XOR of all 128 bits.
+
+=========  ======  ===============================================================
+syndrome   P       result
+=========  ======  ===============================================================
+0          0       no error
+any        1       single error: the position given by the syndrome (or bit 127 when the syndrome is 0) is
+                   corrected and the corrected counter is incremented
+not 0      0       double error: the uncorrected counter is incremented and the data is taken as zero
+=========  ======  ===============================================================
+
+A word of all zeros is a valid code word, so clearing writes zeros.
+
+Frames
+------
+
+Each command carries a frame parity, which selects one of the two statistics memories. Every enabled lane must send
+at least one block in every frame, and frames follow each other with alternating parity. A lane starts a new frame
+with its first command after reset and with every command whose parity differs from its previous command's.
+
+Each memory is in one of four states:
+
+==========  ====================================================================================
+state       meaning
+==========  ====================================================================================
+free        cleared, not used by any frame
+open        used by the current frame; lanes may start that frame on it
+closing     some lane has moved on to the other parity; lanes still in the frame go on using it
+solving     the solver is reading and clearing it
+==========  ====================================================================================
+
+A command of parity p may be accepted only if memory p is free or open, or if its lane is already in the frame of
+parity p (memory p is then open or closing). Accepting a command on a free memory makes it open. When a lane moves from
+parity p to the other parity, memory p becomes closing. A closing memory goes to solving when no enabled lane is still in
+its frame, no block of its parity is in any lane's pipeline, and the update queue holds no update for it. The solver
+then reads and clears the memory and computes new gains, and the memory returns to free.
+
+A lane takes the current applied gains (or the manual gains, in manual mode) when it starts a frame, and keeps them
+for the whole frame. Because memory p can only be reopened after it has been solved, the blocks of frame f use the gains
+that result from solving frames 0 to f-2 in order. The first two frames after reset use gains of 1.0 (16384).
+
+Gain solver
+-----------
+
+The solver runs the same arithmetic for each channel c separately. For each of the 256 words (cell i, seam s = i >> 6),
+it decodes the word (counting errors as above) and takes a = (camera s sum) >> 8 and b = (camera s+1 sum) >> 8, two
+12-bit values. It accumulates for each seam
+
+    Saa_s = sum of a a,   Sbb_s = sum of b b,   Sab_s = sum of a b
+
+(30 bits each) and writes zero to the word. With the regularization L = lambda << 12, where lambda is the 16-bit
+register value (never zero), the fit minimizes
+
+    sum over seams of (g_s a - g_{s+1} b)^2 over the cells, plus L times the sum over cameras of (g_i - 1)^2
+
+and its normal equations are solved by eight Gauss-Seidel sweeps over cameras 0, 1, 2 and 3, starting from g = 16384 for
+every camera. For camera i, with previous camera p = (i + 3) mod 4 and next camera n = (i + 1) mod 4:
+
+    num = L x 2^14 + Sab_i g_n + Sab_p g_p
+    den = Saa_i + Sbb_p + L
+    g_i = min(65535, divide(num, den))
+
+Each update uses the newest value of both neighbours, so camera 3 uses camera 0's value from the same sweep.
+
+The division uses a 256-entry reciprocal table and one Newton step. With k the index of den's leading one:
+
+    m  = den << (31 - k)                       32 bits, bit 31 set
+    t  = (m >> 23) mod 256
+    r0 = floor(2^25 / (2 (256 + t) + 1))         the table, 16 bits
+    x  = m >> 15                               17 bits
+    e  = 2^33 - x r0
+    r1 = (r0 e) >> 28                          21 bits at most
+    divide(num, den) = (num r1) >> (20 + k)
+
+Temporal filter
+~~~~~~~~~~~~~~~
+
+For every camera and channel, the applied gain h moves toward the solution g:
+
+    d = g - h,  step = min(((|d| (fraction + 1)) >> 8), max_step),  h = h + sign(d) step
+
+where fraction (8 bits) and max_step (16 bits, Q2.14) are registers. The applied gains are 1.0 after a core reset.
+
+Register ring
+-------------
+
+The ring node passes every ring word through a fixed delay of six ``ring_clk`` cycles. Ring traffic is in two-word
+packets on consecutive cycles: a header and a data word. A request addressed to this node (node field equal to the
+parameter ``NODE_ID``, default 1, with the response bit clear) is answered in the same pass: the node replaces the two
+words with its answer as they leave it.
+
+Every register lives in the core domain. Each access crosses through one of three request channels, used in turn. A
+channel holds the address, data and direction stable and raises its request level, which the core synchronizes in two
+stages. The core performs the access, captures read data in the channel and raises its acknowledge, which the ring node
+synchronizes in two stages. The node then lowers the request, and the core lowers the acknowledge. A channel takes about
+six ``ring_clk`` cycles for one access, and requests can arrive every two cycles, so three channels keep up with a
+continuous burst. The answer is due five cycles after the request's data word, and the core's part takes under three
+``core_clk`` cycles, so the acknowledge is always seen in time in normal operation.
+
+When the acknowledge has not been seen when the answer is due, the answer carries the status "core not available" and
+the request is withdrawn. This covers the core being in reset or having just left it.
+
+Resets
+------
+
+Each domain has an active-low reset pin. A reset of one domain alone returns that domain to idle, drops its work in
+flight, and leaves the other domain running.
+
+Each reset pin is synchronized in its own domain by two flops, for assertion as well as release, so every output of the
+block changes only at a clock edge. A reset pulse must last three cycles of its clock. The synchronized reset first
+clears the registers that drive ``cmd_tready``, ``fill_tready`` and ``out_tvalid`` (and ``ring_out_valid``), and resets
+the logic behind them one cycle later. A transfer that completes at the edge where the ready or valid flop falls is
+therefore taken by the logic before that logic is reset, and both sides count it. While a domain is in reset no port
+behind it accepts a transfer. The synchronized reset forces every clock gate of its domain open, so gated registers see
+their reset. In scan mode the synchronizers are bypassed and the pin drives the reset directly.
+
+=========================  ==============================================================================
+event                      what is seen
+=========================  ==============================================================================
+core reset alone           ``cmd_tready``, ``fill_tready`` and ``out_tvalid`` fall at the third core edge after
+                           the pin falls (the fourth when the first synchronizer flop resolves late). Commands, fill packets, pixels and statistics in flight are
+                           dropped. After release, both statistics memories are cleared (512 cycles), gains are 1.0,
+                           every completed packet number is 63, then ``cmd_tready`` and ``fill_tready`` rise. Ring
+                           requests that reach the core while it is in reset or clearing its request channels get the
+                           status "core not available". Register values return to their reset values.
+ring reset alone           ``ring_out_valid`` falls. Ring words in the node are dropped. A request channel that is
+                           open in the core is finished by the core and its answer is lost. Once released, the
+                           node passes words again after its fixed delay. The core keeps running.
+=========================  ==============================================================================
+
+After a core reset, each request channel on the core side ignores its request until it has seen the request low once,
+so a request raised before the reset is never performed after it. On the ring side a channel is used again only when
+both its request and its synchronized acknowledge are low, so an acknowledge left over from before a ring reset cannot
+complete a new request.
+
+Modes and test
+--------------
+
+=========  ==========================================================================================
+mode       description
+=========  ==========================================================================================
+func       both clocks at their functional periods, ``scan_en`` and ``scan_mode`` low
+shift      ``scan_en`` and ``scan_mode`` high, both clocks at 200 MHz, every clock gate forced open through its test
+           enable, reset synchronizers bypassed
+=========  ==========================================================================================
+
+Scan is full scan in 16 chains: 15 in ``core_clk`` and one in ``ring_clk``. The reset synchronizer flops are not
+scanned. Chains are stitched by placement after the first global placement and never end on a synchronizer's first
+stage.
+
+Clock gating
+------------
+
+Pipeline registers are written only under their valid or enable, so synthesis infers clock gates on them, as
+Low-power RTL design optimization, section 1.b, describes for RTL clock gating. An idle lane, the solver and the
+statistics unit are also gated as whole units through the clock gate wrapper (block-level gating, section 1.a of the
+same document). Every gate's test enable is ``scan_en``.
