@@ -1,0 +1,114 @@
+# Build of svh_top
+
+DESIGN := svh_top
+LANES ?= 2
+NUM_CORES ?= 8
+BUILD_DIR := build/$(DESIGN)
+FLOW_SDC := constraints/func.sdc
+RTL_LIST := rtl/files.f
+PYTHON ?= python3
+
+include tools/tools.mk
+
+export BUILD_DIR NUM_CORES FLOW_SDC
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan place report-place flow-place check-floorplan check-floorplan-rejects clean-flow \
+	test-model signoff-function signoff-early ci
+
+RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(KIT_LEF_DIR)/fakeregfile_128x64.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
+
+# Stamp a stage with the content of its inputs and settings
+# A stamp file changes only when that content does, so a stage is redone on a real change and not on a touch.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+define timed
+@mkdir -p $(BUILD_DIR)/logs
+/usr/bin/time -f "$(1): %e s, %M kB" -o $(BUILD_DIR)/logs/$(1).time $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/logs/$(1).log; exit 1; }
+@cat $(BUILD_DIR)/logs/$(1).time
+endef
+
+# Synthesis
+$(BUILD_DIR)/stamps/synth: FORCE
+	$(call stamp,$(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),LANES=$(LANES))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth
+	@mkdir -p $(BUILD_DIR)/reports
+	$(call timed,1_synth,$(call synthesize,$(RTL_LIST),$(FLOW_SDC),$@,$(BUILD_DIR)/reports))
+	@$(call synthesis_summary,$(BUILD_DIR)/logs/1_synth.log)
+
+synth: $(BUILD_DIR)/1_synth.v
+
+# Floorplan, power grid and scan flops
+$(BUILD_DIR)/stamps/floorplan: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(FLOW_SDC),CORE_ROWS=$(CORE_ROWS) CORE_SITES=$(CORE_SITES))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/stamps/floorplan
+	$(call timed,2_floorplan,env NETLIST=$(BUILD_DIR)/1_synth.v CORE_ROWS=$(CORE_ROWS) CORE_SITES=$(CORE_SITES) \
+		$(call layout,flow/floorplan.tcl))
+	@grep -E '^(floorplan|macro_place|scan_swap):' $(BUILD_DIR)/logs/2_floorplan.log
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+# Placement and scan chains
+$(BUILD_DIR)/stamps/place: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$< $(PLACE_SCRIPTS) $(FLOW_SDC),)
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/stamps/place
+	$(call timed,3_place,$(call layout,flow/place.tcl))
+	@grep -E '^scan_stitch:' $(BUILD_DIR)/logs/3_place.log | tail -1
+
+place: $(BUILD_DIR)/3_place.odb
+
+# Placed timing at the slow corner
+$(BUILD_DIR)/stamps/report_place: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$< flow/settings.tcl flow/report.tcl $(FLOW_SDC),)
+
+$(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/stamps/report_place
+	@mkdir -p $(@D)
+	env STAGE_DB=$(BUILD_DIR)/3_place.odb $(call layout,flow/report.tcl) > $@ 2>&1
+	@grep -E '^(report:|worst slack|tns|wns)' $@
+
+report-place: $(BUILD_DIR)/reports/3_place_timing.rpt
+
+flow-place: report-place check-floorplan
+
+# Floorplan and scan targets
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD_DIR)/2_floorplan.def \
+		--placed $(BUILD_DIR)/3_place.def $(addprefix --lef ,$(KIT_LEFS))
+
+check-floorplan-rejects:
+	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan tests/cases/floorplan_bad.def \
+		--placed tests/cases/floorplan_bad.def $(addprefix --lef ,$(KIT_LEFS)); then \
+		echo "check-floorplan-rejects: the bad floorplan passed"; exit 1; \
+	else echo "check-floorplan-rejects: the bad floorplan was rejected, as it must be"; fi
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+# Model and function checks
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+signoff-function:
+	signoff run signoff/svh_top.toml --only lock,design,bench,mutants --out build/signoff/function
+
+# Constraints and taps on the placed design
+signoff-early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/svh_top.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/early
+
+# Continuous integration
+ci: test-model signoff-function flow-place signoff-early check-floorplan-rejects

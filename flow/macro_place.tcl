@@ -1,0 +1,77 @@
+# Macro placement of svh_top
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+# Find the macros by master, and each bank's lane, slot and bank from its name
+set banks {}
+set statistics {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [string map {\\ ""} [$inst getName]]
+    if {$master eq "fakeregfile_128x64"} {
+        if {![regexp {g_lane\[(\d+)\]\.u_lane\.g_slot\[(\d+)\]\.u_slot\.g_bank\[(\d+)\]} $name -> lane slot bank]} {
+            error "macro_place: no lane, slot and bank in $name"
+        }
+        lappend banks [list $lane $slot $bank $inst]
+    } elseif {$master eq "fakeram_256x128"} {
+        if {![regexp {u_stats\.u_ram_(\d)\.} $name -> index]} {
+            error "macro_place: no statistics memory index in $name"
+        }
+        lappend statistics [list $index $inst]
+    }
+}
+if {[llength $banks] != 16 || [llength $statistics] != 2} {
+    error "macro_place: found [llength $banks] tile banks and [llength $statistics] statistics memories"
+}
+
+# Place the tile banks in one row under the north edge
+# The row has eight columns, lane 0 in the west half and lane 1 in the east half, two per slot. A column holds
+# one bank row (bank bit 1) as a mirrored pair, pins facing the channel between them, and neighbouring
+# columns stand back to back so that no thin row is left between them.
+set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set column_pitch [expr {$core_width / 8.0}]
+set channel_width [expr {$column_pitch - 2 * $bank_width}]
+set bank_y [snap [expr {$core_y + $core_height - $bank_top_gap - $bank_height}] $row_height]
+foreach entry $banks {
+    lassign $entry lane slot bank inst
+    set column [expr {($lane * 2 + $slot) * 2 + ($bank >> 1)}]
+    if {($bank & 1) == 0} {
+        set x [expr {$core_x + [snap [expr {$column * $column_pitch}] $site_width]}]
+        set orientation MY
+    } else {
+        set x [expr {$core_x + [snap [expr {($column + 1) * $column_pitch}] $site_width] - $bank_width}]
+        set orientation R0
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+puts [format "macro_place: bank columns %.3f um apart, channels %.3f um" $column_pitch $channel_width]
+
+# Place the statistics memories upright on the lane boundary at the south edge
+# They face each other across a gap that holds the statistics unit and the solver.
+set memory_master [[ord::get_db] findMaster fakeram_256x128]
+set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
+set middle [expr {$core_x + $core_width / 2.0}]
+foreach entry $statistics {
+    lassign $entry index inst
+    if {$index == 0} {
+        set x [expr {$middle - $statistics_gap / 2.0 - $memory_width}]
+        set orientation MY
+    } else {
+        set x [expr {$middle + $statistics_gap / 2.0}]
+        set orientation R0
+    }
+    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $core_y] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}

@@ -1,0 +1,33 @@
+# Power grid of svh_top
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and M9 columns
+# Each bank column gets three M9 pairs, one over each bank and one centred on the channel between them, so
+# every channel has its own straps and every bank reaches both nets. They are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+set strap_pair [expr {2 * $strap_width + $strap_spacing}]
+foreach centre [list [expr {$bank_width / 2.0}] [expr {$column_pitch / 2.0}] [expr {$column_pitch - $bank_width / 2.0}]] {
+    add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $column_pitch \
+        -offset [expr {$centre - $strap_pair / 2.0}]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch
+
+# M8 rows over the macros
+# M8 runs parallel to the rails, and a strap over rows would cut off every rail of the other net beneath
+# it from M9. M8 therefore stays over the macros, where it collects their M4 pins.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} \
+    -orient {R0 MY} -halo $tap_row_halo
+add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch \
+    -offset [expr {$m8_pitch / 2.0 - $strap_pair / 2.0}]
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $via_cut_pitch
+
+pdngen

@@ -1,0 +1,34 @@
+# Placement of svh_top
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/scan.tcl
+
+# Read the floorplan and constraints
+read_kit
+read_db $build_dir/2_floorplan.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Free the scan controls, so that repair sees shift paths as well as functional ones
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
+# Place globally, stitch the chains by location, and place again with them
+global_placement -timing_driven -routability_driven -density $place_density
+scan_stitch $scan_chains
+global_placement -timing_driven -routability_driven -incremental -density $place_density
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Save the placed design
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
