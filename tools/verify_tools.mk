@@ -1,0 +1,12 @@
+# Simulator and router commands of the verification targets
+
+VERIFY_THREADS = 4
+
+# Four-state RTL simulation: top, file lists, sources and plusargs
+simulate_rtl = $(SIMULATOR) --top $(1) --threads $(VERIFY_THREADS) $(addprefix -F ,$(2)) $(3)
+
+# Netlist simulation from X with the cells' specify blocks off: top, sources and plusargs
+simulate_netlist = $(SIMULATOR) --top $(1) --threads $(VERIFY_THREADS) -nospecify $(2)
+
+# Netlist of a layout database: database, netlist
+write_netlist = env STAGE_DB=$(1) NETLIST=$(2) $(ROUTER) -threads $(VERIFY_THREADS) scripts/write_netlist.tcl
