@@ -42,14 +42,22 @@ set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set column_pitch [expr {$core_width / 8.0}]
 set channel_width [expr {$column_pitch - 2 * $bank_width}]
 set bank_y [snap [expr {$core_y + $core_height - $bank_top_gap - $bank_height}] $row_height]
+set middle [expr {$core_x + $core_width / 2.0}]
+
+# Round column edges away from the lane boundary, so that each lane's banks stay in its own half
+proc column_edge {value lane} {
+    set sites [expr {($value - $::core_x) / $::site_width}]
+    set sites [expr {$lane == 0 ? floor($sites + 1e-6) : ceil($sites - 1e-6)}]
+    return [expr {$::core_x + $sites * $::site_width}]
+}
 foreach entry $banks {
     lassign $entry lane slot bank inst
     set column [expr {($lane * 2 + $slot) * 2 + ($bank >> 1)}]
     if {($bank & 1) == 0} {
-        set x [expr {$core_x + [snap [expr {$column * $column_pitch}] $site_width]}]
+        set x [column_edge [expr {$middle + ($column - 4) * $column_pitch}] $lane]
         set orientation MY
     } else {
-        set x [expr {$core_x + [snap [expr {($column + 1) * $column_pitch}] $site_width] - $bank_width}]
+        set x [expr {[column_edge [expr {$middle + ($column - 3) * $column_pitch}] $lane] - $bank_width}]
         set orientation R0
     }
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
@@ -58,10 +66,10 @@ foreach entry $banks {
 puts [format "macro_place: bank columns %.3f um apart, channels %.3f um" $column_pitch $channel_width]
 
 # Place the statistics memories upright on the lane boundary at the south edge
-# They face each other across a gap that holds the statistics unit and the solver.
+# They face each other across a gap that holds the statistics unit and the solver. They stand a little above
+# the core's edge, so that their M4 pins lie on the M4 tracks and the router can reach them.
 set memory_master [[ord::get_db] findMaster fakeram_256x128]
 set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
-set middle [expr {$core_x + $core_width / 2.0}]
 foreach entry $statistics {
     lassign $entry index inst
     if {$index == 0} {
@@ -71,7 +79,7 @@ foreach entry $statistics {
         set x [expr {$middle + $statistics_gap / 2.0}]
         set orientation R0
     }
-    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $core_y] \
+    place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [expr {$core_y + $statistics_lift}]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }

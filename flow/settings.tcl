@@ -9,14 +9,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $platform/lef/fakeram_256x128.lef]
-set slow_libs {}
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Kit libraries by corner
+# One file is taken for each group and threshold voltage, since the kit links a second date of one fast library.
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA SEQ} {
+            lappend libs [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        }
     }
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+    lappend libs $::platform/lib/NLDM/fakeregfile_128x64.lib $::platform/lib/NLDM/fakeram_256x128.lib
+    return $libs
 }
-lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeram_256x128.lib
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+set typical_libs [corner_libs TT]
+
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -28,6 +36,7 @@ set core_margin 1.08
 set bank_top_gap 4.32
 set bank_pin_halo 1.0
 set statistics_gap 20.0
+set statistics_lift 0.024
 set tap_distance 25
 set tap_row_halo 0.5
 
@@ -61,12 +70,41 @@ set reset_ports {core_rst_n ring_rst_n}
 # Signals stay within M1 to M7. M1 carries the rails and the cells' pins, so routes start on M2.
 set min_routing_layer M2
 set max_routing_layer M7
+set global_route_adjustment 0.25
+set filler_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]
+set rc_rules $platform/rcx_patterns.rules
 
 # Placement
 set place_density 0.72
+
+# Clock tree
+# The tree is estimated on M5, whose resistance is less than half the platform's clock wire figure.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set min_clock_layer M4
+set clock_max_skew 30
+set clock_max_slew 55
+
+# Timing repair
+# The fan-out limit binds the flow's repairs only, so scan_en and the resets get buffer trees.
+set setup_margin 5
+set hold_margin 5
+set repair_max_fanout 32
+set slvt_pattern *_ASAP7_75t_SL
+set slvt_limit 0.35
 
 # Read the kit's views
 proc read_kit {} {
     foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] { read_lef $lef }
     foreach lib $::slow_libs { read_liberty $lib }
+}
+
+# Read the kit's views at the slow and fast corners
+# The SRAMs have a typical view alone, which serves both corners.
+proc read_kit_corners {} {
+    define_corners ss ff
+    foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] { read_lef $lef }
+    foreach lib $::slow_libs { read_liberty -corner ss $lib }
+    foreach lib $::fast_libs { read_liberty -corner ff $lib }
 }

@@ -206,7 +206,7 @@ def check_macros(report, design, masters, settings):
                  + (f", but {len(intruders)} are, such as {intruders[:3]}" if intruders else ""))
 
 
-def check_macro_plan(report, design, masters):
+def check_macro_plan(report, design, masters, settings):
     """Hold the banks to one row under the north edge, by lane, and the statistics memories to the middle."""
     banks = {}
     memories = []
@@ -228,7 +228,8 @@ def check_macro_plan(report, design, masters):
     east = all(box[0] >= middle - 1e-6 for (lane, _, _), box in banks.items() if lane == 1)
     report.check(west and east, "lane 0 banks in the west half, lane 1 banks in the east half")
     memories.sort()
-    report.check(all(abs(box[1] - bottom) < 1e-3 for box in memories)
+    lift = float(settings.get("statistics_lift", 0.0))
+    report.check(all(abs(box[1] - bottom - lift) < 1e-3 for box in memories)
                  and memories[0][2] <= middle <= memories[1][0],
                  "statistics memories at the south edge, one on each side of the lane boundary")
 
@@ -438,7 +439,7 @@ def main():
     print(f"check_floorplan: reading {arguments.placed}")
     placed = read_def(arguments.placed)
     check_macros(report, placed, masters, settings)
-    check_macro_plan(report, placed, masters)
+    check_macro_plan(report, placed, masters, settings)
     check_pins(report, placed, masters, settings)
     check_layers(report, placed, settings)
     check_scan(report, placed, masters, settings)
