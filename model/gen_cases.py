@@ -43,6 +43,8 @@ def source_pixel(camera, x, y):
     noise = mix(camera * 0x9E3779B1 ^ x * 0x85EBCA6B ^ y * 0xC2B2AE35)
     if 7000 <= x < 7100 and 7000 <= y < 7100:
         return model.pack_rgb(noise & 3, (noise >> 2) & 1, 0)
+    if 4400 <= x < 4700 and 4400 <= y < 4500:
+        return model.pack_rgb(noise & 3, (noise >> 2) & 3, (noise >> 4) & 3)
     if noise % 211 == 0:
         return model.pack_rgb(1023, 1023, 1023)
     if noise % 223 == 0:
@@ -68,7 +70,7 @@ class View:
         result = []
         for axis in range(2):
             along_x, along_y = self.matrix[axis]
-            value = self.origin[axis] + (out_x * along_x + out_y * along_y) // 16 + (self.bend[axis] * out_x * out_y) // 65536
+            value = self.origin[axis] + (out_x * along_x + out_y * along_y) // 16 + (self.bend[axis] * out_x * out_y) // 4096
             assert 0 <= value <= 8191 * 64 + 63
             result.append(value)
         return tuple(result)
@@ -289,10 +291,10 @@ class Case:
 
 # views shared by the runs
 
-MAGNIFIED_A = View(0, at(3016, 1200, 16, 33), ((512, 20), (-12, 520)), (40, -24))
-MAGNIFIED_B = View(1, at(500, 2100, 7, 50), ((530, -16), (10, 500)), (-30, 18))
-UNIT_A = View(2, at(7000, 4000, 32, 0), ((1024, 0), (0, 1024)))
-UNIT_B = View(3, at(120, 6000, 5, 17), ((1024, 24), (-8, 1000)), (12, 0))
+MAGNIFIED_A = View(0, at(3016, 1200, 16, 33), ((512, 20), (-12, 520)), (40, -40))
+MAGNIFIED_B = View(1, at(500, 2100, 7, 50), ((530, -16), (10, 500)), (-48, 40))
+UNIT_A = View(2, at(7000, 4000, 32, 0), ((1024, 0), (0, 1024)), (-44, 56))
+UNIT_B = View(3, at(120, 6000, 5, 17), ((1024, 24), (-8, 1000)), (48, -64))
 
 
 def ramp(block_x, block_y, start, step_x, step_y):
@@ -314,7 +316,28 @@ def single_block(view, block_x, block_y, camera_view, parity):
     return Command(view=view, camera_a=camera_view.camera, parity=parity, corners_a=camera_view.corners(block_x, block_y))
 
 
-MANUAL_GAINS = [0x4000, 0x3A80, 0x4C00, 0x5A00, 0x4400, 0x3000, 0x4100, 0x4000, 0x3F00, 0x7000, 0x2800, 0x4800]
+MANUAL_GAINS = [0x4000, 0x3A8B, 0x4C0D, 0x5A00, 0x4400, 0x3007, 0x4103, 0x4000, 0x3F00, 0x7000, 0xFFF5, 0x4800]
+
+# Gains of exactly 1.0 and one step either side of it. A dark tap pair read half way between its columns then
+# lands exactly on, just below or just above a rounding tie, so any error in a low product bit changes the output.
+EDGE_GAINS = [[0x4000, 0x3FFF, 0x4001][(camera + channel) % 3] for camera in range(4) for channel in range(3)]
+EDGE_VIEWS = (View(0, at(4410, 4420, 32, 0), ((1024, 0), (0, 1024))),
+              View(1, at(4500, 4430, 32, 0), ((1024, 0), (0, 1024))),
+              View(2, at(4610, 4440, 32, 0), ((1024, 0), (0, 1024))),
+              View(3, at(4420, 4460, 32, 0), ((1024, 0), (0, 1024))))
+
+
+def edge_blocks(parity):
+    """Rounding-edge blocks: one camera, then both cameras at an even blend, on each lane."""
+    plans = []
+    for lane in range(2):
+        first, second = EDGE_VIEWS[2 * lane], EDGE_VIEWS[2 * lane + 1]
+        plans.append([
+            single_block(2 * lane, 0, 0, first, parity),
+            Command(view=2 * lane + 1, camera_a=first.camera, camera_b=second.camera, two_camera=True, parity=parity,
+                    weight=512, corners_a=first.corners(0, 0), corners_b=second.corners(0, 0)),
+        ])
+    return plans
 
 
 def traffic(lanes_blocks, frame_split=None):
@@ -373,13 +396,25 @@ def build_workload(seed, name="workload", per_lane=12, frame_split=6, manual=Tru
             case.prefill(lane, 1, first.camera_b, model.block_taps(first.corners_b))
         case.lanes[lane].append(f"W {start}")
 
-    marks = {}
-    if frame_split is not None:
-        marks = {(0, frame_split): case.flag(), (1, frame_split): case.flag()}
-    run_interleaved(case, plans, marks=marks)
-    if frame_split is not None:
-        case.ring.append(f"W {marks[(0, frame_split)]}")
-        case.ring.append(f"W {marks[(1, frame_split)]}")
+    if frame_split is None:
+        run_interleaved(case, plans)
+    else:
+        # switch the manual gains to the edge set once both lanes have started frame 0
+        started = {(0, 0): case.flag(), (1, 0): case.flag()}
+        run_interleaved(case, [plan[:frame_split] for plan in plans], marks=started)
+        case.ring.append(f"W {started[(0, 0)]}")
+        case.ring.append(f"W {started[(1, 0)]}")
+        if manual:
+            for index, gain in enumerate(EDGE_GAINS):
+                case.ring_write(REG_MANUAL + 4 * index, gain)
+        case.signal("ring", 0, 1)
+
+        # frame 1 ends with the rounding-edge blocks
+        switched = {(0, 0): case.flag(), (1, 0): case.flag()}
+        second = [plan[frame_split:] + edges for plan, edges in zip(plans, edge_blocks(1))]
+        run_interleaved(case, second, marks=switched)
+        case.ring.append(f"W {switched[(0, 0)]}")
+        case.ring.append(f"W {switched[(1, 0)]}")
         case.poll_solves(1)
         case.read_gains()
     for address in (REG_CORRECTED, REG_UNCORRECTED, REG_FRAMING):
@@ -514,9 +549,14 @@ def build_errors(seed):
     case.ring_read(REG_CORRECTED)
     case.ring_read(REG_UNCORRECTED)
     case.ring_read(REG_INJECT)
-    assert case.model.counters[REG_FRAMING] == 4
     assert case.model.counters[REG_CORRECTED] == 1
     assert case.model.counters[REG_UNCORRECTED] == 1
+
+    # a write of any value clears a counter
+    for address in (REG_CORRECTED, REG_UNCORRECTED):
+        case.ring_write(address, 0x5A5A)
+        case.ring_read(address)
+    assert case.model.counters[REG_FRAMING] == 4
     case.counts["corrected"] = 1
     case.counts["uncorrected"] = 1
     return case
@@ -579,6 +619,10 @@ def build_frames(seed):
         # gains are read after the first solve and the last, and frame f + 2 waits for the solve of frame f
         if frame in (1, 3):
             case.read_gains()
+
+        # the largest lambda puts every denominator of the last solve above 2^28
+        if frame == 2:
+            case.ring_write(REG_LAMBDA, 0xFFFF)
         if frame in (1, 2):
             gate = case.signal("ring")
     return case
@@ -693,7 +737,10 @@ def build_tail_alias(seed):
 
 def build_seam_swap(seed):
     case = Case("seam_swap", seed)
-    case.ring_write(REG_LAMBDA, 0x0080)
+
+    # the filter passes the solution unchanged, and at this lambda a one-unit change in some reciprocal
+    # estimates of the solve changes the gains read back
+    case.ring_write(REG_LAMBDA, 0x00D0)
     case.ring_write(REG_FILTER, 0xFFFF_FF)
     case.signal("ring", 0, 1)
     plans = [[], []]

@@ -158,6 +158,9 @@ module svh_tb;
   bit reset_done = 1'b0;
   int reset_target = 0;
   longint core_release_edge = -1;
+  longint ready_wait_from = -1;
+  int ready_delay_functional = -1;
+  bit scan_release = 1'b0;
   longint core_ready_guard = -1;
   longint refusal_until = 0;
   bit ring_ignore = 1'b0;
@@ -460,11 +463,18 @@ module svh_tb;
       repeat (40) @(posedge ring_clk);
     join_any
     disable fork;
+
+    // Release the pin in scan mode, where it drives both resets past the synchronizers
+    scan_mode = 1'b1;
+    scan_release = 1'b1;
     repeat (hold) @(posedge core_clk);
     #(period_ns * 0.3);
     core_rst_n = 1'b1;
     phase_switch = 1'b1;
-    $display("core reset released at %0.3f ns", $realtime);
+    $display("core reset released in scan mode at %0.3f ns", $realtime);
+    repeat (4) @(posedge core_clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b0;
     ring_phase = 1;
     ring_pc = 0;
     ring_wait = 0;
@@ -586,11 +596,22 @@ module svh_tb;
     end else begin
       if (core_low_edges > 0) begin
         core_release_edge = core_cycle;
+        ready_wait_from = core_cycle;
         core_ready_guard = core_cycle + CLEAR_CYCLES;
         if (start_cycle == 0) start_cycle = core_cycle;
       end
       core_low_edges = 0;
       core_high_edges++;
+      if (ready_wait_from >= 0 && cmd_tready === 1'b1 && fill_tready === 1'b1) begin
+        $display("core ready %0d cycles after the reset release%s", core_cycle - ready_wait_from,
+                 scan_release ? " in scan mode" : "");
+        // The synchronizers are bypassed in scan mode, so the core leaves its reset earlier
+        if (!scan_release) ready_delay_functional = int'(core_cycle - ready_wait_from);
+        else if (ready_delay_functional >= 0 && core_cycle - ready_wait_from >= ready_delay_functional)
+          fail($sformatf("core ready %0d cycles after a scan-mode release, not sooner than the %0d of a functional one",
+                         core_cycle - ready_wait_from, ready_delay_functional));
+        ready_wait_from = -1;
+      end
     end
 
     // Check control outputs for unknown values
@@ -690,6 +711,10 @@ module svh_tb;
     if (verbose) $display("command accepted for lane %0d at cycle %0d", lane, core_cycle);
   endfunction
 
+  function automatic bit mid_block(int lane);
+    return out_index[lane] % 256 >= 16 && out_index[lane] % 256 < 192 && out_index[lane] < expected[0][lane].size();
+  endfunction
+
   // Pixel words against the expectation
   function automatic void take_word(int lane, logic [31:0] word);
     int index;
@@ -732,8 +757,12 @@ module svh_tb;
     block_first[lane] = word[31];
     if (word[31]) blocks_seen[lane]++;
 
+    // Reset with both lanes in the middle of a block, so every pipeline stage holds a pixel
     if (phased && !ring_reset_run && out_phase == 0 && !reset_armed
-        && pre_words[0] + pre_words[1] >= reset_target) reset_armed = 1'b1;
+        && pre_words[0] + pre_words[1] >= reset_target && mid_block(0) && mid_block(1)) begin
+      reset_armed = 1'b1;
+      $display("core reset armed at words %0d and %0d of the lanes' blocks", out_index[0] % 256, out_index[1] % 256);
+    end
   endfunction
 
   // Lane threads and the shared command and fill ports
