@@ -9,18 +9,25 @@ RTL_LIST := rtl/files.f
 PYTHON ?= python3
 
 include tools/tools.mk
+-include tools/verify_tools.mk
 
 export BUILD_DIR NUM_CORES FLOW_SDC
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place report-place flow-place check-floorplan check-floorplan-rejects clean-flow \
+.PHONY: FORCE synth floorplan place report-place flow-place cts route flow-route gds picture final views \
+	check-floorplan check-floorplan-rejects clean-flow \
 	test-model signoff-function signoff-early ci
 
 RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl
+ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
+VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
+VIEW_CORNERS := SS TT FF
+KLAYOUT ?= klayout
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(KIT_LEF_DIR)/fakeregfile_128x64.lef $(KIT_LEF_DIR)/fakeram_256x128.lef
@@ -72,6 +79,60 @@ $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/stamps/place
 
 place: $(BUILD_DIR)/3_place.odb
 
+# Clock trees, timing repair at both corners
+$(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$< $(CTS_SCRIPTS) $(FLOW_SDC),)
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
+	$(call timed,4_cts,$(call layout,flow/cts.tcl))
+	@grep -E '^(cts|repair):|CTS-0901' $(BUILD_DIR)/logs/4_cts.log
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# Global and detailed routing, fill and the routed netlist
+$(BUILD_DIR)/stamps/route: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(FLOW_SDC),)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/route
+	$(call timed,5_route,$(call layout,flow/route.tcl))
+	@grep -E '^(groute|groute_repair|route):' $(BUILD_DIR)/logs/5_route.log
+
+$(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
+
+route: $(BUILD_DIR)/final.odb
+
+flow-route: route
+
+# GDS from the routed DEF and the kit's cell layouts
+$(BUILD_DIR)/stamps/gds: $(BUILD_DIR)/final.def FORCE
+	$(call stamp,$< scripts/def2gds.py,)
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds
+	$(call timed,6_gds,$(KLAYOUT) -zz -r scripts/def2gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*')
+	@grep -E '^gds:' $(BUILD_DIR)/logs/6_gds.log
+
+gds: $(BUILD_DIR)/final.gds
+
+final: gds
+
+# Layout picture for the README
+doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7
+
+picture: doc/layout.png
+
+# Hand-off views: abstract, timing models at three corners, parasitics and constraints
+$(BUILD_DIR)/stamps/views: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC),)
+
+$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/stamps/views
+	@mkdir -p $(@D)
+	$(call timed,7_views_$*,env VIEW_CORNER=$* $(call layout,flow/views.tcl))
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib)
+
 # Placed timing at the slow corner
 $(BUILD_DIR)/stamps/report_place: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/settings.tcl flow/report.tcl $(FLOW_SDC),)
@@ -111,4 +172,7 @@ signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/svh_top.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/early
 
 # Continuous integration
-ci: test-model signoff-function flow-place signoff-early check-floorplan-rejects
+ci: test-model signoff-function flow-place signoff-early check-floorplan-rejects verify verify-rejects
+
+# Verification scripts outside sign-off
+-include verify.mk

@@ -1,0 +1,70 @@
+# Kurtatsch-SVH sign-off configuration
+include = "signoff/svh_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/svh_top/1_synth.v"
+def = "build/svh_top/final.def"
+gds = "build/svh_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros: kit views, own simulation models with the LEF's ports
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.v"]
+
+# Scan added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Clock domain crossings
+# The reset pins enter plain two-flop synchronizers for assertion and release alike; scan mode bypasses them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, synchronized in their own domain for assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req"]
+reason = "ring-side request levels of the three channels into the core, two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack"]
+reason = "core-side acknowledge levels of the three channels into the ring node, two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_write", "u_ring.req_address", "u_ring.req_data"]
+reason = "request direction, address and data held stable while the channel's synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_data"]
+reason = "read data held stable while the channel's synchronized acknowledge is high"
+
+# Scan ports in functional mode: scan_en and scan_mode are held low, but the chain ends still leave through
+# scan_out and scan_in still reaches the scan flops' inputs, so they keep a budget of half a core period.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3367]
+output_ns = [0.0, 0.3367]
