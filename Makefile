@@ -8,6 +8,10 @@ FLOW_SDC := constraints/func.sdc
 RTL_LIST := rtl/files.f
 PYTHON ?= python3
 
+# Frozen outline: 520 rows by 4,169 sites, a core of 225.126 x 140.400 um
+CORE_ROWS ?= 520
+CORE_SITES ?= 4169
+
 include tools/tools.mk
 -include tools/verify_tools.mk
 
@@ -25,6 +29,7 @@ FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl f
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl
 ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
+ECO_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/eco.tcl
 VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
 VIEW_CORNERS := SS TT FF
 KLAYOUT ?= klayout
@@ -89,13 +94,21 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-# Global and detailed routing, fill and the routed netlist
+# Global and detailed routing
 $(BUILD_DIR)/stamps/route: $(BUILD_DIR)/4_cts.odb FORCE
 	$(call stamp,$< $(ROUTE_SCRIPTS) $(FLOW_SDC),)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/route
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 	$(call timed,5_route,$(call layout,flow/route.tcl))
 	@grep -E '^(groute|groute_repair|route):' $(BUILD_DIR)/logs/5_route.log
+
+# Timing repair on the routed layout, fill, and the final netlist and DEF
+$(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) $(FLOW_SDC),)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/eco
+	$(call timed,6_eco,$(call layout,flow/eco.tcl))
+	@grep -E '^(routed|eco|final):' $(BUILD_DIR)/logs/6_eco.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
@@ -108,9 +121,9 @@ $(BUILD_DIR)/stamps/gds: $(BUILD_DIR)/final.def FORCE
 	$(call stamp,$< scripts/def2gds.py,)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds
-	$(call timed,6_gds,$(KLAYOUT) -zz -r scripts/def2gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
+	$(call timed,7_gds,$(KLAYOUT) -zz -r scripts/def2gds.py -rd def_file=$(BUILD_DIR)/final.def -rd gds_file=$@ \
 		-rd platform=$(FLOW_HOME)/platforms/asap7 -rd allow_empty='fake.*')
-	@grep -E '^gds:' $(BUILD_DIR)/logs/6_gds.log
+	@grep -E '^gds:' $(BUILD_DIR)/logs/7_gds.log
 
 gds: $(BUILD_DIR)/final.gds
 
@@ -129,7 +142,7 @@ $(BUILD_DIR)/stamps/views: $(BUILD_DIR)/final.odb FORCE
 
 $(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/stamps/views
 	@mkdir -p $(@D)
-	$(call timed,7_views_$*,env VIEW_CORNER=$* $(call layout,flow/views.tcl))
+	$(call timed,8_views_$*,env VIEW_CORNER=$* $(call layout,flow/views.tcl))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib)
 

@@ -384,3 +384,48 @@ Pipeline registers are written only under their valid or enable, so synthesis in
 Low-power RTL design optimization, section 1.b, describes for RTL clock gating. An idle lane, the solver and the
 statistics unit are also gated as whole units through the clock gate wrapper (block-level gating, section 1.a of the
 same document). Every gate's test enable is ``scan_en``.
+
+Floorplan
+---------
+
+The block is a rectangle of 227.286 x 142.560 um (die area 32,401.9 um2, 1.59:1). Its core of 225.126 x 140.400 um is
+520 rows of 4,169 sites, 1.08 um inside the die edge. The outline comes from the first full-size synthesis: 13,557.5 um2
+of standard cells with every flop counted as its scan flop, plus 7,303.3 um2 of macros, at the starting utilization of
+66%. It is fixed from RTL freeze on (see below).
+
+=================  ===============================================================================================
+item               placement
+=================  ===============================================================================================
+tile banks         one row under the north edge, 4.32 um below the core's top, in eight columns of 28.14 um.
+                   Lane 0 takes the west half and lane 1 the east half, two columns per slot. A column is one bank
+                   row of a slot (bank bit 1) as a mirrored pair whose pins face an 11.4 um channel between them,
+                   and neighbouring columns stand back to back.
+statistics SRAMs   upright at the south edge, one on each side of the lane boundary, 20 um apart. The statistics
+                   unit and the solver sit between and above them.
+pins               ``cmd_`` and ``fill_`` on the north edge above the bank row, ``out_`` on the east edge,
+                   ``ring_`` on the west edge, clocks, resets and scan on the south edge. Pins are on M4 and M5.
+power grid         M1 and M2 rails; on M9, three strap pairs per bank column (over each bank and over the
+                   channel); on M8, straps over the macros that collect their M4 supply pins. The M9 straps are
+                   the block's supply pins. Signals route on M2 to M7.
+=================  ===============================================================================================
+
+Each lane's pipeline sits below its own half of the bank row, and its sample multiplexers sit in the channels next to
+the bank pins. The statistics memories stand on the lane boundary so that both lanes reach them over equal distances
+and the two halves carry equal logic.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` and ``ring_clk`` each have a buffered tree from their south-edge pin, built on M5 and above with a skew
+bound of 30 ps. The SRAM clock pins are taken off the clock before the tree is built and put back on leaves of the
+register tree, each through a buffer of its own placed at the macro's pin edge, so that each SRAM is clocked near the
+mean arrival of the registers that it talks to. ``scan_en`` and the resets get buffer trees of their own in timing
+repair. Setup and hold are repaired at the slow and fast corners together, after the constraints are read again with
+the clock marked as built.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the first commit whose full flow reached detailed routing with this outline (the README names
+it). From then on the outline above is fixed, and an RTL change needs a reason from a timing or sign-off report, a
+review finding or a failing test.

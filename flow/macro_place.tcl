@@ -39,6 +39,8 @@ if {[llength $banks] != 16 || [llength $statistics] != 2} {
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set pin_box [lindex [[lindex [[$bank_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+set bank_pin_width [expr {double([$pin_box getDX]) / $dbu}]
 set column_pitch [expr {$core_width / 8.0}]
 set channel_width [expr {$column_pitch - 2 * $bank_width}]
 set bank_y [snap [expr {$core_y + $core_height - $bank_top_gap - $bank_height}] $row_height]
@@ -60,8 +62,30 @@ foreach entry $banks {
         set x [expr {[column_edge [expr {$middle + ($column - 3) * $column_pitch}] $lane] - $bank_width}]
         set orientation R0
     }
+
+    # Move the bank towards its channel until its pins take the phase of the routing tracks
+    set pin_centre [expr {$orientation eq "MY" ? $x + $bank_width - $bank_pin_width / 2.0 : $x + $bank_pin_width / 2.0}]
+    set phase_dbu [expr {round($bank_pin_period * $dbu)}]
+    set shift_dbu [expr {(round(($bank_pin_phase - $pin_centre) * $dbu) % $phase_dbu + $phase_dbu) % $phase_dbu}]
+    if {$orientation eq "R0" && $shift_dbu > 0} { set shift_dbu [expr {$shift_dbu - $phase_dbu}] }
+    set x [expr {$x + double($shift_dbu) / $dbu}]
     place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+}
+# Open back-to-back banks that the move left a sliver apart
+# The phases leave such a pair 8 nm apart, under the spacing of their obstructions, so the east bank moves on by
+# one period.
+set placed {}
+foreach entry $banks { lappend placed [lindex $entry 3] }
+set placed [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} $placed]
+foreach west [lrange $placed 0 end-1] east [lrange $placed 1 end] {
+    set gap [expr {double([[$east getBBox] xMin] - [[$west getBBox] xMax]) / $dbu}]
+    if {$gap > 0 && $gap < $bank_min_gap} {
+        lassign [$east getLocation] east_x east_y
+        $east setPlacementStatus PLACED
+        $east setLocation [expr {$east_x + round($bank_pin_period * $dbu)}] $east_y
+        $east setPlacementStatus FIRM
+    }
 }
 puts [format "macro_place: bank columns %.3f um apart, channels %.3f um" $column_pitch $channel_width]
 

@@ -15,6 +15,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 
+# Keep room for pin access beside the widest multiplexers
+set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
+
 # Place globally, stitch the chains by location, and place again with them
 global_placement -timing_driven -routability_driven -density $place_density
 scan_stitch $scan_chains

@@ -37,6 +37,12 @@ set bank_top_gap 4.32
 set bank_pin_halo 1.0
 set statistics_gap 20.0
 set statistics_lift 0.024
+# Every bank is moved by less than 144 nm so that its pins stand at the same place against the M3 and M5
+# tracks: centres 20 nm east of an M5 track and 13 nm west of an M3 track. At other places the router dropped
+# vias onto the pins, too near the banks' M4 supply rails, and left spacing violations there.
+set bank_pin_phase 0.032
+set bank_pin_period 0.144
+set bank_min_gap 0.1
 set tap_distance 25
 set tap_row_halo 0.5
 
@@ -75,7 +81,11 @@ set filler_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavo
 set rc_rules $platform/rcx_patterns.rules
 
 # Placement
+# The eight-input AO332 cells of the sample muxes crowd the bank channels, where the router then finds more
+# nets than M2 tracks. Each keeps one free site on either side.
 set place_density 0.72
+set padded_cells {AO332x1_ASAP7_75t_R AO332x1_ASAP7_75t_L AO332x1_ASAP7_75t_SL}
+set padding_sites 1
 
 # Clock tree
 # The tree is estimated on M5, whose resistance is less than half the platform's clock wire figure.
@@ -89,6 +99,9 @@ set clock_max_slew 55
 # Timing repair
 # The fan-out limit binds the flow's repairs only, so scan_en and the resets get buffer trees.
 set setup_margin 5
+# Detailed routing took 11 ps from the worst setup slack of global routing, so repair there aims higher.
+set route_setup_margin 15
+set eco_setup_margin 3
 set hold_margin 5
 set repair_max_fanout 32
 set slvt_pattern *_ASAP7_75t_SL

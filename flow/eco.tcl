@@ -1,0 +1,66 @@
+# Timing closure on the routed svh_top
+
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/metrics.tcl
+
+# Read the routed design at both corners
+read_kit_corners
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Time the extracted wires
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/reports/5_route.spef
+read_spef $build_dir/reports/5_route.spef
+report_corners routed
+
+# Repair what is left, then route the changed nets again
+# Only nets that the repair touches are routed anew; the rest keep their wires.
+set setup_worst [sta::worst_slack_cmd max]
+set hold_worst [sta::worst_slack_cmd min]
+if {$setup_worst < $eco_setup_margin * 1e-12 || $hold_worst < 0} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
+    puts "eco: [route_violations $build_dir/reports/eco_drc.rpt] router violations"
+} else {
+    puts "eco: nothing to repair"
+}
+
+# Fill the rows and connect every supply pin
+filler_placement $filler_cells
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# Save the final design before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+# Time the extracted layout at both corners
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build_dir/reports/final.spef
+read_spef $build_dir/reports/final.spef
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+report_corners final
+report_cells final
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach scene {ss ff} {
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 1
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end -digits 1
+}
+report_checks -path_delay max -scenes ss -digits 1
