@@ -1,5 +1,5 @@
 # Synthesis of svh_top
-lassign $argv file_list sdc_file netlist report_dir lanes threads
+lassign $argv file_list sdc_file netlist report_dir lanes threads equivalence_dir
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $threads
 
@@ -38,8 +38,10 @@ link_design svh_top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Keep the inner stages and the clock-gate hints for the equivalence check
+synthesize -stages $equivalence_dir/hints
 write_netlist $netlist
+write_hints $equivalence_dir/hints
 report_design_area
 report_cell_usage -flat > $report_dir/synth_cells.rpt
 report_checks -path_count 5 > $report_dir/synth_timing.rpt

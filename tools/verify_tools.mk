@@ -10,3 +10,7 @@ simulate_netlist = $(SIMULATOR) --top $(1) --threads $(VERIFY_THREADS) -nospecif
 
 # Netlist of a layout database: database, netlist
 write_netlist = env STAGE_DB=$(1) NETLIST=$(2) $(ROUTER) -threads $(VERIFY_THREADS) scripts/write_netlist.tcl
+
+# Clock arrival at the port registers of a layout database: database, table, port prefixes
+port_clock_table = env STAGE_DB=$(1) PORT_CLOCK_TABLE=$(2) PORT_INTERFACES='$(3)' $(ROUTER) -threads $(VERIFY_THREADS) \
+	flow/port_clock.tcl
