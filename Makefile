@@ -21,13 +21,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan place report-place flow-place cts route flow-route gds picture final views \
-	check-floorplan check-floorplan-rejects clean-flow \
-	test-model signoff-function signoff-early ci
+	check-floorplan check-floorplan-rejects clean-flow check-route check-route-rejects \
+	test-model signoff-function signoff-early signoff ci
 
 RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/duplicate.tcl
+CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
 ECO_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/eco.tcl
 VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
@@ -80,7 +80,7 @@ $(BUILD_DIR)/stamps/place: $(BUILD_DIR)/2_floorplan.odb FORCE
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/stamps/place
 	$(call timed,3_place,$(call layout,flow/place.tcl))
-	@grep -E '^scan_stitch:' $(BUILD_DIR)/logs/3_place.log | tail -1
+	@grep -E '^(duplicate|scan_stitch):' $(BUILD_DIR)/logs/3_place.log | tail -8
 
 place: $(BUILD_DIR)/3_place.odb
 
@@ -91,6 +91,8 @@ $(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
 	$(call timed,4_cts,$(call layout,flow/cts.tcl))
 	@grep -E '^(cts|repair):|CTS-0901' $(BUILD_DIR)/logs/4_cts.log
+	$(call timed,4_shift_hold,$(call layout,flow/shift_hold.tcl))
+	@grep -E '^shift' $(BUILD_DIR)/logs/4_shift_hold.log
 
 cts: $(BUILD_DIR)/4_cts.odb
 
@@ -157,7 +159,7 @@ $(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/stamps/report_place
 
 report-place: $(BUILD_DIR)/reports/3_place_timing.rpt
 
-flow-place: report-place check-floorplan
+flow-place: report-place check-floorplan check-duplication
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/3_place.odb
@@ -178,14 +180,30 @@ test-model:
 	$(PYTHON) -m pytest -q tests
 
 signoff-function:
-	signoff run signoff/svh_top.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/svh_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints and taps on the placed design
 signoff-early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/svh_top.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/early
 
+# Router violations and negative slack of the routed design, unless pending
+check-route: $(BUILD_DIR)/final.odb
+	$(PYTHON) scripts/check_route.py --route-log $(BUILD_DIR)/logs/5_route.log --final-log $(BUILD_DIR)/logs/6_eco.log
+
+check-route-rejects:
+	@if $(PYTHON) scripts/check_route.py --route-log tests/cases/route/route.log --final-log tests/cases/route/final.log; \
+	then echo "check-route-rejects: the failing route passed"; exit 1; \
+	else echo "check-route-rejects: the failing route was rejected, as it must be"; fi
+
+# Whole sign-off from a clean build, then the project's own checks
+signoff:
+	rm -rf $(BUILD_DIR) build/signoff/full
+	$(MAKE) gds views check-route
+	signoff run signoff/svh_top.toml --out build/signoff/full; status=$$?; \
+	$(MAKE) verify check-floorplan check-duplication check-equivalence && exit $$status
+
 # Continuous integration
-ci: test-model signoff-function flow-place signoff-early check-floorplan-rejects verify verify-rejects
+ci: test-model signoff-function flow-place signoff-early route check-route verify verify-rejects check-equivalence
 
 # Verification scripts outside sign-off
 -include verify.mk

@@ -38,13 +38,13 @@ $(PYTHON) scripts/cell_models.py --netlist $(1) --kit $(KIT_CELL_MODELS) \
 	[ $$status -eq 0 ] && grep -q '^scan_tb: all 16 chains PASS' $(2)_shift.log || { tail -3 $(2)_shift.log; exit 1; }; }
 endef
 
-$(VERIFY_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb scripts/write_netlist.tcl
+$(VERIFY_DIR)/final.v: $(BUILD_DIR)/final.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	$(call write_netlist,$<,$@) > $(VERIFY_DIR)/write_netlist.log 2>&1 || { tail -20 $(VERIFY_DIR)/write_netlist.log; exit 1; }
 	@grep '^write_netlist:' $(VERIFY_DIR)/write_netlist.log
 
-check-scan: $(VERIFY_DIR)/3_place.v
-	@$(call scan_shift,$<,$(VERIFY_DIR)/3_place)
+check-scan: $(VERIFY_DIR)/final.v
+	@$(call scan_shift,$<,$(VERIFY_DIR)/final)
 
 # Two bad netlists: a scan enable tied low in chain 5, which only the shift shows, and an open scan input in chain 9
 check-scan-rejects:
@@ -70,6 +70,100 @@ check-slvt-rejects:
 		echo "check-slvt-rejects: the SLVT-heavy placement passed"; exit 1; \
 	else echo "check-slvt-rejects: the SLVT-heavy placement was rejected, as it must be"; fi
 
-verify: check-reset-x check-scan check-slvt
+verify: check-reset-x check-scan check-slvt check-port-clock check-latency
 
-verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects
+verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects check-port-clock-rejects \
+	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects
+
+
+include tools/equivalence.mk
+
+NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(VERIFY_DIR)/3_place.v)
+EQUIVALENCE_JOB = $(basename $(notdir $(NETLIST)))
+PORT_CLOCK_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/4_cts.odb)
+PORT_INTERFACES := cmd_ fill_ out_ ring_
+PORT_CLOCK_MAX_SKEW ?=
+LATENCY_REPORT ?= build/signoff/function/report.json
+
+.PHONY: check-equivalence check-equivalence-rejects check-port-clock check-port-clock-rejects \
+	check-latency check-latency-rejects
+
+# Equivalence of a layout netlist with the RTL, scan held off
+# The scan outputs come off a copy of the netlist, as they came off the reference.
+check-equivalence: $(NETLIST) $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(EQUIVALENCE_DIR)/$(EQUIVALENCE_JOB)
+	@$(PYTHON) scripts/remove_ports.py --top $(DESIGN) --port scan_out $< \
+		$(EQUIVALENCE_DIR)/$(EQUIVALENCE_JOB)/netlist.v
+	@$(call prove_equivalent,$(EQUIVALENCE_JOB))
+
+# The gate before the first output data register complemented
+# The check must end with a difference (exit 1), because no answer (exit 2) would not show that it finds one.
+check-equivalence-rejects: $(NETLIST) $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(REJECT_DIR) $(EQUIVALENCE_DIR)/complement_gate
+	@$(PYTHON) tests/cases/equivalence/complement_gate.py $< $(REJECT_DIR)/complement_gate.v
+	@$(PYTHON) scripts/remove_ports.py --top $(DESIGN) --port scan_out $(REJECT_DIR)/complement_gate.v \
+		$(EQUIVALENCE_DIR)/complement_gate/netlist.v
+	@status=0; $(call prove_equivalent,complement_gate) || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "check-equivalence-rejects: the complemented gate passed"; exit 1; fi; \
+	if [ $$status -ne 1 ]; then echo "check-equivalence-rejects: exit $$status, not a difference"; exit 1; fi
+	@echo "check-equivalence-rejects: the complemented gate was rejected, as it must be"
+
+# Clock arrival and skew at the port registers of each interface, on a database with clock trees
+check-port-clock: $(PORT_CLOCK_DB)
+	@mkdir -p $(VERIFY_DIR)
+	@$(call port_clock_table,$<,$(VERIFY_DIR)/port_clock.csv,$(PORT_INTERFACES)) > $(VERIFY_DIR)/port_clock.log 2>&1 \
+		|| { tail -20 $(VERIFY_DIR)/port_clock.log; exit 1; }
+	@grep '^port_clock:' $(VERIFY_DIR)/port_clock.log
+	@$(PYTHON) scripts/check_port_clock.py $(VERIFY_DIR)/port_clock.csv --settings flow/settings.tcl \
+		$(addprefix --interface ,$(PORT_INTERFACES)) $(if $(PORT_CLOCK_MAX_SKEW),--max-skew $(PORT_CLOCK_MAX_SKEW))
+
+# A table whose output registers spread over 42.7 ps
+check-port-clock-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@if $(PYTHON) scripts/check_port_clock.py tests/cases/port_clock/wide_skew.csv --settings flow/settings.tcl \
+		$(addprefix --interface ,$(PORT_INTERFACES)) > $(REJECT_DIR)/port_clock.log 2>&1; then \
+		echo "check-port-clock-rejects: the wide skew passed"; exit 1; fi
+	@grep -E '^out_ .* FAIL$$' $(REJECT_DIR)/port_clock.log \
+		|| { echo "check-port-clock-rejects: out_ was not the interface to fail"; cat $(REJECT_DIR)/port_clock.log; exit 1; }
+	@echo "check-port-clock-rejects: the wide skew was rejected, as it must be"
+
+# Function runs of the sign-off command, which give the bench's figures
+build/signoff/function/report.json:
+	signoff run signoff/svh_top.toml --only lock,design,bench --out build/signoff/function
+
+# Command to first pixel: within the limit, and the same for every block
+check-latency: $(LATENCY_REPORT)
+	@$(PYTHON) scripts/check_latency.py $<
+
+# Two reports: every block a cycle late, and one block a cycle early
+check-latency-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@if $(PYTHON) scripts/check_latency.py tests/cases/latency/late.json > $(REJECT_DIR)/latency_late.log 2>&1; then \
+		echo "check-latency-rejects: the late report passed"; exit 1; fi
+	@grep 'over the limit' $(REJECT_DIR)/latency_late.log \
+		|| { echo "check-latency-rejects: the late report failed for another reason"; exit 1; }
+	@if $(PYTHON) scripts/check_latency.py tests/cases/latency/varying.json > $(REJECT_DIR)/latency_varying.log 2>&1; \
+		then echo "check-latency-rejects: the varying report passed"; exit 1; fi
+	@grep 'not the same for every block' $(REJECT_DIR)/latency_varying.log \
+		|| { echo "check-latency-rejects: the varying report failed for another reason"; exit 1; }
+	@echo "check-latency-rejects: both reports were rejected, as they must be"
+
+
+DUPLICATION_CASES := tests/cases/duplication
+
+.PHONY: check-duplication check-duplication-rejects
+
+# Copies in the placed design, each no worse than its register before
+check-duplication: $(BUILD_DIR)/3_place.odb
+	$(PYTHON) scripts/check_duplication.py $(BUILD_DIR)/reports/duplication.csv $(BUILD_DIR)/3_place.def
+
+# A list with a missing slack, a copy that is not placed and a copy that lost slack
+check-duplication-rejects:
+	@output=$$($(PYTHON) scripts/check_duplication.py $(DUPLICATION_CASES)/bad_list.csv $(DUPLICATION_CASES)/placed.def); \
+	status=$$?; echo "$$output"; \
+	if [ $$status -eq 0 ]; then echo "check-duplication-rejects: the bad list passed"; exit 1; fi; \
+	for fault in 'slack before or after missing' 'not in the placed design' 'is worse than'; do \
+		grep -q "FAIL .*$$fault" <<< "$$output" \
+			|| { echo "check-duplication-rejects: no failure for '$$fault'"; exit 1; }; \
+	done; \
+	echo "check-duplication-rejects: the bad list was rejected, as it must be"

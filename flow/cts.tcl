@@ -202,4 +202,4 @@ report_cells repair
 report_design_area
 
 # Save the design with its trees
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_1_cts.odb

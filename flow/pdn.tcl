@@ -18,16 +18,20 @@ foreach centre [list [expr {$bank_width / 2.0}] [expr {$column_pitch / 2.0}] [ex
         -offset [expr {$centre - $strap_pair / 2.0}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $via_max_columns
 
-# M8 rows over the macros
+# M5 columns and M8 rows over the macros
 # M8 runs parallel to the rails, and a strap over rows would cut off every rail of the other net beneath
-# it from M9. M8 therefore stays over the macros, where it collects their M4 pins.
+# it from M9. M8 therefore stays over the macros. Narrow M5 columns cross every M4 supply pin of a macro and
+# carry it to M8 through stacks of many cuts each, so no macro depends on a few single cuts.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x128} \
-    -orient {R0 MY} -halo $tap_row_halo
+    -orient {R0 MY} -halo $macro_grid_halo
+add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing $macro_m5_spacing -pitch $macro_m5_pitch \
+    -offset $macro_m5_offset
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch \
     -offset [expr {$m8_pitch / 2.0 - $strap_pair / 2.0}]
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $via_cut_pitch
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $via_cut_pitch
 
 pdngen

@@ -18,10 +18,14 @@ unset_case_analysis [get_ports scan_mode]
 # Keep room for pin access beside the widest multiplexers
 set_placement_padding -masters $padded_cells -left $padding_sites -right $padding_sites
 
-# Place globally, stitch the chains by location, and place again with them
+# Place globally, copy late flops with far loads, stitch the chains by location, and place again with them
 global_placement -timing_driven -routability_driven -density $place_density
+source [file dirname [info script]]/duplicate.tcl
 scan_stitch $scan_chains
 global_placement -timing_driven -routability_driven -incremental -density $place_density
+
+# Buffer every data port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
 estimate_parasitics -placement

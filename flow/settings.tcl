@@ -63,10 +63,20 @@ set rail_width 0.018
 set strap_width 1.6
 set strap_spacing 1.2
 set m8_pitch 10.8
+# Back-to-back banks stand 152 nm apart. With a wider halo the grids of neighbouring banks overlapped, and the
+# generator dropped every M4 to M8 via of VSS on two banks.
+set macro_grid_halo 0.05
 
 # Space the cuts of every supply via array 114 nm apart, because the generator's default pitch breaks the
 # V6 and V8 spacing rules.
 set via_cut_pitch 0.114
+# At most four cuts across a strap, so that the M7 landing of each rail's stack stays under M7's maximum
+# width of 640 nm.
+set via_max_columns 4
+set macro_m5_width 0.12
+set macro_m5_spacing 0.072
+set macro_m5_pitch 1.2
+set macro_m5_offset 0.3
 
 # Scan
 set scan_chains {core_clk 15 ring_clk 1}
@@ -87,6 +97,14 @@ set place_density 0.72
 set padded_cells {AO332x1_ASAP7_75t_R AO332x1_ASAP7_75t_L AO332x1_ASAP7_75t_SL}
 set padding_sites 1
 
+# Register duplication
+# A flop is copied when its slack after the first placement is under the skew that the clock tree may still
+# take from any path, and it drives more than 16 sinks or sinks spread so far that the wire loads it as much.
+set duplicate_slack_margin 30
+set duplicate_min_fanout 16
+set duplicate_min_span 50
+set duplicate_max_registers 64
+
 # Clock tree
 # The tree is estimated on M5, whose resistance is less than half the platform's clock wire figure.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -103,6 +121,7 @@ set setup_margin 5
 set route_setup_margin 15
 set eco_setup_margin 3
 set hold_margin 5
+set shift_sdc constraints/shift.sdc
 set repair_max_fanout 32
 set slvt_pattern *_ASAP7_75t_SL
 set slvt_limit 0.35
