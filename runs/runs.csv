@@ -1,2 +1,6 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 r01,d9ecb7a,detailed placement,-59.6,-125.6,,,,21296,78585,first full-size synthesis and placement; SS; ideal clocks; no timing repair
+r02,1cc2ba3 less its bank-phase fix,detailed route,,,,0,1382,,,first route; violations at lane-1 bank pins where vias landed on the pins beside the banks' M4 supply rails
+r03,1cc2ba3 less its padding and gap fixes,detailed route,,,,0,328,,,bank pins on one track phase; violations where AO332 sample muxes crowd one channel
+r04,1cc2ba3 less its gap and margin fixes,detailed route,-3.9,-14.0,5.9,0,3,,91451,AO332 padded; 3 violations between banks 8 nm apart; fill input setup miss after detailed route
+r05,1cc2ba3,ECO (final),23.6,0.0,1.5,0,0,22057,89175,banks opened to 152 nm; 15 ps repair margin at global route; extracted SS setup and FF hold

@@ -33,6 +33,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# Command bits that no beat uses
+# Bit 63 and bits 115 to 127 are reserved in the header and lie above y in a corner's upper half; bits 83 to 95
+# lie between x and y in a corner's upper half. Every beat ignores them, as the interface description states.
+[[allow]]
+what = "unread_input"
+names = ["cmd_tdata[63]", "cmd_tdata[83]", "cmd_tdata[84]", "cmd_tdata[85]", "cmd_tdata[86]", "cmd_tdata[87]", "cmd_tdata[88]", "cmd_tdata[89]", "cmd_tdata[90]", "cmd_tdata[91]", "cmd_tdata[92]", "cmd_tdata[93]", "cmd_tdata[94]", "cmd_tdata[95]", "cmd_tdata[115]", "cmd_tdata[116]", "cmd_tdata[117]", "cmd_tdata[118]", "cmd_tdata[119]", "cmd_tdata[120]", "cmd_tdata[121]", "cmd_tdata[122]", "cmd_tdata[123]", "cmd_tdata[124]", "cmd_tdata[125]", "cmd_tdata[126]", "cmd_tdata[127]"]
+reason = "reserved command bits, ignored in every beat"
+
 # Clock domain crossings
 # The reset pins enter plain two-flop synchronizers for assertion and release alike; scan mode bypasses them.
 [[crossing]]
