@@ -2,6 +2,7 @@
 """Test case generator"""
 
 import argparse
+import functools
 import random
 import shutil
 import sys
@@ -37,9 +38,12 @@ def mix(value):
 
 
 def source_pixel(camera, x, y):
-    """30-bit RGB of camera pixel (x, y): a smooth pattern, some texture and a few saturated spots."""
+    """30-bit RGB of camera pixel (x, y): a smooth pattern, some texture, a few saturated spots and a dim square."""
     if 7800 <= x < 8100 and 7800 <= y < 8100:
         return model.pack_rgb(1023, 1023, 1023)
+    tie_x, tie_y = x - TIE_ORIGIN[0], y - TIE_ORIGIN[1] - 64 * camera
+    if 0 <= tie_x < 32 and 0 <= tie_y < 32:
+        return tie_patch(camera)[tie_y][tie_x]
     noise = mix(camera * 0x9E3779B1 ^ x * 0x85EBCA6B ^ y * 0xC2B2AE35)
     if 7000 <= x < 7100 and 7000 <= y < 7100:
         return model.pack_rgb(noise & 3, (noise >> 2) & 1, 0)
@@ -54,7 +58,68 @@ def source_pixel(camera, x, y):
         ramp = (x * (3 + index) + y * (5 - 2 * index) + ((x >> 3) ^ (y >> 2)) * 7) % 600
         base = 180 + (ramp if ramp < 300 else 600 - ramp) + ((noise >> (6 * index)) & 63)
         values.append(min(1023, base * BRIGHTNESS[camera] // 1000 + (200 if (x >> 4) % 5 == 0 else 0)))
+    if 6400 <= x < 6600 and 6400 <= y < 6600:
+        values = [value // 6 for value in values]
     return model.pack_rgb(*values)
+
+
+# near-tie patches
+
+# Camera k's 32x32 patch at (2560, 5120 + 64 k) is read at a scale of two with a fraction of 1/64, so every
+# output pixel has four taps of its own with weights 3969, 63, 63 and 1. Cameras 0 and 2 are set so that each
+# pixel lands just above or below a rounding tie under the manual gains, and cameras 1 and 3 so that their sum with
+# camera 0 or 2 at an even blend does. An error in a low product bit then most likely turns the rounding of a pixel.
+TIE_ORIGIN = (2560, 5120)
+TIE_PARTNER = {1: 0, 3: 2}
+TIE_LIMIT = 3969 * 1023 + 3968
+TIE_UNIT_ONE = 1 << 26
+TIE_UNIT_TWO = 1 << 27
+
+
+def near_ties(gain, unit, base=0):
+    """Samples B, nearest first, for which base + B gain lies closest to a rounding tie of unit, below the clamp."""
+    found = []
+    for multiple in range(1, 1024):
+        tie = multiple * unit - unit // 2 - base
+        value = (tie + gain // 2) // gain
+        if 0 <= value <= TIE_LIMIT:
+            found.append((abs(value * gain - tie), value))
+    found.sort()
+    return [value for _distance, value in found]
+
+
+@functools.lru_cache(maxsize=None)
+def tie_ladder(gain):
+    return near_ties(gain, TIE_UNIT_ONE)
+
+
+@functools.lru_cache(maxsize=None)
+def tie_sample(camera, u, v):
+    """The three channels' samples B of pixel (u, v) in camera's patch."""
+    gains = MANUAL_GAINS[3 * camera:3 * camera + 3]
+    if camera not in TIE_PARTNER:
+        return tuple(tie_ladder(gain)[(16 * v + u) % 256] for gain in gains)
+    partner = TIE_PARTNER[camera]
+    partner_gains = MANUAL_GAINS[3 * partner:3 * partner + 3]
+    bases = [sample * gain for sample, gain in zip(tie_sample(partner, u, v), partner_gains)]
+    return tuple(near_ties(gain, TIE_UNIT_TWO, base)[0] for gain, base in zip(gains, bases))
+
+
+@functools.lru_cache(maxsize=None)
+def tie_patch(camera):
+    """Camera's patch as rows of 30-bit pixels, each output pixel's taps split from its samples."""
+    channels = [[[0] * 32 for _ in range(32)] for _ in range(3)]
+    for v in range(16):
+        for u in range(16):
+            for channel, sample in enumerate(tie_sample(camera, u, v)):
+                top_left, rest = divmod(sample, 3969)
+                upper, lower_right = divmod(rest, 63)
+                taps = channels[channel]
+                taps[2 * v][2 * u] = top_left
+                taps[2 * v][2 * u + 1] = upper - upper // 2
+                taps[2 * v + 1][2 * u] = upper // 2
+                taps[2 * v + 1][2 * u + 1] = lower_right
+    return [[model.pack_rgb(*(channels[channel][y][x] for channel in range(3))) for x in range(32)] for y in range(32)]
 
 
 # views: output position to 13.6 source position
@@ -220,6 +285,12 @@ class Case:
                 return result
         return None
 
+    def repeat_beat(self, which, count, data):
+        """Send one command beat with cmd_tlast count times, so each is a discarded command."""
+        self.thread(which).append(f"R {count} {data:032x}")
+        for _index in range(count):
+            assert self.model.command_beat(True, data) is None
+
     def dress(self, command):
         """Fill the fields that the block ignores with junk."""
         if not self.junk:
@@ -270,7 +341,7 @@ class Case:
         self.counts.setdefault("words_lane1", len(self.expect[1]))
         self.counts.setdefault("first_pixel_cycles", LATENCY)
         self.counts.setdefault("parity_errors", self.model.counters[REG_PARITY])
-        self.counts.setdefault("framing_errors", self.model.counters[REG_FRAMING])
+        self.counts.setdefault("framing_errors", self.model.discarded)
         self.counts.setdefault("solves", self.model.solves)
 
     def write(self, folder):
@@ -318,6 +389,10 @@ def single_block(view, block_x, block_y, camera_view, parity):
 
 MANUAL_GAINS = [0x4000, 0x3A8B, 0x4C0D, 0x5A00, 0x4400, 0x3007, 0x4103, 0x4000, 0x3F00, 0x7000, 0xFFF5, 0x4800]
 
+# Bits 12:0 are the complement of the workload's manual gains, so every low gain bit is seen set and clear in
+# manual mode. The largest gain becomes a small one rather than another that clamps every pixel.
+RING_GAINS = [gain ^ 0x1FFF if gain < 0x8000 else 0x2000 | (~gain & 0x1FFF) for gain in MANUAL_GAINS]
+
 # Gains of exactly 1.0 and one step either side of it. A dark tap pair read half way between its columns then
 # lands exactly on, just below or just above a rounding tie, so any error in a low product bit changes the output.
 EDGE_GAINS = [[0x4000, 0x3FFF, 0x4001][(camera + channel) % 3] for camera in range(4) for channel in range(3)]
@@ -332,6 +407,23 @@ def edge_blocks(parity):
     plans = []
     for lane in range(2):
         first, second = EDGE_VIEWS[2 * lane], EDGE_VIEWS[2 * lane + 1]
+        plans.append([
+            single_block(2 * lane, 0, 0, first, parity),
+            Command(view=2 * lane + 1, camera_a=first.camera, camera_b=second.camera, two_camera=True, parity=parity,
+                    weight=512, corners_a=first.corners(0, 0), corners_b=second.corners(0, 0)),
+        ])
+    return plans
+
+
+TIE_VIEWS = tuple(View(camera, at(TIE_ORIGIN[0], TIE_ORIGIN[1] + 64 * camera, 1, 1), ((2048, 0), (0, 2048)))
+                  for camera in range(4))
+
+
+def tie_blocks(parity):
+    """Near-tie blocks: camera 0 or 2 alone, then with camera 1 or 3 at an even blend, on each lane."""
+    plans = []
+    for lane in range(2):
+        first, second = TIE_VIEWS[2 * lane], TIE_VIEWS[2 * lane + 1]
         plans.append([
             single_block(2 * lane, 0, 0, first, parity),
             Command(view=2 * lane + 1, camera_a=first.camera, camera_b=second.camera, two_camera=True, parity=parity,
@@ -377,7 +469,7 @@ def run_interleaved(case, plans, tail_delay=240, marks=None):
 
 # runs
 
-def build_workload(seed, name="workload", per_lane=12, frame_split=6, manual=True):
+def build_workload(seed, name="workload", per_lane=12, frame_split=6, manual=True, ties=False):
     case = Case(name, seed)
     start = case.flag()
     case.wait_cleared()
@@ -397,6 +489,8 @@ def build_workload(seed, name="workload", per_lane=12, frame_split=6, manual=Tru
         case.lanes[lane].append(f"W {start}")
 
     if frame_split is None:
+        if ties:
+            plans = [plan + extra for plan, extra in zip(plans, tie_blocks(0))]
         run_interleaved(case, plans)
     else:
         # switch the manual gains to the edge set once both lanes have started frame 0
@@ -423,7 +517,7 @@ def build_workload(seed, name="workload", per_lane=12, frame_split=6, manual=Tru
 
 
 def build_backpressure(seed):
-    return build_workload(seed, "backpressure", per_lane=6, frame_split=None)
+    return build_workload(seed, "backpressure", per_lane=6, frame_split=None, ties=True)
 
 
 def build_reset_core(seed):
@@ -559,8 +653,19 @@ def build_errors(seed):
     assert case.model.counters[REG_FRAMING] == 4
     case.counts["corrected"] = 1
     case.counts["uncorrected"] = 1
+
+    # one-beat commands until the framing counter saturates, then a write clears it
+    case.signal("ring", 0)
+    case.repeat_beat(0, 0x10000 - case.model.counters[REG_FRAMING] + 2, beats[0])
+    case.signal(0, "ring")
+    case.ring_poll(REG_FRAMING, 0xFFFF, 0xFFFF)
+    case.ring_write(REG_FRAMING, 0)
+    case.ring_read(REG_FRAMING)
+    case.notes.append(f"{case.model.discarded} commands discarded")
     return case
 
+
+DIM_VIEW = View(2, at(6420, 6410, 13, 27), ((800, 10), (-10, 790)))
 
 SEAM_VIEWS = {
     0: (View(0, at(200, 200, 10, 20), ((600, 12), (-6, 610))),
@@ -659,29 +764,34 @@ def build_lane_disabled(seed):
 
 def build_ring(seed):
     case = Case("ring", seed)
-    rng = random.Random(seed)
 
-    # reset values, then the configuration for frame 0
+    # reset values, then the configuration for frame 0 with lane 1 alone
     for address in (REG_ID, REG_CONTROL, REG_LAMBDA, REG_FILTER, REG_MANUAL, REG_GAIN + 44):
         case.ring_read(address)
     case.ring_write(REG_LAMBDA, 0)
     case.ring_read(REG_LAMBDA)
-    case.ring_write(REG_LAMBDA, 0xFFFF0030)
-    case.ring_write(REG_FILTER, 0xFF060040)
-    gains = [rng.randrange(0x2000, 0x8000) for _ in range(12)]
-    for index, gain in enumerate(gains):
+    case.ring_write(REG_LAMBDA, 0xFFFF0001)
+    case.ring_write(REG_FILTER, 0xFFFFC040)
+    for index, gain in enumerate(RING_GAINS):
         case.ring_write(REG_MANUAL + 4 * index, gain)
-    case.ring_write(REG_CONTROL, 0b111)
-    case.signal("ring", 0, 1)
+    case.ring_write(REG_CONTROL, 0b101)
+    case.signal("ring", 1)
 
-    # frame 0 in manual mode
-    plans = frame_blocks(0, 2, [[0], [3]])
-    marks = {(0, 0): case.flag(), (1, 0): case.flag()}
+    # frame 0 in manual mode, over all four seams. Camera 2 sees a dim square on both its seams, so at the smallest
+    # lambda the sweeps pass gains above 2.0 before they settle.
+    plans = frame_blocks(0, 4, [[0], [2, 3, 0, 1]])
+    plans[0] = []
+    for index, command in enumerate(plans[1]):
+        if command.seam in (1, 2):
+            corners = DIM_VIEW.corners(index % 2, 0)
+            plans[1][index] = replace(command, **{"corners_b" if command.camera_b == 2 else "corners_a": corners})
+    marks = {(1, 0): case.flag()}
     run_interleaved(case, plans, marks=marks)
 
-    # every register while frame 0 runs
+    # every register while frame 0 runs, with memory 0 opened by lane 1
     case.wait_cleared()
-    case.ring_read(REG_STATUS, 0xFF21)
+    case.ring.append(f"W {marks[(1, 0)]}")
+    case.ring_read(REG_STATUS, 0xFF3F)
     case.ring_read(REG_LAMBDA, 0xFFFF)
     case.ring_read(REG_FILTER, 0xFFFFFF)
     case.ring_read(REG_CONTROL, 0b111)
@@ -703,17 +813,16 @@ def build_ring(seed):
     case.ring_read(0x028)
     case.ring_read(0x3FC)
 
-    # frame 1 with the applied gains, then the solve of frame 0
-    case.ring.append(f"W {marks[(0, 0)]}")
-    case.ring.append(f"W {marks[(1, 0)]}")
-    case.ring_write(REG_CONTROL, 0b110)
-    case.signal("ring", 0, 1)
-    plans = frame_blocks(1, 1, [[1], [2]])
-    marks = {(0, 0): case.flag(), (1, 0): case.flag()}
+    # frame 1 with the applied gains, then the solve of frame 0, which frees memory 0
+    case.ring_write(REG_CONTROL, 0b100)
+    case.signal("ring", 1)
+    plans = frame_blocks(1, 1, [[0], [2]])
+    plans[0] = []
+    marks = {(1, 0): case.flag()}
     run_interleaved(case, plans, marks=marks)
-    case.ring.append(f"W {marks[(0, 0)]}")
     case.ring.append(f"W {marks[(1, 0)]}")
     case.poll_solves(1)
+    case.ring_poll(REG_STATUS, case.model.status() & 0xFF3F, 0xFF3F)
     case.read_gains()
     return case
 

@@ -465,6 +465,7 @@ class Harmonizer:
         self.max_step = 0x0800
         self.inject = 0
         self.counters = {REG_PARITY: 0, REG_CORRECTED: 0, REG_UNCORRECTED: 0, REG_FRAMING: 0}
+        self.discarded = 0
         self.manual = [0x4000] * 12
         self.applied = [GAIN_ONE] * 12
         self.solves = 0
@@ -477,6 +478,10 @@ class Harmonizer:
 
     def count(self, address, amount=1):
         self.counters[address] = min(0xFFFF, self.counters[address] + amount)
+
+    def discard(self):
+        self.discarded += 1
+        self.count(REG_FRAMING)
 
     # registers
 
@@ -561,22 +566,22 @@ class Harmonizer:
         if len(self.command_beats) < 5:
             if last:
                 self.command_beats = []
-                self.count(REG_FRAMING)
+                self.discard()
             return None
         beats = self.command_beats
         self.command_beats = []
         if not last:
             self.dropping = True
-            self.count(REG_FRAMING)
+            self.discard()
             return None
         command = decode_command(beats)
         if not self.lane_enabled(command.lane):
-            self.count(REG_FRAMING)
+            self.discard()
             return None
         if command.two_camera and command.statistics:
             seam = command.seam
             if {command.camera_a, command.camera_b} != {seam, (seam + 1) % 4} or command.camera_a == command.camera_b:
-                self.count(REG_FRAMING)
+                self.discard()
                 return None
         return self.run_command(command)
 

@@ -12,6 +12,7 @@ module svh_tb;
   localparam int DRAIN_CYCLES = 3000;
   localparam int SETTLE_CYCLES = 64;
   localparam int REFUSAL_RING_CYCLES = 30;
+  localparam int SCAN_RING_CYCLES = 16;
   localparam logic [9:0] CONTROL_ADDRESS = 10'h004;
 
   // Ports
@@ -79,6 +80,7 @@ module svh_tb;
   bit backpressure;
   bit stall_before_accept;
   int random_state;
+  int junk_state;
 
   // Scripts by phase (0 alone or before the reset, 1 after it) and lane
   byte lane_op [2][2][$];
@@ -106,6 +108,7 @@ module svh_tb;
   int phase = 0;
   int lane_pc [2];
   int lane_wait [2];
+  int lane_repeats [2];
   bit lane_done [2];
   int cmd_owner = -1;
   int fill_owner = -1;
@@ -232,6 +235,18 @@ module svh_tb;
     return random_state & 32'h7fffffff;
   endfunction
 
+  // Idle stream lines carry junk from a generator of their own, so the scripts' random choices stay as they are
+  function automatic logic [255:0] junk();
+    logic [255:0] value;
+    for (int word = 0; word < 8; word++) begin
+      junk_state = junk_state ^ (junk_state << 13);
+      junk_state = junk_state ^ (junk_state >>> 17 & 32'h00007fff);
+      junk_state = junk_state ^ (junk_state << 5);
+      value[32 * word +: 32] = junk_state;
+    end
+    return value;
+  endfunction
+
   // Case files
   function automatic string path_of(int which, string file);
     if (!phased) return {case_folder, "/", file};
@@ -262,7 +277,7 @@ module svh_tb;
       fields = $sscanf(line, "%s", op);
       if (fields < 1 || op.len() == 0 || op.substr(0, 0) == "#") continue;
       case (op)
-        "C", "F": fields = $sscanf(line, "%s %d %h", op, number, value) - 1;
+        "C", "F", "R": fields = $sscanf(line, "%s %d %h", op, number, value) - 1;
         "S", "W", "N": fields = $sscanf(line, "%s %d", op, number) + 1;
         "E": fields = 3;
         default: fields = 0;
@@ -445,6 +460,7 @@ module svh_tb;
   task automatic core_reset_in_traffic();
     int delay;
     int hold;
+    int requests_before;
     wait (reset_armed);
     delay = next_random() % 8;
     hold = 4 + next_random() % 5;
@@ -472,13 +488,20 @@ module svh_tb;
     core_rst_n = 1'b1;
     phase_switch = 1'b1;
     $display("core reset released in scan mode at %0.3f ns", $realtime);
+
+    // Start the ring script while scan mode still holds, where the ring pin alone decides the ring reset
     repeat (4) @(posedge core_clk);
     #(period_ns * 0.3);
-    scan_mode = 1'b0;
     ring_phase = 1;
     ring_pc = 0;
     ring_wait = 0;
     ring_state = RING_RUN;
+    requests_before = ring_requests;
+    repeat (SCAN_RING_CYCLES) @(posedge ring_clk);
+    @(posedge core_clk);
+    #(period_ns * 0.3);
+    scan_mode = 1'b0;
+    $display("scan mode left at %0.3f ns, %0d ring requests sent in it", $realtime, ring_requests - requests_before);
   endtask
 
   task automatic ring_reset_in_traffic();
@@ -514,6 +537,8 @@ module svh_tb;
     verbose = $test$plusargs("verbose");
     random_state = 32'h2545f491 ^ (seed * 32'h9e3779b9);
     if (random_state == 0) random_state = 1;
+    junk_state = random_state ^ 32'h6b43a9b5;
+    if (junk_state == 0) junk_state = 1;
     for (int index = 0; index < 4; index++) void'(next_random());
     ring_reset_run = test_name == "reset_ring";
     backpressure = test_name == "backpressure";
@@ -536,6 +561,7 @@ module svh_tb;
       block_first[lane] = 1'b1;
       lane_pc[lane] = 0;
       lane_wait[lane] = 0;
+      lane_repeats[lane] = 0;
       lane_done[lane] = 1'b0;
       stall_state[lane] = 0;
       stall_armed[lane] = stall_every;
@@ -818,6 +844,7 @@ module svh_tb;
     for (int lane = 0; lane < 2; lane++) begin
       lane_pc[lane] = 0;
       lane_wait[lane] = 0;
+      lane_repeats[lane] = 0;
       lane_done[lane] = 1'b0;
       stall_state[lane] = 0;
       if (pre_words[lane] < expected[0][lane].size())
@@ -835,6 +862,7 @@ module svh_tb;
     byte op;
     int lane;
     bit owner_continues;
+    logic [255:0] idle_lines;
     if (start_cycle > 0 && !finished) begin
       if (phase_switch && phase == 0) switch_phase();
       if (ring_reset_run && reset_done && phase == 0 && lane_done[0] && lane_done[1]) begin
@@ -845,16 +873,25 @@ module svh_tb;
         end
       end
 
-      // Retire beats taken at the last edge
       // Retire beats taken at the last edge. A port stays with its lane until the unit's last beat.
+      // A repeated beat is a whole command each time, and its op retires after the last repeat.
       if (cmd_taken) begin
         lane = cmd_owner;
-        owner_continues = !lane_number[phase][lane][lane_pc[lane]][0];
-        if (!owner_continues && stall_state[lane] == 2) begin
-          if (core_cycle == stall_edge[lane]) stalls_exact++;
-          stall_state[lane] = 0;
+        if (current_op(lane) == "R") begin
+          owner_continues = 1'b0;
+          lane_repeats[lane]++;
+          if (lane_repeats[lane] >= lane_number[phase][lane][lane_pc[lane]]) begin
+            lane_repeats[lane] = 0;
+            lane_pc[lane]++;
+          end
+        end else begin
+          owner_continues = !lane_number[phase][lane][lane_pc[lane]][0];
+          if (!owner_continues && stall_state[lane] == 2) begin
+            if (core_cycle == stall_edge[lane]) stalls_exact++;
+            stall_state[lane] = 0;
+          end
+          lane_pc[lane]++;
         end
-        lane_pc[lane]++;
         if (!owner_continues) cmd_owner = -1;
         cmd_taken = 1'b0;
       end
@@ -871,14 +908,14 @@ module svh_tb;
 
       // Give up a port when its lane ends or blocks in the middle of a unit
       if (cmd_owner >= 0 && current_op(cmd_owner) inside {"E", "W", "F"}) cmd_owner = -1;
-      if (fill_owner >= 0 && current_op(fill_owner) inside {"E", "W", "C"}) fill_owner = -1;
+      if (fill_owner >= 0 && current_op(fill_owner) inside {"E", "W", "C", "R"}) fill_owner = -1;
       if (phased && !ring_reset_run && phase == 0 && !reset_armed && lane_done[0] && lane_done[1]) reset_armed = 1'b1;
 
       // Grant free ports in turn
       if (cmd_owner < 0) begin
         for (int turn = 1; turn <= 2; turn++) begin
           lane = (cmd_last_grant + turn) % 2;
-          if (cmd_owner < 0 && lane_wait[lane] == 0 && current_op(lane) == "C") begin
+          if (cmd_owner < 0 && lane_wait[lane] == 0 && current_op(lane) inside {"C", "R"}) begin
             cmd_owner = lane;
             cmd_last_grant = lane;
           end
@@ -907,15 +944,19 @@ module svh_tb;
         out_tready <= 1'b1;
       end
 
-      // Drive the command port
+      // Drive the command port, with junk on its lines while it is idle
+      idle_lines = junk();
       cmd_tvalid <= 1'b0;
-      if (cmd_owner >= 0 && lane_wait[cmd_owner] == 0 && current_op(cmd_owner) == "C") begin
+      cmd_tdata <= idle_lines[127:0];
+      cmd_tlast <= idle_lines[128];
+      if (cmd_owner >= 0 && lane_wait[cmd_owner] == 0 && current_op(cmd_owner) inside {"C", "R"}) begin
         lane = cmd_owner;
         cmd_tdata <= lane_data[phase][lane][lane_pc[lane]][127:0];
-        cmd_tlast <= lane_number[phase][lane][lane_pc[lane]][0];
+        cmd_tlast <= current_op(lane) == "R" || lane_number[phase][lane][lane_pc[lane]][0];
         cmd_tvalid <= 1'b1;
         // Hold the last beat until cmd_tready shows, stall the output in that cycle, then send it.
-        if (stall_before_accept && stall_armed[lane] && lane_number[phase][lane][lane_pc[lane]][0]) begin
+        if (stall_before_accept && stall_armed[lane] && current_op(lane) == "C"
+            && lane_number[phase][lane][lane_pc[lane]][0]) begin
           if (stall_state[lane] == 0) begin
             cmd_tvalid <= 1'b0;
             if (cmd_tready === 1'b1) begin
@@ -931,8 +972,11 @@ module svh_tb;
         end
       end
 
-      // Drive the fill port
+      // Drive the fill port, with junk on its lines while it is idle
+      idle_lines = junk();
       fill_tvalid <= 1'b0;
+      fill_tdata <= idle_lines;
+      fill_tlast <= idle_lines[129];
       if (fill_owner >= 0 && lane_wait[fill_owner] == 0 && current_op(fill_owner) == "F") begin
         lane = fill_owner;
         fill_tdata <= lane_data[phase][lane][lane_pc[lane]];
@@ -1205,6 +1249,7 @@ module svh_tb;
   endfunction
 
   always @(negedge ring_clk) begin
+    ring_in_data <= 32'(junk());
     if (ring_start && ring_rst_n && !ring_ignore && !finished) begin
       if (refusal_probe && !ring_data_pending) begin
         probe_id = issue_request("q", 0, '0, '0, -1);

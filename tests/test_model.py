@@ -176,6 +176,17 @@ def test_framing_errors():
     assert harmonizer.read(model.REG_FRAMING) == 3
 
 
+def test_framing_counter_saturates():
+    harmonizer = model.Harmonizer()
+    header = model.encode_command(identity_command(64, 96))[0]
+    for _index in range(0x10001):
+        assert harmonizer.command_beat(True, header) is None
+    assert harmonizer.read(model.REG_FRAMING) == 0xFFFF
+    assert harmonizer.discarded == 0x10001
+    harmonizer.write(model.REG_FRAMING, 0x1234)
+    assert harmonizer.read(model.REG_FRAMING) == 0
+
+
 def test_statistics_word_order():
     harmonizer = model.Harmonizer()
     harmonizer.memories[0][5] = model.secded_encode(model.pack_statistics([1, 2, 3, 4, 5, 6], True))
@@ -183,6 +194,30 @@ def test_statistics_word_order():
     assert status == "ok"
     assert [(data >> (20 * index)) & model.MASK20 for index in range(6)] == [4, 5, 6, 1, 2, 3]
     assert model.add_statistics(model.MASK20 - 1, 5) == model.MASK20
+
+
+def test_near_tie_patches():
+    # every output pixel of the camera 0 and camera 2 patches, and of their sums with cameras 1 and 3 at an even
+    # blend, lies within 2^12 of a rounding tie
+    for camera, partner in ((0, None), (2, None), (1, 0), (3, 2)):
+        view = gen_cases.TIE_VIEWS[camera]
+        window = {(x % 32, y % 32): model.store_pixel(gen_cases.source_pixel(camera, x, y))
+                  for x in range(gen_cases.TIE_ORIGIN[0], gen_cases.TIE_ORIGIN[0] + 32)
+                  for y in range(gen_cases.TIE_ORIGIN[1] + 64 * camera, gen_cases.TIE_ORIGIN[1] + 64 * camera + 32)}
+        rows = [[window[(x, y)] for x in range(32)] for y in range(32)]
+        gains = gen_cases.MANUAL_GAINS[3 * camera:3 * camera + 3]
+        for v in range(16):
+            for u in range(16):
+                values, failed = model.bilinear(rows, view.corners(0, 0), u, v)
+                assert not failed and tuple(values) == gen_cases.tie_sample(camera, u, v)
+                for channel in range(3):
+                    total = values[channel] * gains[channel]
+                    unit = 1 << 26
+                    if partner is not None:
+                        partner_gain = gen_cases.MANUAL_GAINS[3 * partner + channel]
+                        total += gen_cases.tie_sample(partner, u, v)[channel] * partner_gain
+                        unit = 1 << 27
+                    assert abs(total % unit - unit // 2) < 1 << 12
 
 
 def test_generator_is_deterministic(tmp_path):
