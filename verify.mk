@@ -5,7 +5,7 @@ REJECT_DIR := $(VERIFY_DIR)/rejects
 SCAN_SEED ?= 1
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MODELS := rtl/sim/ICGx1_ASAP7_75t_R.v rtl/sim/fakeram_256x128.v rtl/sim/fakeregfile_128x64.v
-VT_SHARE_INPUT = $(firstword $(wildcard $(BUILD_DIR)/final.def) $(BUILD_DIR)/3_place.def)
+VT_SHARE_INPUT = $(BUILD_DIR)/final.def
 
 .PHONY: check-reset-x check-reset-x-rejects check-scan check-scan-rejects check-slvt check-slvt-rejects \
 	verify verify-rejects
@@ -62,7 +62,7 @@ check-scan-rejects:
 	@echo "check-scan-rejects: both broken chains were rejected, as they must be"
 
 # SLVT share of the latest placed or routed design
-check-slvt:
+check-slvt: $(VT_SHARE_INPUT)
 	$(PYTHON) scripts/check_vt_share.py $(VT_SHARE_INPUT)
 
 check-slvt-rejects:
@@ -78,9 +78,9 @@ verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects chec
 
 include tools/equivalence.mk
 
-NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/final.v) $(VERIFY_DIR)/3_place.v)
+NETLIST ?= $(BUILD_DIR)/final.v
 EQUIVALENCE_JOB = $(basename $(notdir $(NETLIST)))
-PORT_CLOCK_DB ?= $(firstword $(wildcard $(BUILD_DIR)/final.odb) $(BUILD_DIR)/4_cts.odb)
+PORT_CLOCK_DB ?= $(BUILD_DIR)/final.odb
 PORT_INTERFACES := cmd_ fill_ out_ ring_
 PORT_CLOCK_MAX_SKEW ?=
 LATENCY_REPORT ?= build/signoff/function/report.json
