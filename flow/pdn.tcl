@@ -18,7 +18,7 @@ foreach centre [list [expr {$bank_width / 2.0}] [expr {$column_pitch / 2.0}] [ex
         -offset [expr {$centre - $strap_pair / 2.0}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $via_max_columns
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $via_max_cuts
 
 # M5 columns and M8 rows over the macros
 # M8 runs parallel to the rails, and a strap over rows would cut off every rail of the other net beneath
@@ -31,7 +31,7 @@ add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -spacing $macro_m5_
 add_pdn_stripe -grid macros -layer M8 -width $strap_width -spacing $strap_spacing -pitch $m8_pitch \
     -offset [expr {$m8_pitch / 2.0 - $strap_pair / 2.0}]
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $via_cut_pitch
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $via_cut_pitch -max_rows $via_max_cuts
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $via_cut_pitch
 
 pdngen

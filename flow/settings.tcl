@@ -70,9 +70,9 @@ set macro_grid_halo 0.05
 # Space the cuts of every supply via array 114 nm apart, because the generator's default pitch breaks the
 # V6 and V8 spacing rules.
 set via_cut_pitch 0.114
-# At most four cuts across a strap, so that the M7 landing of each rail's stack stays under M7's maximum
-# width of 640 nm.
-set via_max_columns 4
+# At most four cuts across a strap, so that the M6 and M7 landings of each supply stack stay under the
+# maximum width of 640 nm of those layers.
+set via_max_cuts 4
 set macro_m5_width 0.12
 set macro_m5_spacing 0.072
 set macro_m5_pitch 1.2
