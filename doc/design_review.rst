@@ -76,7 +76,8 @@ First review
      - The SRAMs have typical views only, so their 218 ps read is derated to 240 ps, leaving about 200 ps for skew.
      - minor
      - Budget 240 ps and hang the SRAM clock pins on the register tree.
-     - bank-to-tap paths at SS in the placement run record; clock tree work is open
+     - clock-tree stage (``make cts``): each SRAM clock pin is fed from a register-tree leaf through its own
+       buffer; sign-off timing at SS and FF (runs r05 and r06)
 
 Second review
 -------------

@@ -4,3 +4,5 @@ r02,1cc2ba3 less its bank-phase fix,detailed route,,,,0,1382,,,first route; viol
 r03,1cc2ba3 less its padding and gap fixes,detailed route,,,,0,328,,,bank pins on one track phase; violations where AO332 sample muxes crowd one channel
 r04,1cc2ba3 less its gap and margin fixes,detailed route,-3.9,-14.0,5.9,0,3,,91451,AO332 padded; 3 violations between banks 8 nm apart; fill input setup miss after detailed route
 r05,1cc2ba3,ECO (final),23.6,0.0,1.5,0,0,22057,89175,banks opened to 152 nm; 15 ps repair margin at global route; extracted SS setup and FF hold
+r06,1cc2ba3,whole sign-off,29.1,,-47.6,0,2479,,89175,SIGNOFF FAIL: 20 passed; structure grid macros lvs electrical slack(shift hold) drc(M7.W.2) ir(5.8%) record
+r07,85ba2c9,whole sign-off,19.7,0.0,5.6,0,102,14768,89714,SIGNOFF FAIL: 27 passed; drc M6.W.2 (102 markers in 69 of 345 windows); IR 1.88%
