@@ -14,3 +14,6 @@ write_netlist = env STAGE_DB=$(1) NETLIST=$(2) $(ROUTER) -threads $(VERIFY_THREA
 # Clock arrival at the port registers of a layout database: database, table, port prefixes
 port_clock_table = env STAGE_DB=$(1) PORT_CLOCK_TABLE=$(2) PORT_INTERFACES='$(3)' $(ROUTER) -threads $(VERIFY_THREADS) \
 	flow/port_clock.tcl
+
+# Supply pins and routed wires of a layout database: database
+check_connectivity = env STAGE_DB=$(1) $(ROUTER) -threads $(VERIFY_THREADS) scripts/check_connectivity.tcl
