@@ -70,10 +70,10 @@ check-slvt-rejects:
 		echo "check-slvt-rejects: the SLVT-heavy placement passed"; exit 1; \
 	else echo "check-slvt-rejects: the SLVT-heavy placement was rejected, as it must be"; fi
 
-verify: check-reset-x check-scan check-slvt check-port-clock check-latency
+verify: check-reset-x check-scan check-slvt check-port-clock check-latency check-connectivity
 
 verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects check-port-clock-rejects \
-	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects
+	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects
 
 
 include tools/equivalence.mk
@@ -167,3 +167,19 @@ check-duplication-rejects:
 			|| { echo "check-duplication-rejects: no failure for '$$fault'"; exit 1; }; \
 	done; \
 	echo "check-duplication-rejects: the bad list was rejected, as it must be"
+
+# Supply pins on no net and signal nets without wires in the final layout
+.PHONY: check-connectivity check-connectivity-rejects
+check-connectivity: $(BUILD_DIR)/final.odb
+	@mkdir -p $(VERIFY_DIR)
+	@$(call check_connectivity,$<) > $(VERIFY_DIR)/connectivity.log 2>&1; status=$$?; \
+	grep '^connectivity:' $(VERIFY_DIR)/connectivity.log | head -5; exit $$status
+
+# The placed design, which has no wires yet and cells added by repair with their supply pins still open
+check-connectivity-rejects: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(REJECT_DIR)
+	@if $(call check_connectivity,$<) > $(REJECT_DIR)/connectivity.log 2>&1; then \
+		echo "check-connectivity-rejects: the unrouted design passed"; exit 1; fi
+	@grep -q '^connectivity: FAIL' $(REJECT_DIR)/connectivity.log \
+		|| { echo "check-connectivity-rejects: failed for another reason"; tail -5 $(REJECT_DIR)/connectivity.log; exit 1; }
+	@echo "check-connectivity-rejects: the unrouted design was rejected, as it must be"

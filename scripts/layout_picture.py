@@ -24,9 +24,9 @@ print("picture: reading %s" % def_file)
 layout = db.Layout()
 layout.read(def_file, options)
 
-# Show the cell outlines, the upper signal layers and the top supply straps
-shown = {(235, 0): "#909090", (40, 0): "#3060ff", (50, 0): "#20a040", (60, 0): "#e08020", (70, 0): "#c03030",
-         (90, 0): "#8040c0"}
+# Show the cell and macro outlines, the top signal layer and the supply straps
+# The lower signal layers fill every pixel at this scale and hide the floorplan.
+shown = {(235, 0): "#a0a0a0", (70, 0): "#c03030", (80, 0): "#e08020", (90, 0): "#6040c0"}
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
