@@ -90,7 +90,7 @@ $(BUILD_DIR)/stamps/cts: $(BUILD_DIR)/3_place.odb FORCE
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/stamps/cts
 	$(call timed,4_cts,$(call layout,flow/cts.tcl))
-	@grep -E '^(cts|repair):|CTS-0901' $(BUILD_DIR)/logs/4_cts.log
+	@grep -E '^(cts|repair):' $(BUILD_DIR)/logs/4_cts.log
 	$(call timed,4_shift_hold,$(call layout,flow/shift_hold.tcl))
 	@grep -E '^shift' $(BUILD_DIR)/logs/4_shift_hold.log
 

@@ -9,10 +9,8 @@ r02: violations at the bank pins
 --------------------------------
 
 Detailed routing stopped with 1,382 violations, nearly all on M4 at the pin edges of lane 1's slot-0 banks
-(x = 122, 133, 150 and 162 um). The router's summary::
-
-    Violations left: 558 Metal Spacing on M4, 220 Lef58SpacingEndOfLine on M4, 182 Lef58EolKeepOut on M4, ...
-      29 at ( 149.94 105.17 ) - ( 150.18 106.49 ): pins or wires hemmed in by obstructions or supply wires
+(x = 122, 133, 150 and 162 um): 558 metal spacing, 220 end-of-line spacing, 182 end-of-line keep-out and 127
+corner spacing markers on M4, which the router put down to pins hemmed in by obstructions and supply wires.
 
 The banks' M4 supply rails stop 48 nm from the pin edge. Where an M5 track crossed a 24 nm pin, the router dropped
 a via straight onto the pin and its M4 enclosure came too near the rail. The banks had been placed on the site grid

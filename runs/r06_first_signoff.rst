@@ -34,7 +34,7 @@ Causes and fixes
 bits 83 to 95 of a corner's upper half). They are listed under ``[[allow]]`` with that reason.
 
 ``grid``, ``macros``, ``lvs``: the grid generator had dropped every M4 to M8 via of VSS on two banks of lane 1,
-slot 1 (PDN-0195 in the floorplan log). Back-to-back banks stand 152 nm apart, and the 0.5 um halo of the macro
+slot 1, as the generator warned in the floorplan log. Back-to-back banks stand 152 nm apart, and the 0.5 um halo of the macro
 grid made the grids of neighbouring banks overlap. The halo is now 50 nm, and the floorplan log has no dropped
 via.
 
