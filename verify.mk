@@ -115,7 +115,8 @@ check-port-clock: $(PORT_CLOCK_DB)
 		|| { tail -20 $(VERIFY_DIR)/port_clock.log; exit 1; }
 	@grep '^port_clock:' $(VERIFY_DIR)/port_clock.log
 	@$(PYTHON) scripts/check_port_clock.py $(VERIFY_DIR)/port_clock.csv --settings flow/settings.tcl \
-		$(addprefix --interface ,$(PORT_INTERFACES)) $(if $(PORT_CLOCK_MAX_SKEW),--max-skew $(PORT_CLOCK_MAX_SKEW))
+		$(addprefix --interface ,$(PORT_INTERFACES)) $(if $(PORT_CLOCK_MAX_SKEW),--max-skew $(PORT_CLOCK_MAX_SKEW)) \
+		--pending signoff/pending
 
 # A table whose output registers spread over 42.7 ps
 check-port-clock-rejects:

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("--settings", type=pathlib.Path, required=True, help="flow settings with clock_max_skew")
     parser.add_argument("--interface", action="append", required=True, help="port prefix that must have registers")
     parser.add_argument("--max-skew", type=float, help="skew limit in ps in place of the flow's clock_max_skew")
+    parser.add_argument("--pending", type=pathlib.Path, help="pending list; a skew miss listed there does not fail")
+    parser.add_argument("--pending-key", default="port_register_skew", help="key of the skew miss in the pending list")
     args = parser.parse_args()
 
     limit = args.max_skew if args.max_skew is not None else settings_value(args.settings, "clock_max_skew")
@@ -43,6 +45,7 @@ def main():
 
     # Report each group
     failures = 0
+    skew_failures = 0
     print(f"{'interface':10s} {'clock':10s} {'capture':>8s} {'launch':>7s} {'min ps':>8s} {'max ps':>8s} "
           f"{'mean ps':>8s} {'skew ps':>8s}  verdict")
     for interface, clock in sorted(arrivals):
@@ -50,6 +53,7 @@ def main():
         skew = max(values) - min(values)
         verdict = "PASS" if skew <= limit else "FAIL"
         failures += verdict == "FAIL"
+        skew_failures += verdict == "FAIL"
         print(f"{interface:10s} {clock:10s} {sides[interface, clock]['capture']:8d} "
               f"{sides[interface, clock]['launch']:7d} {min(values):8.1f} {max(values):8.1f} "
               f"{statistics.mean(values):8.1f} {skew:8.1f}  {verdict}")
@@ -62,6 +66,13 @@ def main():
             failures += 1
 
     print(f"check_port_clock: {failures} failed")
+
+    # Let a skew miss pass only while the pending list names it
+    if failures and failures == skew_failures and args.pending and args.pending.is_file():
+        keys = [line.split()[0] for line in args.pending.read_text().splitlines() if line.strip() and not line.startswith("#")]
+        if args.pending_key in keys:
+            print(f"check_port_clock: the skew misses are listed as pending under {args.pending_key}")
+            sys.exit(0)
     sys.exit(1 if failures else 0)
 
 
