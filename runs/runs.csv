@@ -6,3 +6,4 @@ r04,1cc2ba3 less its gap and margin fixes,detailed route,-3.9,-14.0,5.9,0,3,,914
 r05,1cc2ba3,ECO (final),23.6,0.0,1.5,0,0,22057,89175,banks opened to 152 nm; 15 ps repair margin at global route; extracted SS setup and FF hold
 r06,1cc2ba3,whole sign-off,29.1,,-47.6,0,2479,,89175,SIGNOFF FAIL: 20 passed; structure grid macros lvs electrical slack(shift hold) drc(M7.W.2) ir(5.8%) record
 r07,85ba2c9,whole sign-off,19.7,0.0,5.6,0,102,14768,89714,SIGNOFF FAIL: 27 passed; drc M6.W.2 (102 markers in 69 of 345 windows); IR 1.88%
+r08,97ebafc,whole sign-off,19.1,0.0,6.6,0,0,14669,90310,SIGNOFF PASS: 28 passed; IR 2.15%; own port-register skew check 33.2 ps over the 30 ps bound (pending)
