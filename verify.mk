@@ -73,7 +73,7 @@ check-slvt-rejects:
 verify: check-reset-x check-scan check-slvt check-port-clock check-latency check-connectivity
 
 verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects check-port-clock-rejects \
-	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects
+	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects check-clones-rejects
 
 
 include tools/equivalence.mk
@@ -85,14 +85,17 @@ PORT_INTERFACES := cmd_ fill_ out_ ring_
 PORT_CLOCK_MAX_SKEW ?=
 LATENCY_REPORT ?= build/signoff/function/report.json
 
-.PHONY: check-equivalence check-equivalence-rejects check-port-clock check-port-clock-rejects \
+.PHONY: check-equivalence check-equivalence-rejects check-clones-rejects check-port-clock check-port-clock-rejects \
 	check-latency check-latency-rejects
 
 # Equivalence of a layout netlist with the RTL, scan held off
-# The scan outputs come off a copy of the netlist, as they came off the reference.
+# The scan outputs come off a copy of the netlist, as they came off the reference. Registers that placement
+# duplicated are merged back into their originals once their inputs are seen to come from the same nets: the
+# checker cannot relate a copy that powers up apart from its original, and gave no answer in 20 minutes.
 check-equivalence: $(NETLIST) $(BUILD_DIR)/1_synth.v
-	@mkdir -p $(EQUIVALENCE_DIR)/$(EQUIVALENCE_JOB)
-	@$(PYTHON) scripts/remove_ports.py --top $(DESIGN) --port scan_out $< \
+	@mkdir -p $(EQUIVALENCE_DIR)/$(EQUIVALENCE_JOB) $(VERIFY_DIR)
+	@$(PYTHON) scripts/remove_ports.py --top $(DESIGN) --port scan_out $< $(VERIFY_DIR)/$(EQUIVALENCE_JOB)_no_scan_out.v
+	@$(PYTHON) scripts/merge_clones.py $(VERIFY_DIR)/$(EQUIVALENCE_JOB)_no_scan_out.v \
 		$(EQUIVALENCE_DIR)/$(EQUIVALENCE_JOB)/netlist.v
 	@$(call prove_equivalent,$(EQUIVALENCE_JOB))
 
@@ -102,11 +105,22 @@ check-equivalence-rejects: $(NETLIST) $(BUILD_DIR)/1_synth.v
 	@mkdir -p $(REJECT_DIR) $(EQUIVALENCE_DIR)/complement_gate
 	@$(PYTHON) tests/cases/equivalence/complement_gate.py $< $(REJECT_DIR)/complement_gate.v
 	@$(PYTHON) scripts/remove_ports.py --top $(DESIGN) --port scan_out $(REJECT_DIR)/complement_gate.v \
+		$(REJECT_DIR)/complement_gate_no_scan_out.v
+	@$(PYTHON) scripts/merge_clones.py $(REJECT_DIR)/complement_gate_no_scan_out.v \
 		$(EQUIVALENCE_DIR)/complement_gate/netlist.v
 	@status=0; $(call prove_equivalent,complement_gate) || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "check-equivalence-rejects: the complemented gate passed"; exit 1; fi; \
 	if [ $$status -ne 1 ]; then echo "check-equivalence-rejects: exit $$status, not a difference"; exit 1; fi
 	@echo "check-equivalence-rejects: the complemented gate was rejected, as it must be"
+
+# A copy fed from another net than its original
+check-clones-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@if $(PYTHON) scripts/merge_clones.py tests/cases/equivalence/clone_mismatch.v $(REJECT_DIR)/clone_mismatch.v \
+		> $(REJECT_DIR)/clone_mismatch.log 2>&1; then echo "check-clones-rejects: the mismatched copy passed"; exit 1; fi
+	@grep -q 'FAIL bad_reg_dup1: D from b against a' $(REJECT_DIR)/clone_mismatch.log \
+		|| { echo "check-clones-rejects: failed for another reason"; cat $(REJECT_DIR)/clone_mismatch.log; exit 1; }
+	@echo "check-clones-rejects: the mismatched copy was rejected, as it must be"
 
 # Clock arrival and skew at the port registers of each interface, on a database with clock trees
 check-port-clock: $(PORT_CLOCK_DB)
