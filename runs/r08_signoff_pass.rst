@@ -28,7 +28,9 @@ SLVT share                     21.8%          8.5%
 =============================  =============  =============
 
 The four-row limit on the macro grid's stacks removed the M6 markers, and the drop rose from 1.88% to 2.15%, still
-within the 3% limit. The deck ran on 69 of the die's 345 windows, so the other windows were not checked.
+within the 3% limit. The deck ran on 69 of the die's 345 windows. Two more draws on the same layout,
+``signoff run signoff/svh_top.toml --only drc --seed 2`` and ``--seed 3``, were clean as well; windows outside the
+three draws were not checked.
 
 The project's own check of the port registers (``make check-port-clock``) reads 33.2 ps of skew at ``out_`` and
 32.2 ps at ``fill_`` on this layout, over the 30 ps that the flow gives the clock tree as its bound, while sign-off's
