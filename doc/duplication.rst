@@ -80,8 +80,8 @@ in its rows, and passes only when the check fails on each of them.
 Copied registers
 ----------------
 
-The list below is from the flow of commit 85ba2c9 (``make route NUM_CORES=8``, eight threads). The slacks are those
-of the duplication step, in ps, before and after the copy.
+The list below is from the flow of commit 97ebafc (``make route NUM_CORES=8``, eight threads), the layout that
+sign-off run r08 passed. The slacks are those of the duplication step, in ps, before and after the copy.
 
 .. list-table::
    :header-rows: 1
@@ -92,34 +92,20 @@ of the duplication step, in ps, before and after the copy.
      - fan-out
      - slack at ``QN``
      - slack at ``D`` and ``QN``
-   * - ``g_lane[0].u_lane.u_datapath.u_bilinear_b.g_channel[1].sample_9[12]$_DFFE_PP_``
-     - fanout
-     - 17 to 8 + 9
-     - 16.9 to 39.5
-     - 16.9 to 39.5
    * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[12]$_DFFE_PP_``
      - fanout
-     - 17 to 5 + 12
-     - 25.9 to 55.2
-     - 25.9 to 55.2
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[14]$_DFFE_PP_``
+     - 17 to 9 + 8
+     - 28.8 to 47.6
+     - 28.8 to 47.6
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[150]$_DFFE_PP_``
      - fanout
-     - 17 to 5 + 12
-     - 27.7 to 60.8
-     - 27.7 to 60.8
-   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[157]$_DFFE_PP_``
-     - fanout
-     - 18 to 7 + 11
-     - 28.4 to 48.0
-     - 28.4 to 48.0
-   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[186]$_DFFE_PP_``
-     - fanout
-     - 24 to 14 + 10
-     - 29.0 to 47.4
-     - 29.0 to 47.4
+     - 24 to 12 + 12
+     - 29.2 to 56.0
+     - 29.2 to 56.0
 
-The four ``sample_9`` and ``stage_gains_b`` registers of this run hold bilinear sums and camera-B gain bits at the
-sample stage, and drive partial products of the gain multipliers.
+Both registers are at the sample stage of lane 1: a bilinear sum of camera A and a gain bit of camera B, and both
+drive partial products of the gain multipliers. The flow of commit 85ba2c9, before the macro grid's M5 columns,
+chose five registers of the same kinds.
 
 An earlier run of the step, on the placement flow before the bank pins were phased to the tracks and the sample
 multiplexers were padded (four threads), chose four registers, among them ``g_lane[0].u_lane.position[89]``. The

@@ -306,7 +306,7 @@ Temporal filter
 
 For every camera and channel, the applied gain h moves toward the solution g:
 
-    d = g - h,  step = min(((|d| (fraction + 1)) >> 8), max_step),  h = h + sign(d) step
+    d = g - h,  step = min(((abs(d) (fraction + 1)) >> 8), max_step),  h = h + sign(d) step
 
 where fraction (8 bits) and max_step (16 bits, Q2.14) are registers. The applied gains are 1.0 after a core reset.
 
