@@ -80,3 +80,8 @@ max = 22
 figure = "first_pixel_cycles_spread"
 value = "bench_first_pixel_cycles_max - bench_first_pixel_cycles_min"
 max = 0
+
+# Outline fixed at RTL freeze: 227.286 x 142.560 um, from the 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32402
