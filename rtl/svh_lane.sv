@@ -412,7 +412,8 @@ module svh_lane #(
             store_words[write_pointer] <= entry_word;
         end
         if (store_read) begin
-            head_word <= store_words[read_pointer];
+            // The pointers wrap at STORE_LAST, so the zero word for a pointer past the store is never taken
+            head_word <= (read_pointer <= STORE_LAST) ? store_words[read_pointer] : 32'd0;
         end else if (head_load && entry_valid) begin
             head_word <= entry_word;
         end

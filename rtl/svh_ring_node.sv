@@ -82,7 +82,15 @@ module svh_ring_node #(
     logic       channel_free;
 
     assign launch = request_header && stage_valid[1];
-    assign channel_free = !req[turn] && !ack_seen[turn];
+    // Channel 3 does not exist: turn counts 0 to 2, and an index of 3 reads as a busy channel
+    always_comb begin
+        case (turn)
+            2'd0: channel_free = !req[0] && !ack_seen[0];
+            2'd1: channel_free = !req[1] && !ack_seen[1];
+            2'd2: channel_free = !req[2] && !ack_seen[2];
+            default: channel_free = 1'b0;
+        endcase
+    end
 
     always_ff @(posedge ring_clk) begin
         if (rst)
@@ -121,6 +129,7 @@ module svh_ring_node #(
     logic       answer_now;
     logic [1:0] answer_channel;
     logic       answer_done;
+    logic       answer_seen;
     logic [1:0] answer_status;
     logic       answer_read;
     logic       replace_data;
@@ -128,7 +137,19 @@ module svh_ring_node #(
 
     assign answer_now = tag_answer[STAGES];
     assign answer_channel = tag_channel[STAGES];
-    assign answer_done = tag_channel_valid[STAGES] && ack_seen[answer_channel];
+    logic [31:0] answer_word;
+
+    // A channel tag of 3 is never launched; it reads as not acknowledged, with a zero word
+    always_comb begin
+        case (answer_channel)
+            2'd0: begin answer_seen = ack_seen[0]; answer_word = ack_data[31:0]; end
+            2'd1: begin answer_seen = ack_seen[1]; answer_word = ack_data[63:32]; end
+            2'd2: begin answer_seen = ack_seen[2]; answer_word = ack_data[95:64]; end
+            default: begin answer_seen = 1'b0; answer_word = 32'd0; end
+        endcase
+    end
+
+    assign answer_done = tag_channel_valid[STAGES] && answer_seen;
     assign answer_status = answer_done ? STATUS_DONE : STATUS_NOT_AVAILABLE;
     assign answer_read = !stage_data[STAGES][25];
 
@@ -152,7 +173,7 @@ module svh_ring_node #(
 
     always_ff @(posedge ring_clk) begin
         if (answer_now && answer_read)
-            answer_data <= answer_done ? ack_data[32*answer_channel +: 32] : 32'd0;
+            answer_data <= answer_done ? answer_word : 32'd0;
     end
 
     // Output register
