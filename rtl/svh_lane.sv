@@ -122,6 +122,7 @@ module svh_lane #(
     logic [31:0] store_words [STORE_DEPTH];
     logic [QUEUE_INDEX_WIDTH-1:0] write_pointer;
     logic [QUEUE_INDEX_WIDTH-1:0] read_pointer;
+    logic [QUEUE_INDEX_WIDTH-1:0] read_index;
     logic [QUEUE_INDEX_WIDTH-1:0] stored;
     logic head_load;
     logic store_read;
@@ -407,13 +408,17 @@ module svh_lane #(
     assign store_write = entry_valid & ~(head_load & (stored == '0));
     assign issue_idle_next = ~start & ~row_setup & ~(issue_active & ~(advance & last_pixel));
 
+    // Clamp the read index to the store
+    // The pointers wrap at STORE_LAST, so the clamp never acts; it keeps the read inside the array without a
+    // word of its own, which would put the select of the queue head behind the store's read multiplexer.
+    assign read_index = (read_pointer > STORE_LAST) ? STORE_LAST : read_pointer;
+
     always_ff @(posedge pipeline_clk) begin
         if (store_write) begin
             store_words[write_pointer] <= entry_word;
         end
         if (store_read) begin
-            // The pointers wrap at STORE_LAST, so the zero word for a pointer past the store is never taken
-            head_word <= (read_pointer <= STORE_LAST) ? store_words[read_pointer] : 32'd0;
+            head_word <= store_words[read_index];
         end else if (head_load && entry_valid) begin
             head_word <= entry_word;
         end
