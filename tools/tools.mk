@@ -27,8 +27,9 @@ synthesize = bash -c 'rm -rf $(EQUIVALENCE_INPUTS) && mkdir -p $(EQUIVALENCE_INP
 	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(4) $(LANES) $(NUM_CORES) $(EQUIVALENCE_INPUTS) && \
 	$(call write_reference,$(1))'
 
-# Run a layout script
-layout = $(ROUTER) -threads $(NUM_CORES) $(1)
+# Run a layout script, with the repair settings of the router's optimizer for the scripts that read them
+REPAIR_HOOK = tools/hooks/repair.tcl
+layout = env REPAIR_HOOK=$(REPAIR_HOOK) $(ROUTER) -threads $(NUM_CORES) $(1)
 
 # Summary lines of a synthesis log: cell count, area and the clock estimate
 synthesis_summary = grep -E 'FLOW-040|^area' $(1)
