@@ -24,6 +24,9 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $rc_rules
+    set spef [file rootname $table_file].spef
+    write_spef $spef
+    read_spef $spef
     set parasitics extracted
 } else {
     estimate_parasitics -placement

@@ -114,12 +114,22 @@ set min_clock_layer M4
 set clock_max_skew 30
 set clock_max_slew 55
 
+# Clock skew at the port registers
+# Each port interface's registers are held within the target at the slow corner after routing, well inside the
+# tree's skew bound, since port delays count from the registers' mean clock arrival. The leaves that clock them
+# are tuned by swapping the flavour of their drivers, a few ps a step.
+set port_interfaces {cmd_ fill_ out_ ring_}
+set port_clock_target 20
+set port_clock_swaps 40
+set port_clock_leaves 6
+
 # Timing repair
 # The fan-out limit binds the flow's repairs only, so scan_en and the resets get buffer trees.
 set setup_margin 5
 # Detailed routing took 11 ps from the worst setup slack of global routing, so repair there aims higher.
 set route_setup_margin 15
 set eco_setup_margin 3
+set eco_rounds 3
 set hold_margin 5
 set shift_sdc constraints/shift.sdc
 set repair_max_fanout 32
