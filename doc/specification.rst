@@ -403,7 +403,8 @@ tile banks         one row under the north edge, 4.32 um below the core's top, i
 statistics SRAMs   upright at the south edge, one on each side of the lane boundary, 20 um apart. The statistics
                    unit and the solver sit between and above them.
 pins               ``cmd_`` and ``fill_`` on the north edge above the bank row, ``out_`` on the east edge,
-                   ``ring_`` on the west edge, clocks, resets and scan on the south edge. Pins are on M4 and M5.
+                   ``ring_`` on the west edge with ``ring_clk`` and ``ring_rst_n``, and ``core_clk``,
+                   ``core_rst_n`` and scan on the south edge. Pins are on M4 and M5.
 power grid         M1 and M2 rails; on M9, three strap pairs per bank column (over each bank and over the
                    channel); on M8, straps over the macros that collect their M4 supply pins. The M9 straps are
                    the block's supply pins. Signals route on M2 to M7.
@@ -416,12 +417,20 @@ and the two halves carry equal logic.
 Clock tree
 ~~~~~~~~~~
 
-``core_clk`` and ``ring_clk`` each have a buffered tree from their south-edge pin, built on M5 and above with a skew
-bound of 30 ps. The SRAM clock pins are taken off the clock before the tree is built and put back on leaves of the
+``core_clk`` and ``ring_clk`` each have a buffered tree from their pin (south and west edge), built on M5 and above
+with a skew bound of 30 ps. The SRAM clock pins are taken off the clock before the tree is built and put back on leaves of the
 register tree, each through a buffer of its own placed at the macro's pin edge, so that each SRAM is clocked near the
 mean arrival of the registers that it talks to. ``scan_en`` and the resets get buffer trees of their own in timing
 repair. Setup and hold are repaired at the slow and fast corners together, after the constraints are read again with
 the clock marked as built.
+
+Port delays count from the mean clock arrival of the registers, so the registers behind one interface must see
+nearly one clock. Routing spreads the leaves further than the tree's wire estimate shows, so the ECO stage measures
+each interface's registers on the extracted wires and, where they spread over more than 20 ps at the slow corner,
+swaps the threshold-voltage flavour of the leaf driver (clock buffer or clock gate) of the earliest registers to a
+slower one or that of the latest to a faster one. A swap keeps the cell's outline and pins, so no wire changes, and
+each step moves a leaf by a few ps. A swap is kept only where the widest spread narrows and the leaf's slew stays
+within 55 ps. ``make check-port-clock`` then reads the spread on the final layout against the 30 ps bound.
 
 RTL freeze
 ~~~~~~~~~~
@@ -429,3 +438,19 @@ RTL freeze
 The RTL is frozen at the first commit whose full flow reached detailed routing with this outline (the README names
 it). From then on the outline above is fixed, and an RTL change needs a reason from a timing or sign-off report, a
 review finding or a failing test.
+
+Changes after the freeze:
+
+=======  ====================================================  ==============================================
+commit   change                                                reason
+=======  ====================================================  ==============================================
+9ff18ce  The ring node's channel index of 3 reads as a busy,   The equivalence job had to take an x of the
+         unacknowledged channel with a zero word, and a queue  RTL as free, because these three unreachable
+         pointer past the store reads a zero word.             indexes read past their arrays.
+cd207b0  The queue read index is clamped to the store in       After routing, the path from ``out_tready`` to
+         place of the zero word.                               ``head_word`` had grown to 13 cells and missed
+                                                               setup by 0.6 ps (run r09).
+=======  ====================================================  ==============================================
+
+Neither change is visible at the ports, since the indexes cannot reach past their arrays in operation. The
+equivalence job now runs with an x of the RTL matched by nothing, and passes.
