@@ -110,7 +110,7 @@ $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb FORCE
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/eco
 	$(call timed,6_eco,$(call layout,flow/eco.tcl))
-	@grep -E '^(routed|eco|final):' $(BUILD_DIR)/logs/6_eco.log
+	@grep -E '^(routed|skew|eco|final):' $(BUILD_DIR)/logs/6_eco.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
@@ -138,15 +138,97 @@ doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
 
 picture: doc/layout.png
 
-# Hand-off views: abstract, timing models at three corners, parasitics and constraints
+# Floorplan picture for the README, from the final DEF of a build folder
+FLOORPLAN_BUILD ?= $(BUILD_DIR)
+PYTHON_EXE ?= $(PYTHON)
+doc/floorplan.png: $(FLOORPLAN_BUILD)/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_BUILD) --out $@ --platform $(FLOW_HOME)/platforms/asap7
+
+floorplan-picture: doc/floorplan.png
+
+.PHONY: floorplan-picture
+
+# Hand-off views of the final layout
+# Each timing model is written in a session of its own mode and corner. The functional session at SS also writes
+# the parasitics, the functional constraints and the layout tool's abstract, and the shift session at SS the
+# shift constraints.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_SCRATCH := $(BUILD_DIR)/views_scratch
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+VIEW_FILES := $(VIEW_MODELS) $(VIEW_MODELS:.lib=_clocks.csv) $(VIEWS_DIR)/duplication.csv \
+	$(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _scan.json)
+ABSTRACT_EDGE := 0.2
+# Kit library of the budgets' driver cell (BUFx4_ASAP7_75t_R) at each corner
+VIEW_DRIVER_LIBS := $(foreach corner,$(VIEW_CORNERS),$(corner)=$(firstword $(sort \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(corner)_nldm_*.lib*))))
+
+.PHONY: check-views
+
 $(BUILD_DIR)/stamps/views: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC),)
+	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC) constraints/shift.sdc,)
 
-$(BUILD_DIR)/views/$(DESIGN)_%.lib: $(BUILD_DIR)/stamps/views
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(BUILD_DIR)/stamps/views
 	@mkdir -p $(@D)
-	$(call timed,8_views_$*,env VIEW_CORNER=$* $(call layout,flow/views.tcl))
+	$(call timed,8_views_shift_$*,env VIEW_MODE=shift VIEW_CORNER=$* $(call layout,flow/views.tcl))
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(DESIGN)_$(corner).lib)
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/stamps/views
+	@mkdir -p $(@D)
+	$(call timed,8_views_func_$*,env VIEW_MODE=func VIEW_CORNER=$* $(call layout,flow/views.tcl))
+
+$(VIEW_MODELS:.lib=_clocks.csv): %_clocks.csv: %.lib
+
+$(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEW_SCRATCH)/abstract.lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN)_shift_SS.lib
+
+# Abstract with the supply straps as pins
+$(BUILD_DIR)/stamps/abstract: FORCE
+	$(call stamp,scripts/abstract_lef.py flow/settings.tcl,ABSTRACT_EDGE=$(ABSTRACT_EDGE))
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SCRATCH)/abstract.lef $(BUILD_DIR)/final.def $(BUILD_DIR)/stamps/abstract
+	$(call timed,8_views_lef,$(PYTHON) scripts/abstract_lef.py --abstract $< --def $(BUILD_DIR)/final.def \
+		--settings flow/settings.tcl --edge $(ABSTRACT_EDGE) --out $@)
+	@grep '^abstract: wrote' $(BUILD_DIR)/logs/8_views_lef.log
+
+# Scan chains, shift clocks and held controls
+$(VIEWS_DIR)/$(DESIGN)_scan.json: $(BUILD_DIR)/final.v scripts/scan_description.py scripts/scan_chains.py \
+		constraints/shift.sdc $(FLOW_SDC)
+	@mkdir -p $(@D)
+	$(call timed,8_views_scan,$(PYTHON) scripts/scan_description.py $< --design $(DESIGN) \
+		--shift-sdc constraints/shift.sdc --func-sdc $(FLOW_SDC) --out $@)
+	@tail -1 $(BUILD_DIR)/logs/8_views_scan.log
+
+# Layout, netlist and duplication list as the flow wrote them
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/duplication.csv: $(BUILD_DIR)/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD_DIR)/reports/duplication.csv $@
+
+# Manifest with the commit of the tree
+# The stamps rebuild the final layout whenever an input of the flow changes, so the flow inputs of this
+# commit are those of the run. Files that no view rule writes are removed first, so that no view of an
+# earlier layout is handed off with these.
+$(VIEWS_DIR)/manifest.txt: $(VIEW_FILES)
+	@cd $(VIEWS_DIR) && for file in *; do \
+		case " $(notdir $(VIEW_FILES) $@) " in *" $$file "*) ;; *) rm -v "$$file" ;; esac; done
+	@{ echo "# Hand-off views of $(DESIGN)"; \
+	echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo -dirty)"; \
+	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEW_FILES)); } > $@
+	@grep '^commit' $@
+
+views: $(VIEWS_DIR)/manifest.txt
+
+# Ports, edges, layers, clocks and port budgets across the views
+check-views: $(VIEWS_DIR)/manifest.txt
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
+		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS))
 
 # Placed timing at the slow corner
 $(BUILD_DIR)/stamps/report_place: $(BUILD_DIR)/3_place.odb FORCE
@@ -196,14 +278,16 @@ check-route-rejects:
 	else echo "check-route-rejects: the failing route was rejected, as it must be"; fi
 
 # Whole sign-off from a clean build, then the project's own checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff/full
-	$(MAKE) gds views check-route
-	signoff run signoff/svh_top.toml --out build/signoff/full; status=$$?; \
+	$(MAKE) gds views check-views check-route
+	signoff run signoff/svh_top.toml --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) verify check-floorplan check-duplication check-equivalence && exit $$status
 
 # Continuous integration
-ci: test-model signoff-function flow-place signoff-early route check-route verify verify-rejects check-equivalence
+ci: test-model signoff-function flow-place signoff-early route check-route views check-views verify verify-rejects check-equivalence
 
 # Verification scripts outside sign-off
 -include verify.mk

@@ -73,7 +73,8 @@ check-slvt-rejects:
 verify: check-reset-x check-scan check-slvt check-port-clock check-latency check-connectivity
 
 verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects check-port-clock-rejects \
-	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects check-clones-rejects
+	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects check-clones-rejects \
+	check-views-rejects
 
 
 include tools/equivalence.mk
@@ -198,3 +199,18 @@ check-connectivity-rejects: $(BUILD_DIR)/3_place.odb
 	@grep -q '^connectivity: FAIL' $(REJECT_DIR)/connectivity.log \
 		|| { echo "check-connectivity-rejects: failed for another reason"; tail -5 $(REJECT_DIR)/connectivity.log; exit 1; }
 	@echo "check-connectivity-rejects: the unrouted design was rejected, as it must be"
+
+# Views of a small stand-in that disagree: a pin on the wrong edge, a port missing from the slow model and a
+# clock-to-output over its budget
+.PHONY: check-views-rejects
+check-views-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@if $(PYTHON) scripts/check_views.py --views tests/cases/views --design $(DESIGN) --corners SS \
+		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(filter SS=%,$(VIEW_DRIVER_LIBS))) \
+		> $(REJECT_DIR)/views.log 2>&1; then echo "check-views-rejects: the disagreeing views passed"; exit 1; fi
+	@for fault in 'out_tdata\[1\] is on the top edge on M5 in the abstract, planned on the right edge on M4' \
+		'ring_out_data\[1\] is not in svh_top_SS.lib' 'out_tvalid misses its func budget at SS: output margin'; do \
+		grep "FAIL $$fault" $(REJECT_DIR)/views.log \
+			|| { echo "check-views-rejects: no failure for '$$fault'"; tail -20 $(REJECT_DIR)/views.log; exit 1; }; \
+	done
+	@echo "check-views-rejects: the disagreeing views were rejected, as they must be"

@@ -1,0 +1,22 @@
+# Constraints of a small stand-in for svh_top
+create_clock -name core_clk -period 673.4000 [get_ports {core_clk}]
+create_clock -name ring_clk -period 10000.0000 [get_ports {ring_clk}]
+set_input_delay 340.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {cmd_tvalid}]
+set_input_delay 340.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {cmd_tdata[0]}]
+set_input_delay 340.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {cmd_tdata[1]}]
+set_output_delay 340.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {cmd_tready}]
+set_output_delay 270.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {out_tvalid}]
+set_output_delay 270.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {out_tdata[0]}]
+set_output_delay 270.0000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {out_tdata[1]}]
+set_input_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {ring_in_data[1]}]
+set_output_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 4000.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {ring_out_data[1]}]
+set_input_delay 336.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 336.7000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {scan_in[1]}]
+set_output_delay 336.7000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 336.7000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {register/CLK}] [get_ports {scan_out[1]}]
+set_case_analysis 0 [get_ports {scan_en}]
+set_case_analysis 0 [get_ports {scan_mode}]
+set_timing_derate -early 0.9500
+set_timing_derate -late 1.0500
