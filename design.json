@@ -73,7 +73,8 @@
       "+test=ring",
       "+test=tail_alias",
       "+test=seam_swap",
-      "+test=stall_latency"
+      "+test=stall_latency",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,7 +74,7 @@ verify: check-reset-x check-scan check-slvt check-port-clock check-latency check
 
 verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects check-port-clock-rejects \
 	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects check-clones-rejects \
-	check-views-rejects
+	check-views-rejects check-bench-rejects
 
 
 include tools/equivalence.mk
@@ -214,3 +214,23 @@ check-views-rejects:
 			|| { echo "check-views-rejects: no failure for '$$fault'"; tail -20 $(REJECT_DIR)/views.log; exit 1; }; \
 	done
 	@echo "check-views-rejects: the disagreeing views were rejected, as they must be"
+
+# Bench runs that expect a wrong value or get a reset pulse under the minimum, on the benches that the functional
+# sign-off built: the design's bench, and the fault build with its memory probes from the mutant check
+BENCH_BINARY ?= build/signoff/function/bench/obj/bench
+FAULT_BENCH_BINARY ?= build/signoff/function/mutants/bench1/obj/bench
+.PHONY: check-bench-rejects
+check-bench-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@for case in tests/cases/bench_rejects/*.args; do \
+		name=$$(basename $$case .args); \
+		case $$name in secded*|tile_parity*) binary=$(FAULT_BENCH_BINARY) ;; *) binary=$(BENCH_BINARY) ;; esac; \
+		test -x $$binary || { echo "check-bench-rejects: $$binary not built, run make signoff-function"; exit 1; }; \
+		if $$binary $$(cat $$case) +period_ns=0.6734 > $(REJECT_DIR)/$$name.log 2>&1 \
+			&& ! grep -q 'BENCH FAIL' $(REJECT_DIR)/$$name.log; then \
+			echo "check-bench-rejects: $$name passed"; exit 1; fi; \
+		grep -q 'BENCH FAIL' $(REJECT_DIR)/$$name.log && grep -qF "$$(cat tests/cases/bench_rejects/$$name.expect)" \
+			$(REJECT_DIR)/$$name.log \
+			|| { echo "check-bench-rejects: $$name failed for another reason"; tail -5 $(REJECT_DIR)/$$name.log; exit 1; }; \
+		echo "check-bench-rejects: $$name failed, as it must"; \
+	done

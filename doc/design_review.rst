@@ -41,7 +41,8 @@ First review
      - serious
      - Level handshakes in three channels. After a core reset a channel is served only after its request was seen low.
        An answer that finds no acknowledge carries the status "core not available".
-     - ``reset_core``, ``reset_ring`` (reset in mid-traffic, ring access in the first cycle after)
+     - ``reset_core``, ``reset_ring`` (reset in mid-traffic, ring access at the first ring edge that the node takes
+       after the release), ``reset_edges`` (ring reads swept across the end of a core reset, served from E4 on)
    * - R4
      - The gated solver's registers take their synchronous reset only at a clock edge, so with the gate closed the gains
        survived a core reset.
@@ -54,7 +55,9 @@ First review
      - serious
      - Resets are synchronized for assertion too. The ready and valid flops are cleared first, and the logic behind
        them one cycle later, so a transfer at that edge is taken by both sides.
-     - assertion in ``reset_core``: no handshake completes from the fourth core edge after ``core_rst_n`` falls
+     - assertion in ``reset_core``: no handshake completes from the fourth core edge after ``core_rst_n`` falls;
+       ``reset_edges`` (a reset of the shortest pulse, with beats valid from the first cycle after it); an assertion
+       in every run that each reset pin is low for at least three edges of its clock
    * - R6
      - An output stall of 10 cycles left a backlog in the output queue that never drained while blocks ran back to
        back, and later blocks came out after 32 cycles instead of 22.

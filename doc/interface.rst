@@ -151,6 +151,27 @@ address   name        bits   reset     description
 0x080     GAIN        15:0   0x4000    applied gain of camera k, channel c at 0x080 + 4 (3 k + c), read-only
 ========  ==========  =====  ========  =======================================================================
 
+Resets
+------
+
+Both reset pins are active low and may change at any time. Edges are counted from the rise of a pin, E1 being the first
+rising edge of its clock after it.
+
+==============  ===============================  ==================================================================
+pin             shortest pulse                   after the pin rises
+==============  ===============================  ==================================================================
+``core_rst_n``  low at three ``core_clk`` edges  ``cmd_tready`` and ``fill_tready`` rise after E516, so a beat that
+                                                 is valid from E1 is taken at E517. A register request opens its
+                                                 channel at the ring edge after its data word. It is answered "core
+                                                 not available" when that edge comes before E2, and it is served
+                                                 when the edge comes at E2 or later.
+``ring_rst_n``  low at three ``ring_clk`` edges  the node drops ring words up to E3 and takes them from E4, so the
+                                                 first packet must start at E4 or later
+==============  ===============================  ==================================================================
+
+A shorter pulse can leave a ready or valid flop set while the logic behind it is still being reset. The cycle-by-cycle
+account is in the specification, under Resets.
+
 Where requests meet
 -------------------
 

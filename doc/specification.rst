@@ -336,7 +336,7 @@ Each domain has an active-low reset pin. A reset of one domain alone returns tha
 flight, and leaves the other domain running.
 
 Each reset pin is synchronized in its own domain by two flops, for assertion as well as release, so every output of the
-block changes only at a clock edge. A reset pulse must last three cycles of its clock. The synchronized reset first
+block changes only at a clock edge. The synchronized reset first
 clears the registers that drive ``cmd_tready``, ``fill_tready`` and ``out_tvalid`` (and ``ring_out_valid``), and resets
 the logic behind them one cycle later. A transfer that completes at the edge where the ready or valid flop falls is
 therefore taken by the logic before that logic is reset, and both sides count it. While a domain is in reset no port
@@ -361,6 +361,65 @@ After a core reset, each request channel on the core side ignores its request un
 so a request raised before the reset is never performed after it. On the ring side a channel is used again only when
 both its request and its synchronized acknowledge are low, so an acknowledge left over from before a ring reset cannot
 complete a new request.
+
+Minimum pulse
+~~~~~~~~~~~~~
+
+==============  ===============================  ========
+pin             shortest pulse                   duration
+==============  ===============================  ========
+``core_rst_n``  low at three ``core_clk`` edges  2.02 ns
+``ring_rst_n``  low at three ``ring_clk`` edges  30 ns
+==============  ===============================  ========
+
+The second synchronizer flop clears the ready and valid flops, and the third resets the logic behind them one edge
+later. The ready and valid flops must therefore still be held in reset at the edge where that logic leaves its
+reset. After a single low edge they load again from logic that has not been reset yet, so ``cmd_tready`` can rise
+while the statistics memories are being cleared, and a word in the ring node's delay line can leave after the reset.
+Two low edges are enough when every flop resolves in time, and the third covers a first flop that resolves late.
+
+Leaving a reset
+~~~~~~~~~~~~~~~
+
+Edges are counted from the rise of the pin. E1 is the first rising edge of the domain's clock after it, and E4 is the
+first edge at which the logic behind the ports runs.
+
+======  ================================================  ==============================================
+edge    core                                              ring node
+======  ================================================  ==============================================
+E1      the first synchronizer flop takes the pin         the first synchronizer flop takes the pin
+E2      the port reset ends, ``cmd_tready`` and           the port reset ends
+        ``fill_tready`` stay low
+E3      the logic reset ends                              the logic reset ends, a word here is dropped
+E4      clearing starts, each request channel whose       the node takes its first word, which must be
+        request is low is armed                           a packet's header
+E516    the memories are cleared, ``cmd_tready`` and
+        ``fill_tready`` rise
+E517    the first command and fill beats are taken
+======  ================================================  ==============================================
+
+A beat that is valid from E1 is therefore taken at E517, and a ring packet must not start before E4, because words
+before it are dropped and a data word at E4 would be read as a header.
+
+A register request opens its channel at a ring edge R. The core's two request flops show it at the second core edge
+after R, called Cs here. The core grants the request at Cs + 1 and raises its acknowledge at Cs + 2, at most four
+core cycles (2.7 ns) after R. The node takes the acknowledge through its own two flops and reads the answer's status
+two ring edges after R, so the acknowledge must be high before R + 1, 10 ns after R. Every request that the core
+serves is acknowledged with more than 7 ns to spare, and a grant one or two core cycles later changes no answer.
+
+At the end of a core reset the only step that depends on core cycles is the arming of each channel at E4:
+
+===============  ===========================================================================================
+Cs               answer
+===============  ===========================================================================================
+E3 or earlier    the request is already high when its channel is armed, so the core ignores it until it
+                 falls. The node answers "core not available" and withdraws it.
+E4 or later      the core serves the request, and the answer has status 0 and the register's value
+===============  ===========================================================================================
+
+The boundary moves by one edge either way when a synchronizer flop resolves late. A request that the core serves as
+a core reset asserts can get either status, because its acknowledge may last a single core cycle before the reset
+clears it, and whether the node's flop samples that cycle depends on the phase of the two clocks.
 
 Modes and test
 --------------

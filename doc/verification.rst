@@ -3,8 +3,12 @@ Testbench
 
 ``svh_top`` is checked by one self-checking testbench, ``tb/svh_tb.sv``. It drives the command, fill and ring ports
 from scripts, plays the output side of the compositor, and compares every output word and every ring answer with
-what the reference model (``model/svh_model.py``) gives for the same input. The bench never looks inside the design.
-It has eleven runs, listed in ``design.json``, and each ends with ``BENCH PASS`` or ``BENCH FAIL``.
+what the reference model (``model/svh_model.py``) gives for the same input. It has twelve runs, listed in
+``design.json``, and each ends with ``BENCH PASS`` or ``BENCH FAIL``. These runs never look inside the design, so
+they also serve the netlist simulations.
+
+Two more runs corrupt words inside the memory models, which no port can do. They use the same bench built together
+with ``tb/svh_memory_faults.sv`` (see `Memory faults`_).
 
 Running it
 ----------
@@ -19,8 +23,9 @@ You regenerate the vectors, check the model and run the bench with these command
    signoff run signoff/svh_top.toml --only coverage --out build/signoff/coverage
    signoff run signoff/svh_top.toml --only mutants --out build/signoff/mutants
 
-To repeat one run by hand, use the ``.cmd`` file beside its log in ``build/signoff/function/bench``. The plusarg
-``+verbose`` prints every accepted command, ring answer and block start.
+The coverage and mutant checks also build the fault bench and fail when one of its runs fails. To repeat one run by
+hand, use the ``.cmd`` file beside its log in ``build/signoff/function/bench`` (or, for a fault run, in the coverage
+check's folder). The plusarg ``+verbose`` prints every accepted command, ring answer, block start and memory fault.
 
 Runs
 ----
@@ -39,8 +44,10 @@ run                            what it shows
                                "core not available". The pin is released in scan mode, and the ring script restarts
                                while scan mode still holds. Register reset values, gains of 1.0 and new traffic with a
                                solve follow.
-``test=reset_ring,seed=5``     A ring reset in the middle of ring traffic. The core keeps its state, and after the
-                               release the registers that traffic uses are written and read again before it resumes.
+``test=reset_ring,seed=5``     A ring reset in the middle of ring traffic. The core keeps its state. A write of zero to
+                               ``CONTROL`` at the second and third ring edges after the release must be dropped, and
+                               the first request goes out at the fourth edge. The registers that traffic uses are then
+                               written and read again before it resumes.
 ``test=errors``                Parity injection on a fill beat and the flagged pixels, single and double errors in a
                                statistics word, the four kinds of discarded command, the counters and their clearing
                                by a write. 65538 one-beat commands then drive the framing counter into saturation.
@@ -59,6 +66,13 @@ run                            what it shows
                                where one unit of a reciprocal estimate changes the gains read back.
 ``test=stall_latency``         An output stall in the cycle before a command's acceptance, with the windows resident.
                                Every block still starts 22 cycles after its acceptance.
+``test=reset_edges``           Nine short core resets, each met by a ring read of ``ID``. The pin is released one
+                               core cycle later each time, so the read's synchronized request rises from E4+3 down to
+                               E4-5, where E4 is the first core edge out of reset. Reads from E4 on are served, and
+                               earlier ones refused. A last reset of three core cycles, the shortest allowed, is
+                               followed by a fill beat on lane 0 and a discarded command on lane 1, both valid from
+                               the first core edge after the release. Both are taken at E517, where the ready lines
+                               first show, and traffic follows.
 =============================  =========================================================================================
 
 The bench checks these in every run:
@@ -69,8 +83,9 @@ The bench checks these in every run:
 * ``out_tkeep`` in whole lanes, ``out_tvalid`` as its OR, zero in an unkept half, and a beat that holds until taken,
 * no handshake from the fourth core edge after ``core_rst_n`` falls, and no command or fill transfer before the
   statistics memories can be cleared,
+* each reset pin low for at least three edges of its clock, the specification's shortest pulse (an assertion),
 * every ring word back after exactly six ring cycles, each answer's header, status and data,
-* the counts that a case states (blocks, words, discarded commands),
+* the counts that a case states (blocks, words, discarded commands, memory faults),
 * a watchdog of 20000 core cycles without a transfer, and a time limit of 2 ms.
 
 While a stream port is idle, its data and last lines carry junk from a generator of their own, and so do the ring
@@ -98,6 +113,7 @@ script  op      meaning
 lane    ``C``   command beat: ``C LAST DATA``
 lane    ``R``   one beat with ``cmd_tlast`` sent COUNT times, each a discarded command: ``R COUNT DATA``
 lane    ``F``   fill beat: ``F LAST DATA``
+lane    ``X``   memory fault: ``X TARGET ADDRESS WORD MASK``, see `Memory faults`_
 ring    ``w``   write: ``w ADDRESS DATA``
 ring    ``r``   read and compare under a mask: ``r ADDRESS VALUE MASK``
 ring    ``p``   read until the masked value matches, within a number of ring cycles
@@ -109,7 +125,8 @@ both    ``E``   end of script
 
 The two lanes share the command and fill ports. A port stays with one lane until the last beat of a command or
 packet, and free ports are granted in turn. ``expect_lane0.txt`` and ``expect_lane1.txt`` hold the expected words,
-and ``expect_counts.txt`` the counts.
+one a line, and ``expect_counts.txt`` the counts. A line ``* 256 COUNT`` repeats the block of 256 words above it
+COUNT more times, which keeps the repeated blocks of ``secded`` short.
 
 Rounding stimulus
 ~~~~~~~~~~~~~~~~~
@@ -127,116 +144,196 @@ where a unit is 2^-26 of an output step. For the sum of two cameras at a blend w
 2^-27. Nearest ties come first and both sides of a tie occur, so an error in a low bit of a bilinear, gain or blend
 product is likely to turn the rounding of some pixel. ``tests/test_model.py`` checks these distances.
 
+Memory faults
+-------------
+
+The design's bench may not reach inside the design, and its runs are also simulated on netlists, whose hierarchy
+differs. The fault runs therefore stand in a second build of the same bench, ``tb/svh_tb.sv`` together with
+``tb/svh_memory_faults.sv``. That file binds a probe into every instance of the two memory models by module name,
+which works on the RTL and on the flattened netlist of the mutant check alike. Each probe finds its memory from its
+own instance name. The sign-off configuration lists this build as an extra bench, with these runs:
+
+=====================  ================================================================================================
+run                    what it shows
+=====================  ================================================================================================
+``test=secded``        Statistics blocks on both lanes over three frames, each lane updating eight cells in turn. After
+                       every update the lane waits until the statistics word holds the model's value and then inverts
+                       bits of it, so the next update of that cell reads the fault. Each of the 128 word bits is
+                       inverted once as a single error (even bits in memory 0, odd bits in memory 1), and 16 pairs as
+                       double errors. The pairs cover every check bit and the overall parity bit, and several have a
+                       syndrome that names a data or check position, which a decoder that ignored the overall parity
+                       would flip. The next update must write back the corrected word, or the sums alone after a double
+                       error, and the following wait compares the whole word. Sixteen more faults per memory (12 single
+                       and 4 double errors) are left in the cells at the end of a frame for the solver, which reads and
+                       clears the memory, and the gains that follow are compared. Six bright blocks saturate every sum
+                       of one cell, one of them over a single error. The run ends with ``CORRECTED`` at 153 and
+                       ``UNCORRECT`` at 24, as the model counts them.
+``test=tile_parity``   A two-camera block on each lane at a scale of one. Before the command, one bit is inverted in
+                       each 15-bit half of both pixels of a word, in all four banks of both slots, and the parity bits
+                       30 and 31 of two more pixels in each slot. The faulty pixels stand at least two columns or rows
+                       apart, so no output pixel reads two of them. Every output word, with its error flag, is
+                       compared, and ``PARITY`` must reach the model's count of flagged pixels (254).
+=====================  ================================================================================================
+
+A fault op names its memory by a target number: 0 and 1 are the statistics memories, and 16 + 8 lane + 4 slot + bank
+is a tile bank. WORD is the word that the model expects at ADDRESS (a tile word holds the even pixel in bits 31:0),
+and MASK the bits to invert. The lane waits at the op until the probe has seen WORD and inverted MASK, so a wrong
+write-back stops the run after 2000 cycles with the word that was found. A mask of zero only checks the word.
+
+Without the probes, for instance in the design's bench, a fault op fails the run at once.
+
+Checks seen failing
+-------------------
+
+Each check added for the reset and fault runs was run once on a bad input, and each run ended with ``BENCH FAIL`` and
+the line shown. The inputs are the plusarg files in ``tests/cases/bench_rejects``, and ``make check-bench-rejects``
+(part of ``make verify-rejects`` and CI) runs all seven on the benches that ``make signoff-function`` built and
+passes only if each ends with ``BENCH FAIL`` and the line in its ``.expect`` file. You repeat one by running a built
+bench with the file's plusargs and ``+period_ns=0.6734``, for example
+``build/signoff/function/bench/obj/bench $(cat tests/cases/bench_rejects/reset_edges_wrong_boundary.args) +period_ns=0.6734``
+(the fault runs need the fault build, from the mutant check's ``bench1`` folder).
+
+========================================  ============================================================================
+file                                      failing line
+========================================  ============================================================================
+``secded_wrong_word.args``                ``lane 0: statistics memory 0 word 0 holds d214...5998, not the d214...5999
+                                          that the model expects, after 2000 cycles``
+``tile_parity_wrong_word.args``           ``lane 0: tile bank 0 of lane 0 slot 0, word 23 holds ...8605, not the
+                                          ...8604 that the model expects, after 2000 cycles``
+``reset_edges_wrong_boundary.args``       ``ring read with its synchronized request at E4+0 done``
+``reset_edges_wrong_first_beats.args``    ``the command and fill beats waiting since the release were not both taken
+                                          at the first edge with ready``
+``reset_ring_wrong_first_request.args``   ``first ring request after the release sent at ring edge 4 after it, not 5``
+``reset_edges_short_core_reset.args``     ``core_rst_n was low for 2 core edges, under the minimum pulse of 3``, then
+                                          the assertion's ``$error``
+``reset_ring_short_ring_reset.args``      ``ring_rst_n was low for 2 ring edges, under the minimum pulse of 3``, then
+                                          the assertion's ``$error``
+========================================  ============================================================================
+
+The plusarg ``+wrong=CHECK`` makes one check expect a wrong value: ``fault`` inverts bit 0 of the first fault's
+expected word, ``edge`` expects service from E4+1, ``first_beats`` rejects the edge where the waiting beats were
+taken, and ``first_ring`` expects the first ring request at the fifth edge. ``+core_reset_cycles=N`` sets the last
+reset of ``reset_edges`` to N core cycles, and ``+ring_reset_cycles=N`` the ring reset of ``reset_ring`` to N ring
+cycles.
+
+A ring header one edge earlier, at the third ring edge after the release, was also tried in a copy of the bench. The
+node dropped it and read the data word as a header, and the run failed on the answers that did not come back.
+
 Mutants
 -------
 
-The mutant check was run with ``signoff run signoff/svh_top.toml --only mutants --out build/signoff/mutants`` on the
-bench described here, with the default draw.
+The mutant check counts the design's bench and the fault bench together. It was run on the bench described here with
+the default draw, as CI runs it, and with ``--seed 2`` and ``--seed 3``, the two draws used before:
 
-==============  =======  =====  ======  =====
-draw            caught   drawn  share   bar
-==============  =======  =====  ======  =====
-all modules     28       30     93.3%   85%
-control logic   19       20     95.0%   70%
-==============  =======  =====  ======  =====
+.. code-block:: sh
 
-The check replaced three mutants that a proof showed to change no output, and set aside one that acts only through a
-clock gate's test pin, which is low outside scan. Three survivors are left. None of them can change an output, so no
-test can catch them:
+   signoff run signoff/svh_top.toml --only mutants --out build/signoff/mutants
+   signoff run signoff/svh_top.toml --only mutants --seed 2 --out build/signoff/mutants_seed2
+   signoff run signoff/svh_top.toml --only mutants --seed 3 --out build/signoff/mutants_seed3
 
-============================  ======================================  ================================================
-place                         change                                  why no output can differ
-============================  ======================================  ================================================
-``svh_lane.sv:147``           ``rst`` inverted in the enable of lane  Out of reset the gate is then always open,
-                              1's pipeline clock gate                 which only adds clock edges. A register with
-                                                                      no enable is at its idle value whenever the
-                                                                      gate would close, because every pixel in
-                                                                      flight holds a queue place and keeps
-                                                                      ``pipeline_busy`` high. In reset the gate
-                                                                      still opens at the first reset edge of a busy
-                                                                      lane, because it samples ``pipeline_busy``
-                                                                      before that edge clears it, and an idle
-                                                                      lane's pipeline registers already hold their
-                                                                      reset values.
-``svh_stats.sv:446``          bit 7 of the saturation value           A saturated sum then reads 0xFFF7F, and later
-                              ``20'hFFFFF`` inverted                  additions keep it between 0xFFF7F and 0xFFFFF.
-                                                                      The solver takes bits 19:8 of each sum, which
-                                                                      are 0xFFF either way, and nothing else reads
-                                                                      the statistics words.
-``svh_gain_solver.sv:684``    ``state == FILTER_READ`` stuck at 1,    ``current_gain`` is read only in
-                              so ``current_gain`` loads every cycle   ``FILTER_DIFFERENCE`` and ``FILTER_APPLY``.
-                                                                      From ``FILTER_READ`` to ``FILTER_APPLY`` its
-                                                                      source (camera, channel and applied gain)
-                                                                      does not change, and the next
-                                                                      ``FILTER_READ`` loads it again.
-============================  ======================================  ================================================
+=======  ======================  ======================  ===============================
+draw     all modules (bar 85%)   control logic (70%)     the design's bench alone
+=======  ======================  ======================  ===============================
+default  29 of 30 (96.7%)        19 of 20 (95.0%)        93.3% and 95.0%
+seed 2   27 of 30 (90.0%)        17 of 20 (85.0%)        86.7% and 85.0%
+seed 3   30 of 30 (100%)         20 of 20 (100%)         93.3% and 100%
+=======  ======================  ======================  ===============================
 
-Every survivor passed all eleven runs, among them ``reset_core``, which resets both lanes in mid-block, and
-``lane_disabled``, which saturates a seam cell.
+The last column is what binds at a release, where the fault bench does not count. Each draw also had mutants that a
+proof showed to change no output (three in the default draw, one in seed 2, two in seed 3), and the default draw set
+aside one that acts only through a clock gate's test pin, which is low outside scan.
 
-Other draws
-~~~~~~~~~~~
+The fault runs catch the three mutants that survived the port-level runs before:
 
-To probe the bench beyond the draw that CI uses, the check was also run with ``--seed 2`` and ``--seed 3``. The first
-``--seed 2`` run, before the idle-line junk, the near-tie blocks, the lane-1-alone ring run, the dim square and the
-longer scan-mode window were added, caught 23 of 30 and 15 of 20. A ``--seed 3`` run before the dim square was added
-caught 27 of 30, and its third survivor, bit 15 of a gain inside the solver stuck at 0, is caught by ``ring`` since.
-These are the figures on the bench described here:
+==============================  ===============================================  ==================
+place                           change                                           caught by
+==============================  ===============================================  ==================
+``svh_stats.sv:446`` (default)  bit 7 of the saturation value ``20'hFFFFF``      ``secded``, whose
+                                inverted                                         saturated cell is
+                                                                                 compared word for
+                                                                                 word
+``svh_secded_decode.sv:72``     the correction of one syndrome stuck at 0        ``secded``
+(seeds 2 and 3)
+``svh_pixel_datapath.sv:68``    parity check of bits 29:15 of lane 1 camera A    ``tile_parity``
+(seed 3)                        taps stuck at 0
+==============================  ===============================================  ==================
 
-========  ====================  ====================
-draw      all modules           control logic
-========  ====================  ====================
-seed 2    26 of 30 (86.7%)      17 of 20 (85.0%)
-seed 3    28 of 30 (93.3%)      20 of 20 (100%)
-========  ====================  ====================
+These survive:
 
-The survivors of these two draws are listed below. The last row is a miss that a test could in principle reach. The
-others change no output under traffic that keeps the specification's rules.
+============================  ====================================  ==================================================
+place                         change                                reason
+============================  ====================================  ==================================================
+``svh_lane.sv:148``           ``rst`` inverted in the enable of     Out of reset the gate is then always open, which
+(default)                     lane 1's pipeline clock gate          only adds clock edges. A register with no enable
+                                                                    is at its idle value whenever the gate would
+                                                                    close, because every pixel in flight holds a queue
+                                                                    place and keeps ``pipeline_busy`` high. In reset
+                                                                    the gate still opens at the first reset edge of a
+                                                                    busy lane, because it samples ``pipeline_busy``
+                                                                    before that edge clears it, and an idle lane's
+                                                                    pipeline registers already hold their reset
+                                                                    values.
+``svh_gain_solver.sv:684``    ``state == FILTER_READ`` stuck at 1,  ``current_gain`` is read only in
+(default)                     so ``current_gain`` loads every       ``FILTER_DIFFERENCE`` and ``FILTER_APPLY``. From
+                              cycle                                 ``FILTER_READ`` to ``FILTER_APPLY`` its source
+                                                                    (camera, channel and applied gain) does not
+                                                                    change, and the next ``FILTER_READ`` loads it
+                                                                    again.
+``svh_clock_gate.sv:10``,     a lane's clock gate held open         Only clock edges are added, and the registers
+``svh_lane.sv:144`` (seed 2)                                        without an enable are idle whenever the gate would
+                                                                    close.
+``svh_lane.sv:506`` (seed 2)  lane 1 sums the late samples of a     The sums restart at the first sample after every
+                              block without statistics              block end, and only a statistics block's sums are
+                                                                    sent.
+``svh_regs.sv:123`` (seed 2)  the grant flag of request channel 2   A grant on that channel can come one core cycle
+                              toggles while idle                    later. The specification (Resets, Leaving a reset)
+                                                                    shows cycle by cycle that every served request is
+                                                                    acknowledged more than 7 ns before the node reads
+                                                                    its status, and that at the end of a core reset
+                                                                    only the arming of a channel at E4 decides between
+                                                                    done and refused, which no grant takes part in.
+                                                                    ``reset_edges`` sweeps a read from E4-5 to E4+3
+                                                                    and gets the same answers with the mutant. Only a
+                                                                    core reset that asserts within a core cycle of an
+                                                                    access could show it, and there the specification
+                                                                    allows either status.
+``svh_ring_node.sv:113``      answer tags without reset             During a ring reset the tag chain shifts in zeros.
+(seed 2)                                                            A reset of at least three ring cycles, the chain's
+                                                                    length, leaves at most a stale tag that meets a
+                                                                    slot that the reset emptied, so no word shows it.
+                                                                    Three cycles is the specification's shortest
+                                                                    pulse, which every run asserts.
+``svh_tile_bank.sv:13``       write clock of one tile bank          Writes land half a cycle early. A held tail beat
+(seed 2)                      inverted                              is written one edge after the running block's last
+                                                                    read, ahead packets never write a word that the
+                                                                    running block reads, and a command's first read
+                                                                    comes cycles after its packets are written. Only a
+                                                                    fill that breaks the fill rules, which the model
+                                                                    rejects, could show it, so this one stays a miss.
+============================  ====================================  ==================================================
 
-=============================  =====================================  ==========================================
-place                          change                                 reason
-=============================  =====================================  ==========================================
-``svh_secded_decode.sv:72``    the correction of one syndrome         Single errors come only from ``INJECT``,
-(seeds 2 and 3)                (positions 79 and 57) stuck at 0       which inverts data bit 0 at position 3, so
-                                                                      no input gives another syndrome.
-``svh_pixel_datapath.sv:68``   parity check of bits 29:15 of lane 1   Parity injection inverts bit 0, in the low
-(seed 3)                       camera A taps stuck at 0               half, so no input makes the high half fail.
-``svh_tile_bank.sv:13``        write clock of one tile bank inverted  Writes land half a cycle early. A held tail
-(seed 2)                                                              beat is written one edge after the running
-                                                                      block's last read, ahead packets never
-                                                                      write a word that the running block reads,
-                                                                      and a command's first read comes cycles
-                                                                      after its packets are written.
-``svh_clock_gate.sv:10``,      a lane's clock gate held open          Only clock edges are added, and the
-``svh_lane.sv:143`` (seed 2)                                          registers without an enable are idle
-                                                                      whenever the gate would close.
-``svh_lane.sv:500`` (seed 2)   lane 1 sums the late samples of a      The sums restart at the first sample after
-                               block without statistics               every block end, and only a statistics
-                                                                      block's sums are sent.
-``svh_ring_node.sv:105``       answer tags without reset              During a ring reset the tag chain shifts in
-(seed 2)                                                              zeros, and a reset lasts at least three
-                                                                      ring cycles, the chain's length.
-``svh_regs.sv:123`` (seed 2)   the grant flag of request channel 2    A grant on that channel can start one core
-                               toggles while idle                     cycle later. The answer is due several ring
-                                                                      cycles after the core's part ends, so only a
-                                                                      request that meets the end of a core reset
-                                                                      could see it. No short test places one there.
-=============================  =====================================  ==========================================
+Every survivor passed all fourteen runs, among them ``reset_core``, which resets both lanes in mid-block,
+``reset_edges`` and ``lane_disabled``, which saturates a seam cell.
+
+The first ``--seed 2`` run, before the idle-line junk, the near-tie blocks, the lane-1-alone ring run, the dim square
+and the longer scan-mode window were added, caught 23 of 30 and 15 of 20. Before the fault runs, seed 2 caught 26 of
+30 and 17 of 20, and seed 3 28 of 30 and 20 of 20.
 
 Coverage
 --------
 
-The coverage check was run with ``signoff run signoff/svh_top.toml --only coverage --out build/signoff/coverage``.
+The coverage check was run with ``signoff run signoff/svh_top.toml --only coverage --out build/signoff/coverage``. It
+counts both benches. The design's bench alone gives the same shares.
 
 ========  =================  ========
 measure   covered            share
 ========  =================  ========
-lines     1193 of 1195       99.8%
-branches  567 of 569         99.6%
+lines     1204 of 1208       99.7%
+branches  574 of 579         99.1%
 ========  =================  ========
 
 Twenty points in constant functions and in code that parameters switch off are not counted. No point is excluded.
-The two points left cannot be reached by any input in functional mode:
+The points left cannot be reached by any input in functional mode:
 
 =======================================  =========================================================================
 place                                    why no test reaches it
@@ -247,11 +344,17 @@ place                                    why no test reaches it
                                          open, reaches the else, and in the netlist it also shifts the scan chains.
 ``svh_gain_solver.sv:367``, the default  The five-bit state register only ever holds one of the 23 named states.
 of the state case
+``svh_ring_node.sv:91`` and ``:148``,    ``turn`` counts 0 to 2 and each channel tag is a copy of it, so neither
+the defaults for channel 3               ever holds 3.
+``svh_lane.sv:414``, the clamp of the    The read pointer wraps at ``STORE_LAST``, so it never exceeds it.
+queue read index
 =======================================  =========================================================================
 
 Run time
 --------
 
-The eleven runs simulate 184,500 core cycles and take under 1 s of simulation together (``rtl_simulation_s`` was
-0.63 s and 0.92 s in the last two ``--only lock,design,bench`` runs), against the 40 s that all runs together may take.
-The bench check itself took 24 s, most of it spent building the bench.
+The twelve runs of the design's bench simulate 187,866 core cycles and take under 1 s of simulation together
+(``rtl_simulation_s`` was 0.98 s in the last ``--only lock,design,bench`` run), against the 40 s that all runs
+together may take. The longest run, ``errors``, takes 0.28 s against the limit of 5 s per run. The fault runs add
+37,951 core cycles and 0.43 s (``secded`` 0.40 s). The bench check took 71 s, most of it spent building the bench,
+the coverage check 108 s, and the three mutant checks 483 s, 556 s and 421 s at four threads.

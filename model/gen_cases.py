@@ -190,10 +190,11 @@ class FetchSlot:
 # one test case folder
 
 class Case:
-    def __init__(self, name, seed, junk=True, first_flag=0):
+    def __init__(self, name, seed, junk=True, first_flag=0, repeats=False):
         self.name = name
         self.rng = random.Random(seed)
         self.junk = junk
+        self.repeats = repeats
         self.model = model.Harmonizer()
         self.lanes = [[], []]
         self.ring = []
@@ -331,7 +332,43 @@ class Case:
             self.thread(lane).append(f"S {after}")
         return result
 
+    # memory faults, which only the fault bench can place
+
+    def statistics_fault(self, lane, memory, cell, mask):
+        """Wait on lane until the statistics word holds the model's value, then invert the mask bits."""
+        word = self.model.memories[memory][cell]
+        self.lanes[lane].append(f"X {memory} {cell} {word:032x} {mask:032x}")
+        self.model.memories[memory][cell] = word ^ mask
+        self.counts["memory_faults"] = self.counts.get("memory_faults", 0) + 1
+
+    def tile_fault(self, lane, slot, x, y, bit):
+        """Invert one bit of the stored pixel at window position (x, y) once its word holds the filled pair."""
+        window = self.model.lanes[lane].windows[slot]
+        x %= 32
+        y %= 32
+        bank, address, half = model.word_location(x, y)
+        word = window[y][x & ~1] | window[y][x | 1] << 32
+        target = 16 + 8 * lane + 4 * slot + bank
+        self.lanes[lane].append(f"X {target} {address} {word:032x} {1 << (32 * half + bit):032x}")
+        window[y][x] ^= 1 << bit
+        self.counts["memory_faults"] = self.counts.get("memory_faults", 0) + 1
+
     # output
+
+    def expected_lines(self, words):
+        """Words as lines, with a block that repeats the one before written as "* 256 COUNT"."""
+        lines = []
+        blocks = [words[start:start + 256] for start in range(0, len(words), 256)]
+        index = 0
+        while index < len(blocks):
+            lines.extend(f"{word:08x}" for word in blocks[index])
+            count = 0
+            while self.repeats and index + count + 1 < len(blocks) and blocks[index + count + 1] == blocks[index]:
+                count += 1
+            if count:
+                lines.append(f"* 256 {count}")
+            index += count + 1
+        return lines
 
     def finish_counts(self):
         blocks = [len(words) // 256 for words in self.expect]
@@ -351,8 +388,8 @@ class Case:
             "lane0.txt": self.lanes[0] + ["E"],
             "lane1.txt": self.lanes[1] + ["E"],
             "ring.txt": self.ring + ["E"],
-            "expect_lane0.txt": [f"{word:08x}" for word in self.expect[0]],
-            "expect_lane1.txt": [f"{word:08x}" for word in self.expect[1]],
+            "expect_lane0.txt": self.expected_lines(self.expect[0]),
+            "expect_lane1.txt": self.expected_lines(self.expect[1]),
             "expect_counts.txt": [f"{name} {value}" for name, value in self.counts.items()],
         }
         for name, lines in files.items():
@@ -733,12 +770,15 @@ def build_frames(seed):
     return case
 
 
+BRIGHT_VIEWS = (View(0, at(7810, 7820, 3, 9), ((400, 0), (0, 400))), View(1, at(7900, 7830, 60, 1), ((410, 5), (0, 400))))
+
+
 def build_lane_disabled(seed):
     case = Case("lane_disabled", seed)
     case.ring_write(REG_CONTROL, 0b010)
     case.ring_read(REG_CONTROL)
     case.signal("ring", 0)
-    bright = (View(0, at(7810, 7820, 3, 9), ((400, 0), (0, 400))), View(1, at(7900, 7830, 60, 1), ((410, 5), (0, 400))))
+    bright = BRIGHT_VIEWS
     dark = (View(1, at(7010, 7020, 40, 40), ((300, 0), (0, 300))), View(2, at(7050, 7030, 2, 50), ((300, 0), (0, 300))))
     for frame in range(3):
         plans = frame_blocks(frame, 2, [[0, 1]])
@@ -901,6 +941,146 @@ def build_stall_latency(seed):
     return case
 
 
+def build_reset_edges(seed):
+    pre = Case("reset_edges/pre", seed)
+    pre.ring_write(REG_LAMBDA, 0x0300)
+    pre.ring_read(REG_LAMBDA)
+    pre.signal("ring", 0, 1)
+    run_interleaved(pre, traffic([1, 1]))
+
+    # lane 0 opens with a fill beat and lane 1 with a discarded command, both from the first cycle after the release
+    post = Case("reset_edges/post", seed + 1, first_flag=pre.next_flag)
+    plans = traffic([2, 2])
+    mismatched = post.dress(replace(plans[1][0], camera_b=(plans[1][0].camera_a + 2) % 4))
+    assert mismatched.statistics and mismatched.two_camera
+    assert post.command_beats(1, model.encode_command(mismatched), [False] * 4 + [True]) is None
+    run_interleaved(post, plans)
+    post.wait_cleared()
+    post.ring_read(REG_LAMBDA)
+    post.ring_poll(REG_FRAMING, 1, 0xFFFF)
+    post.ring_poll(REG_PARITY, 0, 0xFFFF)
+    return pre, post
+
+
+# Double errors as pairs of word bits. Bit 127 is the overall parity, bits 120 to 126 the check bits at
+# positions 1 to 64, and data bit i sits at the i-th position that is not a power of two. Several pairs have
+# a syndrome that names a data or check position, where a decoder that ignored the overall parity would flip it.
+DOUBLE_ERRORS = (
+    (0, 1), (0, 120), (120, 121), (125, 126), (119, 127), (123, 127), (57, 79), (118, 119),
+    (3, 4), (20, 100), (64, 124), (30, 122), (7, 8), (99, 126), (2, 121), (110, 127),
+)
+SECDED_CELLS = 8
+SECDED_SEAMS = (0, 2)
+SATURATED_CELL = 40
+
+
+def secded_command(lane, cell, parity):
+    seam = SECDED_SEAMS[lane]
+    command = seam_command(seam, 0, 0, parity, view=2 * lane)
+    return replace(command, cell_index=seam << 6 | 8 * lane + cell)
+
+
+def build_secded(seed):
+    case = Case("secded", seed, repeats=True)
+    rng = case.rng
+    for pair in DOUBLE_ERRORS:
+        word = model.secded_encode(rng.getrandbits(120))
+        assert model.secded_decode(word ^ 1 << pair[0] ^ 1 << pair[1]) == (0, "uncorrected")
+    assert {bit for pair in DOUBLE_ERRORS for bit in pair} >= set(range(120, 128))
+
+    # Memory p takes the single errors at word bits of parity p and half of the double errors. Each update
+    # reads the word that the one before it in the cell left corrupted, and writes back the correction. The
+    # last fault in each cell is left for the solver, which reads and clears the memory after its frame.
+    for frame in range(2):
+        faults = [1 << bit for bit in range(frame, 128, 2)]
+        faults += [1 << first | 1 << second for first, second in DOUBLE_ERRORS[frame::2]]
+        rng.shuffle(faults)
+        for_solver = [1 << rng.randrange(120) for _ in range(12)]
+        for_solver += [1 << rng.randrange(120) | 1 << rng.randrange(120, 128) for _ in range(4)]
+        lanes = [faults[0::2] + for_solver[0::2], faults[1::2] + for_solver[1::2]]
+        for index in range(len(lanes[0])):
+            for lane in range(2):
+                cell = index % SECDED_CELLS
+                command = secded_command(lane, cell, frame)
+                case.block(command)
+                data, status = model.secded_decode(case.model.memories[frame][command.cell_index])
+                assert status == "ok" and all(data >> (20 * field) & model.MASK20 != model.MASK20 for field in range(6))
+                case.statistics_fault(lane, frame, command.cell_index, lanes[lane][index])
+
+    # Bright blocks saturate every sum of one cell, which is then checked after each update. One of these
+    # updates reads the saturated word with a single error.
+    for index in range(6):
+        command = seam_block(0, index % 2, 0, *BRIGHT_VIEWS, 0, 1, (512, 0, 0))
+        command = replace(command, cell_index=SATURATED_CELL)
+        case.block(command)
+        case.statistics_fault(0, 1, command.cell_index, 1 << 10 if index == 3 else 0)
+    data, _status = model.secded_decode(case.model.memories[1][command.cell_index])
+    assert data == (1 << 120) - 1
+
+    # frame 2 reopens memory 0, cleared after its solve, and closes frame 1, whose solve reads the last faults
+    for lane in range(2):
+        command = secded_command(lane, 0, 0)
+        case.block(command)
+        case.statistics_fault(lane, 0, command.cell_index, 0)
+        case.signal(lane, "ring")
+    case.poll_solves(2)
+    case.read_gains()
+    case.ring_read(REG_CORRECTED)
+    case.ring_read(REG_UNCORRECTED)
+    case.counts["corrected"] = case.model.counters[REG_CORRECTED]
+    case.counts["uncorrected"] = case.model.counters[REG_UNCORRECTED]
+    return case
+
+
+TILE_VIEWS = ((View(0, at(1500, 1700, 32, 16), ((1024, 0), (0, 1024))),
+               View(1, at(2620, 1210, 16, 48), ((1024, 0), (0, 1024)))),
+              (View(2, at(3333, 4101, 40, 8), ((1024, 0), (0, 1024))),
+               View(3, at(5702, 2999, 24, 56), ((1024, 0), (0, 1024)))))
+
+
+def tile_fault_places(taps_by_slot):
+    """Per slot, one fault for each bank, pixel of the word and half, and one per parity bit, at least two
+    positions apart, so every output pixel reads one faulty tap at most."""
+    origin = [(min(x for x, _ in taps), min(y for _, y in taps)) for taps in taps_by_slot]
+    taken = []
+    places = []
+    for slot, taps in enumerate(taps_by_slot):
+        wanted = [(row, column, bit) for row in range(2) for column in range(4) for bit in (0, 15)]
+        wanted += [(0, 1, 30), (1, 2, 31)]
+        for index, (row, column, base) in enumerate(wanted):
+            for x, y in sorted(taps, key=lambda tap: (tap[1], tap[0])):
+                relative = (x - origin[slot][0], y - origin[slot][1])
+                if (y % 2, x % 4) != (row, column):
+                    continue
+                if any(max(abs(relative[0] - other[0]), abs(relative[1] - other[1])) < 2 for other in taken):
+                    continue
+                taken.append(relative)
+                bit = base if base >= 30 else base + (3 * index + slot) % 15
+                places.append((slot, x, y, bit))
+                break
+            else:
+                raise ValueError(f"no room for a fault of class {row}, {column}, bit {base} in slot {slot}")
+    return places
+
+
+def build_tile_parity(seed):
+    case = Case("tile_parity", seed)
+    for lane in range(2):
+        first, second = TILE_VIEWS[lane]
+        command = Command(view=2 * lane, camera_a=first.camera, camera_b=second.camera, two_camera=True, parity=0,
+                          weight=300, step_x=20, step_y=-12, corners_a=first.corners(0, 0),
+                          corners_b=second.corners(0, 0))
+        taps = [model.block_taps(command.corners_a), model.block_taps(command.corners_b)]
+        case.prefill(lane, 0, first.camera, taps[0])
+        case.prefill(lane, 1, second.camera, taps[1])
+        for slot, x, y, bit in tile_fault_places(taps):
+            case.tile_fault(lane, slot, x, y, bit)
+        result = case.block(command)
+        case.notes.append(f"lane {lane} flags {result.errors} pixels")
+    case.ring_poll(REG_PARITY, case.model.counters[REG_PARITY], 0xFFFF)
+    return case
+
+
 RUNS = {
     "workload": (build_workload, 101),
     "backpressure": (build_backpressure, 202),
@@ -913,6 +1093,9 @@ RUNS = {
     "tail_alias": (build_tail_alias, 909),
     "seam_swap": (build_seam_swap, 1010),
     "stall_latency": (build_stall_latency, 1111),
+    "reset_edges": (build_reset_edges, 1212),
+    "secded": (build_secded, 1313),
+    "tile_parity": (build_tile_parity, 1414),
 }
 
 

@@ -26,6 +26,12 @@ model = ["rtl/sim/fakeregfile_128x64.v"]
 name = "fakeram_256x128"
 model = ["rtl/sim/fakeram_256x128.v"]
 
+# Fault runs: the design's bench with probes bound into the memory models, which flip stored bits
+[[extra_bench]]
+top = "svh_tb"
+files = ["tb/svh_tb.sv", "tb/svh_memory_faults.sv"]
+plusargs = ["+test=secded", "+test=tile_parity"]
+
 # Scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -13,7 +13,11 @@ module svh_tb;
   localparam int SETTLE_CYCLES = 64;
   localparam int REFUSAL_RING_CYCLES = 30;
   localparam int SCAN_RING_CYCLES = 16;
+  localparam int MIN_RESET_EDGES = 3;
+  localparam int FAULT_WAIT_CYCLES = 2000;
+  localparam int EDGE_RESETS = 9;
   localparam logic [9:0] CONTROL_ADDRESS = 10'h004;
+  localparam logic [31:0] ID_VALUE = 32'h4B53_5648;
 
   // Ports
   logic core_clk = 1'b0;
@@ -79,6 +83,10 @@ module svh_tb;
   bit ring_reset_run;
   bit backpressure;
   bit stall_before_accept;
+  bit edge_run;
+  int core_reset_cycles;
+  int ring_reset_cycles;
+  string wrong_check;
   int random_state;
   int junk_state;
 
@@ -167,6 +175,35 @@ module svh_tb;
   longint core_ready_guard = -1;
   longint refusal_until = 0;
   bit ring_ignore = 1'b0;
+  longint core_fall_edge = -1;
+  longint ring_release_edge = -1;
+  int early_ring_words = 0;
+  bit first_ring_word_due = 1'b0;
+  bit first_beats_due = 1'b0;
+  longint first_beats_edge = -1;
+
+  // Ring requests that meet the end of a core reset
+  bit edge_probe_request = 1'b0;
+  int edge_probe_id = -1;
+  realtime edge_probe_driven = 0.0;
+  int edge_margin_low = 1 << 30;
+  int edge_margin_high = -(1 << 30);
+  int edge_probes_done = 0;
+  int edge_probes_refused = 0;
+  bit edge_margin_seen [int];
+
+  // Memory faults, carried out by the probes that the fault bench binds into the memory models
+  int fault_probes = 0;
+  bit fault_pending [2];
+  bit fault_posted [2];
+  int fault_target [2];
+  int fault_address [2];
+  logic [127:0] fault_word [2];
+  logic [127:0] fault_mask [2];
+  logic [127:0] fault_seen [2];
+  int fault_waited [2];
+  int faults_posted = 0;
+  int faults_done = 0;
 
   // Previous output beat
   bit last_valid = 1'b0;
@@ -210,6 +247,9 @@ module svh_tb;
   logic [1:0] request_status [$];
   bit request_answered [$];
   bit request_matched [$];
+  longint request_launch_edge [$];
+  longint request_launch_core [$];
+  int launch_waiting [$];
 
   // Ring words on their way through the node
   logic [31:0] passing_word [$];
@@ -257,6 +297,10 @@ module svh_tb;
     int fd;
     int fields;
     int number;
+    int target;
+    int address;
+    logic [127:0] word;
+    logic [127:0] mask;
     string line;
     string op;
     logic [255:0] value;
@@ -279,6 +323,11 @@ module svh_tb;
       case (op)
         "C", "F", "R": fields = $sscanf(line, "%s %d %h", op, number, value) - 1;
         "S", "W", "N": fields = $sscanf(line, "%s %d", op, number) + 1;
+        "X": begin
+          fields = $sscanf(line, "%s %d %d %h %h", op, target, address, word, mask) - 3;
+          number = 256 * target + address;
+          value = {mask, word};
+        end
         "E": fields = 3;
         default: fields = 0;
       endcase
@@ -357,6 +406,9 @@ module svh_tb;
 
   task automatic load_expected(int which, int lane);
     int fd;
+    int length;
+    int times;
+    int base;
     string line;
     string word;
     logic [31:0] value;
@@ -370,6 +422,19 @@ module svh_tb;
     while ($fgets(line, fd) > 0) begin
       word = "";
       if ($sscanf(line, "%s", word) < 1 || word.len() == 0 || word.substr(0, 0) == "#") continue;
+
+      // Repeat the last LENGTH words TIMES more times: "* LENGTH TIMES"
+      if (word == "*") begin
+        base = expected[which][lane].size();
+        if ($sscanf(line, "%s %d %d", word, length, times) < 3 || length < 1 || length > base) begin
+          fail({"bad line in ", path, ": ", line});
+          continue;
+        end
+        base -= length;
+        for (int round = 0; round < times; round++)
+          for (int index = 0; index < length; index++) expected[which][lane].push_back(expected[which][lane][base + index]);
+        continue;
+      end
       if ($sscanf(line, "%h", value) < 1) begin
         fail({"bad line in ", path, ": ", line});
         continue;
@@ -510,6 +575,7 @@ module svh_tb;
     wait (reset_armed);
     delay = next_random() % 5;
     hold = 4 + next_random() % 4;
+    if (ring_reset_cycles > 0) hold = ring_reset_cycles;
     repeat (delay) @(posedge ring_clk);
     #3.7;
     ring_rst_n = 1'b0;
@@ -519,7 +585,12 @@ module svh_tb;
     #3.1;
     ring_rst_n = 1'b1;
     $display("ring reset released at %0.3f ns", $realtime);
-    repeat (3) @(posedge ring_clk);
+
+    // Send a packet at the second and third edges, which the node must drop, and the first request at the fourth
+    @(posedge ring_clk);
+    early_ring_words = 2;
+    repeat (2) @(posedge ring_clk);
+    first_ring_word_due = 1'b1;
     ring_ignore = 1'b0;
     ring_phase = 1;
     ring_pc = 0;
@@ -527,6 +598,56 @@ module svh_tb;
     ring_state = RING_RUN;
     reset_done = 1'b1;
   endtask
+
+  // Short core resets, each met by a ring read. The pin is released one core cycle later in each, so the read's
+  // synchronized request sweeps past the first core edge out of reset. The last reset is the shortest pulse
+  // allowed, and the lanes present a fill beat and a command beat from the first cycle after it.
+  task automatic core_reset_edges();
+    realtime release_at;
+    int hold;
+    wait (reset_armed);
+    pre_ring_stopped = 1'b1;
+    $display("core reset sweep starts at %0.3f ns", $realtime);
+    for (int index = 0; index < EDGE_RESETS; index++) begin
+      @(posedge core_clk);
+      #(period_ns * 0.41);
+      core_rst_n = 1'b0;
+      repeat (MIN_RESET_EDGES + 1) @(posedge core_clk);
+
+      // The read's request opens its channel 25 ns after its header is driven
+      edge_probe_request = 1'b1;
+      wait (!edge_probe_request);
+      release_at = edge_probe_driven + 25.0 - (5 - index) * period_ns;
+      while ($realtime + period_ns < release_at) @(posedge core_clk);
+      #(period_ns * 0.3);
+      core_rst_n = 1'b1;
+      wait (request_answered[edge_probe_id]);
+      repeat (8) @(posedge core_clk);
+    end
+
+    hold = core_reset_cycles > 0 ? core_reset_cycles : MIN_RESET_EDGES;
+    @(posedge core_clk);
+    #(period_ns * 0.41);
+    core_rst_n = 1'b0;
+    repeat (hold) @(posedge core_clk);
+    #(period_ns * 0.3);
+    core_rst_n = 1'b1;
+    phase_switch = 1'b1;
+    first_beats_due = 1'b1;
+    $display("core reset of %0d cycles released at %0.3f ns", hold, $realtime);
+
+    repeat (4) @(posedge core_clk);
+    #(period_ns * 0.3);
+    ring_phase = 1;
+    ring_pc = 0;
+    ring_wait = 0;
+    ring_state = RING_RUN;
+  endtask
+
+  function automatic bit pre_phase_settled();
+    return out_index[0] == expected[0][0].size() && out_index[1] == expected[0][1].size()
+           && ring_op[0][ring_pc] == "E" && ring_outstanding == 0 && !ring_data_pending;
+  endfunction
 
   // Start
   initial begin
@@ -543,6 +664,11 @@ module svh_tb;
     ring_reset_run = test_name == "reset_ring";
     backpressure = test_name == "backpressure";
     stall_before_accept = test_name == "stall_latency";
+    edge_run = test_name == "reset_edges";
+    if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = 0;
+    if (!$value$plusargs("ring_reset_cycles=%d", ring_reset_cycles)) ring_reset_cycles = 0;
+    if (!$value$plusargs("wrong=%s", wrong_check)) wrong_check = "";
+    if (wrong_check != "") $display("the %s check expects a wrong value, as +wrong asks", wrong_check);
     $display("svh_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, period_ns);
     load_case();
     foreach (count_name[0][index]) begin
@@ -565,6 +691,8 @@ module svh_tb;
       lane_done[lane] = 1'b0;
       stall_state[lane] = 0;
       stall_armed[lane] = stall_every;
+      fault_pending[lane] = 1'b0;
+      fault_posted[lane] = 1'b0;
     end
     fork
       run_core_clock();
@@ -577,6 +705,11 @@ module svh_tb;
         ring_reset_target = ring_reset_target / 4 + 1 + next_random() % (ring_reset_target / 2 + 1);
         fork
           ring_reset_in_traffic();
+        join_none
+      end else if (edge_run) begin
+        reset_target = 1 << 30;
+        fork
+          core_reset_edges();
         join_none
       end else begin
         reset_target = (expected[0][0].size() + expected[0][1].size()) / 4;
@@ -618,9 +751,17 @@ module svh_tb;
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      if (core_low_edges == 1) core_fall_edge = core_cycle;
       if (core_low_edges >= 4) core_reset_acted = 1'b1;
     end else begin
       if (core_low_edges > 0) begin
+        assert (core_low_edges >= MIN_RESET_EDGES)
+        else begin
+          fail($sformatf("core_rst_n was low for %0d core edges, under the minimum pulse of %0d", core_low_edges,
+                         MIN_RESET_EDGES));
+          $display("BENCH FAIL");
+          $error("core reset pulse shorter than the minimum");
+        end
         core_release_edge = core_cycle;
         ready_wait_from = core_cycle;
         core_ready_guard = core_cycle + CLEAR_CYCLES;
@@ -664,6 +805,21 @@ module svh_tb;
     if (core_rst_n && core_cycle <= core_ready_guard && (cmd_handshake || fill_handshake))
       fail($sformatf("%s transfer %0d cycles after the core reset was released, before the memories can be cleared",
                      cmd_handshake ? "command" : "fill", core_cycle - core_release_edge));
+
+    // Beats from the first cycle after a release wait for ready, and are taken at the first edge that has it
+    if (first_beats_due && core_release_edge == core_cycle) begin
+      first_beats_due = 1'b0;
+      first_beats_edge = core_cycle;
+      if (!(cmd_tvalid && fill_tvalid)) fail("no command and fill beat at the first core edge after the release");
+      else $display("command and fill beats valid from the first core edge after the release");
+    end
+    if (first_beats_edge >= 0 && (cmd_handshake || fill_handshake || cmd_tready === 1'b1 || fill_tready === 1'b1)) begin
+      $display("first beats after the release taken %0d core edges after it: command %b, fill %b",
+               core_cycle - first_beats_edge, cmd_handshake, fill_handshake);
+      if (!(cmd_handshake && fill_handshake) || wrong_check == "first_beats")
+        fail("the command and fill beats waiting since the release were not both taken at the first edge with ready");
+      first_beats_edge = -1;
+    end
 
     cmd_taken = cmd_handshake;
     fill_taken = fill_handshake;
@@ -821,6 +977,10 @@ module svh_tb;
           lane_wait[lane] = lane_number[phase][lane][lane_pc[lane]];
           lane_pc[lane]++;
         end
+        "X": begin
+          if (!step_fault(lane)) return;
+          lane_pc[lane]++;
+        end
         "E": begin
           lane_done[lane] = 1'b1;
           if (verbose) $display("lane %0d script done at cycle %0d", lane, core_cycle);
@@ -829,6 +989,50 @@ module svh_tb;
         default: return;
       endcase
     end
+  endfunction
+
+  function automatic string fault_place(int target, int address);
+    if (target < 16) return $sformatf("statistics memory %0d word %0d", target, address);
+    return $sformatf("tile bank %0d of lane %0d slot %0d, word %0d", (target - 16) % 4, (target - 16) / 8,
+                     (target - 16) / 4 % 2, address);
+  endfunction
+
+  // Corrupt a memory word once it holds what the model expects there, then go on
+  function automatic bit step_fault(int lane);
+    int number;
+    logic [255:0] data;
+    number = lane_number[phase][lane][lane_pc[lane]];
+    data = lane_data[phase][lane][lane_pc[lane]];
+    if (fault_probes == 0) begin
+      if (faults_posted++ == 0) fail("memory faults need the probes of tb/svh_memory_faults.sv, which this build lacks");
+      return 1'b1;
+    end
+    if (!fault_posted[lane]) begin
+      faults_posted++;
+      fault_target[lane] = number / 256;
+      fault_address[lane] = number % 256;
+      fault_word[lane] = data[127:0];
+      fault_mask[lane] = data[255:128];
+      if (faults_posted == 1 && wrong_check == "fault") fault_word[lane][0] = !fault_word[lane][0];
+      fault_waited[lane] = 0;
+      fault_posted[lane] = 1'b1;
+      fault_pending[lane] = 1'b1;
+      return 1'b0;
+    end
+    if (fault_pending[lane]) begin
+      fault_waited[lane]++;
+      if (fault_waited[lane] <= FAULT_WAIT_CYCLES) return 1'b0;
+      fail($sformatf("lane %0d: %s holds %h, not the %h that the model expects, after %0d cycles", lane,
+                     fault_place(fault_target[lane], fault_address[lane]), fault_seen[lane], fault_word[lane],
+                     FAULT_WAIT_CYCLES));
+      fault_pending[lane] = 1'b0;
+    end else begin
+      faults_done++;
+      if (verbose) $display("lane %0d: %s matched after %0d cycles and was corrupted by %h", lane,
+                            fault_place(fault_target[lane], fault_address[lane]), fault_waited[lane], fault_mask[lane]);
+    end
+    fault_posted[lane] = 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic void switch_phase();
@@ -907,9 +1111,10 @@ module svh_tb;
       step_lane(1);
 
       // Give up a port when its lane ends or blocks in the middle of a unit
-      if (cmd_owner >= 0 && current_op(cmd_owner) inside {"E", "W", "F"}) cmd_owner = -1;
-      if (fill_owner >= 0 && current_op(fill_owner) inside {"E", "W", "C", "R"}) fill_owner = -1;
-      if (phased && !ring_reset_run && phase == 0 && !reset_armed && lane_done[0] && lane_done[1]) reset_armed = 1'b1;
+      if (cmd_owner >= 0 && current_op(cmd_owner) inside {"E", "W", "F", "X"}) cmd_owner = -1;
+      if (fill_owner >= 0 && current_op(fill_owner) inside {"E", "W", "C", "R", "X"}) fill_owner = -1;
+      if (phased && !ring_reset_run && phase == 0 && !reset_armed && lane_done[0] && lane_done[1]
+          && (!edge_run || pre_phase_settled())) reset_armed = 1'b1;
 
       // Grant free ports in turn
       if (cmd_owner < 0) begin
@@ -988,12 +1193,23 @@ module svh_tb;
 
   // Ring words leaving the node
   always @(posedge ring_clk) begin
+    int due;
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_low_edges++;
       ring_high_edges = 0;
       if (ring_low_edges >= 4) ring_reset_acted = 1'b1;
     end else begin
+      if (ring_low_edges > 0) begin
+        assert (ring_low_edges >= MIN_RESET_EDGES)
+        else begin
+          fail($sformatf("ring_rst_n was low for %0d ring edges, under the minimum pulse of %0d", ring_low_edges,
+                         MIN_RESET_EDGES));
+          $display("BENCH FAIL");
+          $error("ring reset pulse shorter than the minimum");
+        end
+        ring_release_edge = ring_cycle;
+      end
       ring_low_edges = 0;
       ring_high_edges++;
     end
@@ -1020,12 +1236,35 @@ module svh_tb;
       end
     end
 
-    // Record the word sampled at this edge
-    if (ring_in_valid && ring_rst_n) begin
+    // Record the word sampled at this edge. Words sent while the node leaves its reset are dropped.
+    if (ring_in_valid && ring_rst_n && drive_request != -2) begin
+      if (first_ring_word_due) begin
+        first_ring_word_due = 1'b0;
+        due = wrong_check == "first_ring" ? 5 : 4;
+        if (ring_cycle - ring_release_edge + 1 != due)
+          fail($sformatf("first ring request after the release sent at ring edge %0d after it, not %0d",
+                         ring_cycle - ring_release_edge + 1, due));
+        else
+          $display("first ring request after the ring reset sent at ring edge %0d after the release", due);
+      end
+      if (drive_is_data && drive_request >= 0) begin
+        request_launch_edge[drive_request] = ring_cycle + 1;
+        launch_waiting.push_back(drive_request);
+      end
       passing_word.push_back(ring_in_data);
       passing_edge.push_back(ring_cycle);
       passing_request.push_back(drive_request);
       passing_is_data.push_back(drive_is_data);
+    end
+  end
+
+  // Count the core edges up to the ring edge at which a request opens its channel, a core edge at the same
+  // instant included, because the core's first request flop samples the old level there.
+  always @(posedge ring_clk) begin
+    #0.001;
+    while (launch_waiting.size() > 0 && request_launch_edge[launch_waiting[0]] <= ring_cycle) begin
+      request_launch_core[launch_waiting[0]] = core_cycle;
+      void'(launch_waiting.pop_front());
     end
   end
 
@@ -1069,6 +1308,7 @@ module svh_tb;
         fail($sformatf("ring answer header %h for request %h (%c %h), expected %h with a status",
                        ring_out_data, sent, request_op[id], {sent[9:2], 2'b00}, want));
       request_status[id] = answer_status;
+      if (request_op[id] == "e") return;
       if (answer_status == 2'd1 && ring_cycle <= refusal_until) begin
         ring_refused++;
         if (request_op[id] != "p" && request_pc[id] >= 0 && request_phase[id] == ring_phase) retry_pc = request_pc[id];
@@ -1080,6 +1320,10 @@ module svh_tb;
     end
     request_answered[id] = 1'b1;
     ring_outstanding--;
+    if (request_op[id] == "e") begin
+      check_edge_probe(id, ring_out_data);
+      return;
+    end
     if (request_status[id] != 2'd0) return;
     case (request_op[id])
       "w": begin
@@ -1095,6 +1339,32 @@ module svh_tb;
       default: request_matched[id] = (ring_out_data & request_mask[id]) === request_data[id];
     endcase
     if (verbose) $display("ring %c %h answered %h", request_op[id], {request_header[id][9:2], 2'b00}, ring_out_data);
+  endfunction
+
+  // The core serves a request whose synchronized level rises at or after the first core edge out of reset (E4,
+  // the fourth edge after the pin rises), and refuses one that is already high there.
+  function automatic void check_edge_probe(int id, logic [31:0] data);
+    int margin;
+    bit served;
+    bit released;
+    string when;
+    string outcome;
+    served = request_status[id] == 2'd0;
+    released = core_release_edge > core_fall_edge;
+    margin = int'(request_launch_core[id] + 2 - (core_release_edge + 3));
+    if (released) begin
+      edge_margin_seen[margin] = 1'b1;
+      if (margin < edge_margin_low) edge_margin_low = margin;
+      if (margin > edge_margin_high) edge_margin_high = margin;
+    end
+    if (served) edge_probes_done++;
+    else edge_probes_refused++;
+    when = released ? $sformatf("at E4%s%0d", margin < 0 ? "-" : "+", margin < 0 ? -margin : margin) : "with the pin low";
+    outcome = served ? "done" : "refused";
+    $display("ring read at the end of a core reset: synchronized request %s, %s", when, outcome);
+    if (served != (released && margin >= (wrong_check == "edge" ? 1 : 0))) fail($sformatf("ring read with its synchronized request %s %s", when, outcome));
+    if (served && data !== ID_VALUE) fail($sformatf("ring read of ID at the end of a core reset returned %h", data));
+    if (!served && data !== 32'd0) fail($sformatf("refused ring read returned %h, not zero", data));
   endfunction
 
   // Ring thread
@@ -1117,6 +1387,8 @@ module svh_tb;
     request_status.push_back(2'd0);
     request_answered.push_back(1'b0);
     request_matched.push_back(1'b0);
+    request_launch_edge.push_back(-1);
+    request_launch_core.push_back(-1);
     ring_outstanding++;
     ring_requests++;
     ring_issued_in_phase++;
@@ -1255,10 +1527,24 @@ module svh_tb;
         probe_id = issue_request("q", 0, '0, '0, -1);
         refusal_probe = 1'b0;
       end else if (ring_phase == 0 && pre_ring_stopped) begin
-        if (!send_pending_data()) ring_in_valid <= 1'b0;
+        if (send_pending_data()) begin
+        end else if (edge_probe_request) begin
+          edge_probe_id = issue_request("e", 0, ID_VALUE, '1, -1);
+          edge_probe_driven = $realtime;
+          edge_probe_request = 1'b0;
+        end else begin
+          ring_in_valid <= 1'b0;
+        end
       end else begin
         step_ring();
       end
+    end else if (early_ring_words > 0) begin
+      // A write of zero to CONTROL, which would disable both lanes if the node took it
+      ring_in_valid <= 1'b1;
+      ring_in_data <= early_ring_words == 2 ? {6'(NODE_ID), 1'b1, 15'd0, CONTROL_ADDRESS[9:2], 2'b00} : 32'd0;
+      drive_request = -2;
+      drive_is_data = early_ring_words == 1;
+      early_ring_words--;
     end else begin
       ring_in_valid <= 1'b0;
       ring_data_pending = 1'b0;
@@ -1316,12 +1602,22 @@ module svh_tb;
         end else if (name == "framing_errors") begin
           if (framing_seen != wanted)
             fail($sformatf("%0d commands discarded at the port, expected %0d", framing_seen, wanted));
+        end else if (name == "memory_faults") begin
+          if (faults_done != wanted)
+            fail($sformatf("%0d memory faults placed, expected %0d", faults_done, wanted));
         end
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
       if (accepted_at[lane].size() != 0)
         fail($sformatf("lane %0d: %0d accepted commands gave no block", lane, accepted_at[lane].size()));
+    end
+    if (faults_posted > 0) $display("%0d memory faults placed", faults_done);
+    if (edge_run) begin
+      $display("ring reads at the end of a core reset: %0d done, %0d refused, synchronized requests from E4%0d to E4+%0d",
+               edge_probes_done, edge_probes_refused, edge_margin_low, edge_margin_high);
+      if (!(edge_margin_seen.exists(-1) && edge_margin_seen.exists(0)))
+        fail("no ring read had its synchronized request rise at E3 and at E4");
     end
     if (stall_before_accept) begin
       $display("output stalls before a command's last beat: %0d placed, %0d right before its acceptance", stalls_placed, stalls_exact);
