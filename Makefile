@@ -284,7 +284,8 @@ signoff:
 	rm -rf $(BUILD_DIR) build/signoff/full
 	$(MAKE) gds views check-views check-route
 	signoff run signoff/svh_top.toml --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) verify check-floorplan check-duplication check-equivalence && exit $$status
+	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
+		&& exit $$status
 
 # Continuous integration
 ci: test-model signoff-function flow-place signoff-early route check-route views check-views verify verify-rejects check-equivalence

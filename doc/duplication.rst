@@ -45,7 +45,9 @@ same net as the original's. Its name is the original's with ``_dup1`` appended, 
 two groups by 2-means on their pin positions, starting from the two sinks at the ends of the longer side of their
 box. Sinks that all stand on one spot are split into two halves of equal count. The group whose centre lies farther
 from the original moves to the copy, and the copy is placed at that centre. Parasitics are then estimated again and
-every pair is timed.
+every pair is timed. A copy whose pair is more than 1 ps worse at ``D`` and ``QN`` than the register was alone is
+taken back: its loads return to the register and the copy is removed before the list is written. Such a copy took
+loads far from the register's driver, which lengthened the path into ``D``.
 
 Scan stitching takes each copy by its location like any other scan flop, and its ``SI`` is rewired then. The
 incremental global placement, design repair and detailed placement that follow treat the copies as ordinary cells.

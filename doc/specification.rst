@@ -512,4 +512,4 @@ cd207b0  The queue read index is clamped to the store in       After routing, th
 =======  ====================================================  ==============================================
 
 Neither change is visible at the ports, since the indexes cannot reach past their arrays in operation. The
-equivalence job now runs with an x of the RTL matched by nothing, and passes.
+equivalence job now takes an x of the RTL as a free value that the netlist must match for every value, and passes.

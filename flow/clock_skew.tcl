@@ -131,3 +131,30 @@ proc tune_port_leaves {target max_slew max_swaps} {
     }
     return $swaps
 }
+
+# Pad the few endpoints that meet hold by less than the margin
+# Each gets a buffer just before its pin, where its setup slack leaves room for three buffer delays. The router's
+# own hold repair would also pad every endpoint near the margin and reroute a thousand nets. Returns the count.
+proc pad_hold_endpoints {hold_margin buffer_cell buffer_delay tag} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin is_port] || [dict exists $pins [get_full_name $pin]]} continue
+        if {[get_property $pin slack_max] < 3 * $buffer_delay} continue
+        dict set pins [get_full_name $pin] $pin
+    }
+    set count 0
+    dict for {name pin} $pins {
+        set box [[$block findInst [get_full_name [get_property $pin instance]]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+            -buffer_name holdpad_${tag}_$count -net_name holdpad_${tag}_$count
+        puts [format "skew: hold pad before %s, hold slack %.1f ps" $name [get_property $pin slack_min]]
+        incr count
+    }
+    return $count
+}

@@ -151,7 +151,34 @@ foreach candidate $candidates {
     lappend records [list $name $inst $clone $reason [llength $sinks] $span $slack $worst]
 }
 
-# Time the copies and write the list
+# Time the copies and take back those that made their pair worse
+# A copy that takes loads far from the register's driver lengthens the path into D, so its loads go back to the
+# register and the copy is removed.
+estimate_parasitics -placement
+set kept {}
+foreach record $records {
+    lassign $record name inst clone reason fanout span slack worst
+    set after [pin_slack [list $inst $clone] {D QN}]
+    if {$after eq "" || $worst eq "" || $after >= $worst - 1.0} {
+        lappend kept $record
+        continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    set clone_net [[$clone findITerm QN] getNet]
+    foreach iterm [$clone_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbInst_destroy $clone
+    odb::dbNet_destroy $clone_net
+    puts "duplicate: [string map {\\ ""} $name] copy taken back, slack at D and QN [slack_text $worst] to\
+        [slack_text $after] ps"
+}
+puts "duplicate: [llength $kept] of [llength $records] copies kept"
+set records $kept
+
+# Write the list
 estimate_parasitics -placement
 file mkdir $build_dir/reports
 set csv [open $build_dir/reports/duplication.csv w]

@@ -25,9 +25,10 @@ report_corners routed
 tune_port_leaves $port_clock_target $clock_max_slew $port_clock_swaps
 
 # Repair what is left in rounds, routing the changed nets after each
-# Only nets that a round touches are routed anew. Hold is repaired only where it fails: the repair also pads
-# endpoints that meet hold narrowly, and the thousand nets that this reroutes cost setup on met paths. The rounds
-# stop when nothing is left to do or a round gains nothing.
+# Only nets that a round touches are routed anew. The router's hold repair runs only where hold fails: it also pads
+# endpoints that meet hold narrowly, and the thousand nets that this reroutes cost setup on met paths. Endpoints
+# that meet hold by less than the margin get a buffer each in the first round instead. The rounds stop when
+# nothing is left to do or a round gains nothing.
 set previous_setup -1
 if {[info exists ::env(REPAIR_HOOK)]} {
     source $::env(REPAIR_HOOK)
@@ -36,7 +37,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set setup_worst [sta::worst_slack_cmd max]
     set hold_worst [sta::worst_slack_cmd min]
     set setup_open [expr {$setup_worst < $eco_setup_margin * 1e-12 && $setup_worst > $previous_setup + 0.5e-12}]
-    if {!$setup_open && $hold_worst >= 0} break
+    set hold_open [expr {$hold_worst < $hold_margin * 1e-12 && $round == 1}]
+    if {!$setup_open && !$hold_open && $hold_worst >= 0} break
     global_route -start_incremental
     set previous_setup $setup_worst
     if {$setup_open} {
@@ -44,6 +46,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     if {[sta::worst_slack_cmd min] < 0} {
         repair_timing -hold -hold_margin $hold_margin
+    } elseif {$hold_open} {
+        pad_hold_endpoints $hold_margin $hold_pad_buffer $hold_pad_delay $round
     }
     detailed_placement
     check_placement -verbose

@@ -130,6 +130,8 @@ set setup_margin 5
 set route_setup_margin 15
 set eco_setup_margin 3
 set eco_rounds 3
+set hold_pad_buffer BUFx2_ASAP7_75t_R
+set hold_pad_delay 20
 set hold_margin 5
 set shift_sdc constraints/shift.sdc
 set repair_max_fanout 32
