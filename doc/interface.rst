@@ -142,7 +142,9 @@ address   name        bits   reset     description
 0x014     INJECT      0      0         parity: invert bit 0 of pixel 0 of the next fill beat, after parity
                       1      0         single: invert data bit 0 of the next statistics update written
                       2      0         double: invert data bits 0 and 1 of the next statistics update written
-                                       Each bit clears itself when it has acted.
+                                       Each bit clears itself when it has acted. With both set, the
+                                       double error goes into the next update and the single error into
+                                       the one after.
 0x018     PARITY      15:0   0         output pixels with the error flag set
 0x01C     CORRECTED   15:0   0         single errors corrected in the statistics memories
 0x020     UNCORRECT   15:0   0         double errors found in the statistics memories

@@ -632,12 +632,12 @@ class Harmonizer:
     def update_statistics(self, memory, cell, block_data):
         data = add_statistics(self.read_word(memory, cell), block_data)
         word = secded_encode(data)
-        if self.inject & 0b110:
-            flips = 1 if self.inject & 0b010 else 0
-            if self.inject & 0b100:
-                flips = 0b11
-            word ^= flips
-            self.inject &= 1
+        if self.inject & 0b100:
+            word ^= 0b11
+            self.inject &= ~0b100
+        elif self.inject & 0b010:
+            word ^= 0b01
+            self.inject &= ~0b010
         self.memories[memory][cell] = word
 
     def try_solve(self, memory):
