@@ -82,8 +82,10 @@ in its rows, and passes only when the check fails on each of them.
 Copied registers
 ----------------
 
-The list below is from the flow of commit 97ebafc (``make route NUM_CORES=8``, eight threads), the layout that
-sign-off run r08 passed. The slacks are those of the duplication step, in ps, before and after the copy.
+The list below is from the flow of commit 430d76a (``make signoff``, eight threads, run r10), the layout that sign-off
+passed. It is also the ``duplication.csv`` of the hand-off views. The slacks are those of the duplication step, in
+ps, before and after the copy. Two more copies were made and taken back, because they made their pairs worse at
+``D`` (``sample_9[14]`` of lane 1's ``u_bilinear_a.g_channel[2]`` and ``u_bilinear_b.g_channel[0]``).
 
 .. list-table::
    :header-rows: 1
@@ -94,20 +96,121 @@ sign-off run r08 passed. The slacks are those of the duplication step, in ps, be
      - fan-out
      - slack at ``QN``
      - slack at ``D`` and ``QN``
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[12]$_DFFE_PP_``
+   * - ``u_solver.u_multiplier.operand_a[14]$_DFFE_PP_``
+     - fanout
+     - 20 to 11 + 9
+     - 10.3 to 72.1
+     - 10.3 to 72.1
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[5]$_DFFE_PP_``
      - fanout
      - 17 to 9 + 8
-     - 28.8 to 47.6
-     - 28.8 to 47.6
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[150]$_DFFE_PP_``
+     - 17.2 to 43.5
+     - 17.2 to 43.5
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_b.g_channel[1].sample_9[15]$_DFFE_PP_``
      - fanout
-     - 24 to 12 + 12
-     - 29.2 to 56.0
-     - 29.2 to 56.0
+     - 17 to 13 + 4
+     - 17.2 to 39.6
+     - 17.2 to 39.6
+   * - ``g_lane[0].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[0]$_DFFE_PP_``
+     - fanout
+     - 17 to 10 + 7
+     - 17.4 to 52.7
+     - 17.4 to 52.7
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[2]$_DFFE_PP_``
+     - fanout
+     - 19 to 10 + 9
+     - 21.0 to 60.1
+     - 21.0 to 60.1
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[164]$_DFFE_PP_``
+     - fanout
+     - 22 to 7 + 15
+     - 21.6 to 72.5
+     - 21.6 to 72.5
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[153]$_DFFE_PP_``
+     - fanout
+     - 23 to 12 + 11
+     - 21.7 to 46.7
+     - 21.7 to 46.7
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[14]$_DFFE_PP_``
+     - fanout
+     - 18 to 17 + 1
+     - 22.1 to 42.4
+     - 22.1 to 42.4
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[11]$_DFFE_PP_``
+     - fanout
+     - 17 to 8 + 9
+     - 24.0 to 58.1
+     - 24.0 to 58.1
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[169]$_DFFE_PP_``
+     - fanout
+     - 19 to 10 + 9
+     - 24.0 to 56.0
+     - 24.0 to 56.0
+   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[186]$_DFFE_PP_``
+     - fanout
+     - 27 to 15 + 12
+     - 24.2 to 51.4
+     - 24.2 to 51.4
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[189]$_DFFE_PP_``
+     - fanout
+     - 22 to 10 + 12
+     - 26.0 to 51.7
+     - 26.0 to 51.7
+   * - ``g_lane[0].u_lane.u_datapath.stage_gains_a[185]$_DFFE_PP_``
+     - fanout
+     - 23 to 11 + 12
+     - 26.4 to 51.7
+     - 26.4 to 51.7
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[3]$_DFFE_PP_``
+     - fanout
+     - 17 to 8 + 9
+     - 26.7 to 67.3
+     - 26.7 to 67.3
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[177]$_DFFE_PP_``
+     - fanout
+     - 23 to 13 + 10
+     - 27.8 to 56.8
+     - 27.8 to 56.8
+   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[185]$_DFFE_PP_``
+     - fanout
+     - 22 to 13 + 9
+     - 27.8 to 49.6
+     - 27.8 to 49.6
+   * - ``g_lane[0].u_lane.u_datapath.stage_gains_a[181]$_DFFE_PP_``
+     - fanout
+     - 22 to 7 + 15
+     - 28.3 to 60.9
+     - 28.3 to 60.9
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[149]$_DFFE_PP_``
+     - fanout
+     - 22 to 11 + 11
+     - 28.3 to 51.4
+     - 28.3 to 51.4
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[13]$_DFFE_PP_``
+     - fanout
+     - 18 to 1 + 17
+     - 29.1 to 67.9
+     - 29.1 to 48.0
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[184]$_DFFE_PP_``
+     - fanout
+     - 19 to 4 + 15
+     - 29.4 to 87.1
+     - 29.4 to 87.1
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[0]$_DFFE_PP_``
+     - fanout
+     - 17 to 8 + 9
+     - 29.5 to 55.2
+     - 29.5 to 55.2
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[173]$_DFFE_PP_``
+     - fanout
+     - 22 to 8 + 14
+     - 29.7 to 52.9
+     - 29.7 to 52.9
 
-Both registers are at the sample stage of lane 1: a bilinear sum of camera A and a gain bit of camera B, and both
-drive partial products of the gain multipliers. The flow of commit 85ba2c9, before the macro grid's M5 columns,
-chose five registers of the same kinds.
+All but one are at the sample stage of the lanes: 9 bilinear sums (``sample_9``) and 12 camera gain bits
+(``stage_gains_a`` and ``stage_gains_b``), which drive partial products of the gain multipliers. The last is an
+operand bit of the solver's multiplier. The flow of commit 97ebafc, before the changes of run r09, copied two
+registers of the same kinds, and that of commit 85ba2c9 five.
 
 An earlier run of the step, on the placement flow before the bank pins were phased to the tracks and the sample
 multiplexers were padded (four threads), chose four registers, among them ``g_lane[0].u_lane.position[89]``. The
