@@ -1,70 +1,392 @@
 Integration notes
 =================
 
-``svh_top`` is delivered as one hard macro. This page gives what the chip's floorplan, power grid, clock tree and
-timing need from it. Port behaviour and register formats are in the interface description.
+``svh_top`` is the Kurtatsch-SVH harmonizer as one flat hard macro on ASAP7. It runs ``core_clk`` at 1.485 GHz and
+``ring_clk`` at 100 MHz, holds 18 SRAM macros, and takes its block commands and source pixels from the north, sends
+composited pixels to the east and talks to the register ring on the west. Port behaviour and the register map are in
+the interface description, and the reasons behind the floorplan are in the specification (section Floorplan).
+
+This page describes the final layout that the flow of commit 430d76a builds. Run r10 built it from a clean
+checkout and an empty build folder and signed it off (SIGNOFF PASS). Every figure stands in a table with the check or
+command that produced it, and figures labelled r10 come from that run.
+
+.. image:: floorplan.png
+   :width: 100%
+   :alt: floorplan of svh_top with the SRAMs, the standard cells of each unit, the pins by interface and the M9 straps
+
+The picture is drawn by ``make floorplan-picture`` from the final DEF. Standard cells that keep their hierarchical
+name take their unit from it, and the cells that synthesis flattened take the unit of the cells they are wired to.
+The picture shows the final layout of commit 430d76a.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/svh_top/views`` from the final database, one session for each
-corner, so that each timing model carries its own corner's clock-to-output times.
+``make views`` writes the hand-off views into ``build/svh_top/views`` from the final database. Each timing model is
+written in a session of its own mode and corner, so that it carries its own corner's delays.
 
-======================  ==========================================================================================
-file                    content
-======================  ==========================================================================================
-``svh_top.lef``         abstract: outline, pins and obstructions
-``svh_top_SS.lib``      timing model at SS (0.63 V, 100 C)
-``svh_top_TT.lib``      timing model at TT
-``svh_top_FF.lib``      timing model at FF
-``svh_top.spef``        parasitics of the routed block at SS
-``svh_top.sdc``         the block's functional constraints as the router read them
-``final.v``             the routed netlist (``build/svh_top``), with the scan chains stitched
-``final.gds``           the layout (``make gds``); the 18 SRAMs are empty cells of their names, to be filled from the
-                        memory views at chip level
-======================  ==========================================================================================
+==================================  ====================================================================================
+file                                content
+==================================  ====================================================================================
+``svh_top.gds``                     the layout, with the 18 SRAMs as empty cells of their names, to be filled from the
+                                    memory views at chip level
+``svh_top.lef``                     the abstract: outline, signal pins, VDD and VSS pins on the supply straps, and the
+                                    obstructions described under Outline and placement
+``svh_top.v``                       the routed netlist, with the scan chains stitched and the duplicated registers
+``svh_top.spef``                    parasitics of the routed netlist, extracted with the kit's one set of RC rules, so
+                                    they serve every corner
+``svh_top_func.sdc``                the functional constraints as the router read them, with the input drivers, output
+                                    loads and derates
+``svh_top_shift.sdc``               the shift constraints, written in the same way
+``svh_top_{SS,TT,FF}.lib``          timing models of the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                                    (0.77 V, 0 C)
+``svh_top_shift_{SS,TT,FF}.lib``    timing models of the shift mode at the same corners, with the scan ports and the
+                                    other signal ports timed against the 200 MHz clocks
+``*_clocks.csv``                    the mean clock arrival at the registers of each clock (ps), in one file beside each
+                                    timing model
+``svh_top_scan.json``               every chain with its ``scan_in`` and ``scan_out`` pins, clock, length, inversion and
+                                    first and last flop, the shift frequency of each clock, and the values of
+                                    ``scan_en`` and ``scan_mode`` in each mode
+``duplication.csv``                 the registers that placement copied, with fan-out and slack before and after
+``manifest.txt``                    the commit of the tree that wrote the views, with ``-dirty`` if it had uncommitted
+                                    changes, and a SHA-256 digest of every file above
+==================================  ====================================================================================
 
-The timing models are written from constraints without the input driving cells, because the model would otherwise
-count the driver into every arc from a port. The SRAMs have typical views only, so every arc of the models that passes
-through a bank or a statistics memory is an estimate at SS and FF.
+``make views`` removes every file of the folder that it did not write, so no view of an earlier layout is left
+beside the new ones. Rebuild the views after every change of the final database, and hand over only views whose
+manifest names a clean commit.
 
-Outline and pins
-----------------
+``make check-views`` checks that the views agree with each other. It fails when one of these does not hold:
 
-The block is 227.286 x 142.560 um. Command and fill pins are on the north edge above the bank row, the output on the
-east edge, the ring on the west edge, and the clocks, resets and scan pins on the south edge. Signal pins are on M4
-(east and west edges) and M5 (north and south edges). The block uses M1 to M7 for signals and M8 and M9 for its
-grid, so the chip can route over it on M8 and above only where its own M9 straps leave room.
+* every file matches its digest in the manifest, and no file is missing from it
+* every port of the netlist is in the abstract, on its planned edge and layer and under no obstruction, and in every
+  timing model with the same direction, bus width and clock
+* M1 to M7 are closed in the abstract, and VDD and VSS are pins with straps on M9
+* every timing model meets the port budgets below at its corner
+* the chains of the scan description use every scan port once, at the shift constraints' clocks and held values
+* the parasitics name every port, and every register of the duplication list is in the netlist
+
+The timing models are nominal. The router's model writer ignores the timing derates of the constraints (5% early and
+late on cells and nets, 10% on the SRAM cells), so your timer must apply the block's on-chip variation to the models
+itself. ``make check-views`` applies those derates to the models' delays and to the clock arrival when it holds the
+models to the port budgets, so its margins are those of a derated timer. The models also leave out the exceptions
+that the constraints write with ``-to``, which are the bounds between ``core_clk`` and ``ring_clk`` inside the
+block. ``scan_en`` and ``scan_mode`` have no arcs, because both modes hold them static.
+
+The models are written from the constraints without the input driving cells, because the model would otherwise count
+the driver into every arc from a port. Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, which give the insertion delay of section Clocks against the pin's input slew.
+
+Outline and placement
+---------------------
+
+==========================  ============================================================  =========================
+item                        value                                                         source
+==========================  ============================================================  =========================
+outline                     227.286 x 142.560 um (32,401.9 um2, 1.59:1), origin at the    floorplan, fixed at RTL
+                            lower left corner                                             freeze
+core                        225.126 x 140.400 um, 1.08 um inside every die edge           floorplan
+rows                        520 rows of 4,169 sites (0.054 x 0.270 um)                    floorplan
+orientation                 R0 only (the abstract gives no symmetry)                      abstract
+signal routing              M2 to M7                                                      floorplan
+supply routing              M1 and M2 rails, M5 and M8 over the macros, M9 straps         power grid
+==========================  ============================================================  =========================
+
+Place the block in R0, with the fetch engine to the north, the compositor abutting the east edge and the register
+ring to the west.
+
+The abstract obstructs M1 to M7 over the whole outline, apart from a band 0.2 um deep along the edges on the pin
+layers. In that band, M5 on the north and south edges and M4 on the east and west edges show the block's own shapes,
+cut back from every pin, so that your router can reach the pins from outside the outline. M8 is obstructed
+everywhere except on its supply straps over the macros, which are VDD and VSS pins. M9 carries no obstruction. Its
+straps are the block's main VDD and VSS pins, and the chip may route signals on M9 over the block between them. No
+other layer is open to the chip's signals.
+
+Pins
+----
+
+Every signal pin is a 24 x 84 nm shape that touches the die edge, on M5 on the north and south edges and on M4 on the
+east and west edges. Positions are pin centres, measured from the lower left corner of the die, as the abstract of
+``make views`` gives them.
+
+==========  =============================================================  =====  ======  =====  ===================
+interface   ports                                                          pins   edge    layer  position (um)
+==========  =============================================================  =====  ======  =====  ===================
+command     ``cmd_tdata[127:0]``, ``cmd_tvalid``, ``cmd_tlast``,           131    north   M5     x 9.516 to 217.836
+            ``cmd_tready``
+fill        ``fill_tdata[255:0]``, ``fill_tvalid``, ``fill_tlast``,        259    north   M5     x 37.356 to 210.924
+            ``fill_tready``
+output      ``out_tdata[63:0]``, ``out_tkeep[7:0]``, ``out_tvalid``,        74     east    M4     y 4.716 to 32.172
+            ``out_tready``
+ring        ``ring_in_data[31:0]``, ``ring_in_valid``,                     66     west    M4     y 71.724 to 92.076
+            ``ring_out_data[31:0]``, ``ring_out_valid``
+ring        ``ring_clk``                                                   1      west    M4     y 83.532
+ring        ``ring_rst_n``                                                 1      west    M4     y 71.244
+core        ``core_clk``                                                   1      south   M5     x 96.108
+core        ``core_rst_n``                                                 1      south   M5     x 28.428
+scan        ``scan_in[15:0]``                                              16     south   M5     x 2.028 to 225.228
+scan        ``scan_out[15:0]``                                             16     south   M5     x 154.092 to 157.932
+scan        ``scan_en``                                                    1      south   M5     x 100.524
+scan        ``scan_mode``                                                  1      south   M5     x 16.908
+==========  =============================================================  =====  ======  =====  ===================
+
+The command and fill pins are interleaved above the bank row, between its outer banks. ``ring_clk`` and
+``ring_rst_n`` sit with the ring pins on the west edge, and ``core_clk`` and ``core_rst_n`` on the south edge.
 
 Power
 -----
 
-The supply pins are the block's M9 straps: 24 for VDD and 24 for VSS, 1.6 um wide, running the full height of the
-core in three pairs per bank column. The chip's grid must connect to every strap. Static drop inside the block was
-judged by sign-off with ideal supplies on these straps, at the workload's power (197 mW in the first whole sign-off),
-so the chip's own drop down to the straps adds to it, and the drop limit of the specification must be shared
-between the two levels.
+The block's supply pins are its M9 straps and the M8 straps over the macros. The M9 straps run the full height of
+the core, in three VSS and VDD pairs over every bank column: one pair over each bank and one over the channel between
+them.
 
-Clocks and resets
------------------
+======  =====  =====  ========  ==============================================================  ==========
+layer   net    count  width     position (um)                                                   role
+======  =====  =====  ========  ==============================================================  ==========
+M9      VSS    24     1.6 um    vertical, y 1.040 to 141.520 (from y 1.071 on the four straps   supply pin
+                                over the statistics memories), centres at x 3.060, 12.950 and
+                                22.841, each plus k x 28.141 for k = 0 to 7
+M9      VDD    24     1.6 um    vertical, y 1.071 to 141.489, centres 2.800 east of each VSS    supply pin
+                                strap (1.2 um gap)
+M8      both          1.6 um    horizontal, 10.8 um pitch, over the bank row and the            supply pin
+                                statistics memories only
+M5      both          0.12 um   vertical, 1.2 um pitch, over the macros' M4 supply pins          internal
+M1, M2  both          0.018 um  rails along every row                                           internal
+======  =====  =====  ========  ==============================================================  ==========
 
-``core_clk`` and ``ring_clk`` enter on the south edge and each drive a buffered tree with about 290 to 310 ps
-(``core_clk``) and 130 to 145 ps (``ring_clk``) of insertion delay at SS after the clock-tree stage. The port budgets
-of the constraints are counted from the mean clock arrival at the port registers, so the chip's tree should
-balance the block's clock pins against the neighbours' registers with that latency taken into account. Both resets
-are asynchronous to their clocks and are synchronized inside the block for assertion and release. A reset pulse must
-last at least three cycles of its clock.
+Connect the chip's grid to every M9 strap of both nets. It may also drop onto the M8 straps between the M9 straps.
+
+Sign-off judged the static drop with ideal supplies on the 24 M9 straps of each net, at the power of the testbench's
+workload run.
+
+===========================  =============================================================  ====================
+figure                       value                                                          source
+===========================  =============================================================  ====================
+supply                       0.70 V, TT corner                                              r10 sign-off ``ir``
+power on the workload        199.6 mW                                                       r10 sign-off
+                                                                                            ``power``
+SRAM share                   175.1 mW, of which 138.1 mW come from the typical SRAM views   r10 sign-off
+                             at the workload's activity and 37.0 mW are the                 ``power``
+                             specification's 2.0 mW per tile bank and 2.5 mW per
+                             statistics memory
+standard cell share          24.5 mW (clock 8.5, registers 9.6, logic 6.4)                  r10 sign-off
+                                                                                            ``power``
+worst drop, VDD              9.9 mV (1.41%) at (109.3, 120.6) um, the centre of tile bank    r10 sign-off ``ir``
+                             L0 S1 B3
+worst drop, VSS              11.5 mV (1.64%) at (188.4, 135.5) um, hold buffer              r10 sign-off ``ir``
+                             ``hold21751``
+===========================  =============================================================  ====================
+
+The chip's own drop down to the straps adds to these figures, and the specification's limit of 3% per rail must be
+shared between the two levels. With the block's share as measured, 1.36% (9.5 mV) of VSS and 1.59% (11.2 mV) of VDD
+are left for the chip.
+
+Clocks
+------
+
+``core_clk`` enters on the south edge and ``ring_clk`` on the west edge, among the ring pins. Each drives a buffered
+tree from its pin, built with a skew bound of 30 ps. Each SRAM is clocked from a leaf of the register tree, near the
+mean arrival of the registers that it talks to. After routing, the leaf drivers of the port registers are tuned on
+the extracted wires, so that the registers behind each interface see nearly one clock.
+
+Balance the chip's tree to the block's clock pins with the insertion delays below. Each is the mean arrival of the
+clock at the block's registers with an ideal edge at the pin, midway between the early and late derated arrivals.
+``make views`` writes it beside every timing model, in ``svh_top_<corner>_clocks.csv`` and
+``svh_top_shift_<corner>_clocks.csv``, which agree because both modes use one tree. The table gives these files as
+``make views`` of commit 430d76a wrote them in run r10. The last column is the mean
+that the sign-off ``clocks`` check read with the constraints' driving cell (``BUFx4``) on the pin, and the port
+budgets below are counted from it.
+
+======  ==========  ==============================  ==============================
+corner  clock       mean arrival at the registers   mean arrival, driven pin
+                    (``*_clocks.csv``)              (r10 sign-off ``clocks``)
+======  ==========  ==============================  ==============================
+SS      core_clk    241.9 ps                        267.7 ps
+SS      ring_clk    79.7 ps                         92.2 ps
+TT      core_clk    181.0 ps                        196.4 ps
+TT      ring_clk    60.1 ps                         67.9 ps
+FF      core_clk    146.7 ps                        157.0 ps
+FF      ring_clk    49.1 ps                         54.6 ps
+======  ==========  ==============================  ==============================
+
+The port registers of each interface spread as follows at SS, read on the extracted wires. The flow bounds each
+spread to 30 ps. Sign-off bounds the distance of a port register's clock from the mean to 33.67 ps in ``core_clk``
+and to 500 ps in ``ring_clk``.
+
+==========================  ==============================  ===========================================================
+port registers              spread                          source
+==========================  ==============================  ===========================================================
+``cmd_``                    17.3 ps                         ``make check-port-clock`` in r10
+``fill_``                   10.6 ps                         ``make check-port-clock`` in r10
+``out_``                    14.2 ps                         ``make check-port-clock`` in r10
+``ring_``                   1.9 ps                          ``make check-port-clock`` in r10
+all of ``core_clk``         13.1 ps from the mean at most   r10 sign-off ``clocks``
+all of ``ring_clk``         1.4 ps from the mean at most    r10 sign-off ``clocks``
+==========================  ==============================  ===========================================================
+
+The two clocks are asynchronous to each other. Every path between them is bounded to one core period and has no hold
+check.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that the chip takes outside the block. The chip must deliver an input
+within its budget after the clock edge, and the block makes every output valid early enough to leave the chip its
+budget before the next edge. The min column is the earliest change, which the hold checks use. Budgets are counted
+from the clock's mean arrival at the block's registers with the driven pin (last column of the insertion delays), so
+the chip's tree must deliver the block's clock pin that much earlier than the clock of the neighbouring registers.
+The constraints drive every input with ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. Clock uncertainty is
+20 ps for setup and 8 ps for hold.
+
+Functional mode (``core_clk`` 673.4 ps, ``ring_clk`` 10 ns, ``scan_en`` and ``scan_mode`` low):
+
+==============  ==========================================================  ========  ========  ========  ==========
+interface       ports                                                       clock     max (ps)  min (ps)  kind
+==============  ==========================================================  ========  ========  ========  ==========
+command, fill   ``cmd_tdata``, ``cmd_tvalid``, ``cmd_tlast``,               core_clk  340       0         input
+                ``fill_tdata``, ``fill_tvalid``, ``fill_tlast``
+command, fill   ``cmd_tready``, ``fill_tready``                             core_clk  340       0         output
+output          ``out_tready``                                              core_clk  270       0         input
+output          ``out_tdata``, ``out_tkeep``, ``out_tvalid``                core_clk  270       0         output
+ring            ``ring_in_data``, ``ring_in_valid``                         ring_clk  4,000     0         input
+ring            ``ring_out_data``, ``ring_out_valid``                       ring_clk  4,000     0         output
+scan            ``scan_in[14:0]``, ``scan_out[14:0]``                       core_clk  336.7     0         both
+scan            ``scan_in[15]``, ``scan_out[15]``                           ring_clk  336.7     0         both
+scan            ``scan_en``, ``scan_mode``                                  (none)    (none)    (none)    held at 0
+reset           ``core_rst_n`` to its first synchronizer stage              (none)    673.4     no hold   max delay
+reset           ``ring_rst_n`` to its first synchronizer stage              (none)    4,000     no hold   max delay
+==============  ==========================================================  ========  ========  ========  ==========
+
+Shift mode (both clocks at 200 MHz, ``scan_en`` and ``scan_mode`` high):
+
+==============  ==========================================================  ========  ========  ========  ==========
+domain          ports                                                       clock     max (ps)  min (ps)  kind
+==============  ==========================================================  ========  ========  ========  ==========
+core            ``scan_in[14:0]``, ``core_rst_n``, ``out_tready`` and the   core_clk  2,000     0         input
+                ``cmd_`` and ``fill_`` inputs
+core            ``scan_out[14:0]``, ``cmd_tready``, ``fill_tready`` and     core_clk  2,000     0         output
+                the ``out_`` outputs
+ring            ``scan_in[15]``, ``ring_rst_n``, ``ring_in_data``,          ring_clk  2,000     0         input
+                ``ring_in_valid``
+ring            ``scan_out[15]``, ``ring_out_data``, ``ring_out_valid``     ring_clk  2,000     0         output
+scan            ``scan_en``, ``scan_mode``                                  (none)    (none)    (none)    held at 1
+==============  ==========================================================  ========  ========  ========  ==========
+
+=========================================  ================================================  ==================
+worst port path                            slack                                             source
+=========================================  ================================================  ==================
+input setup, functional, SS                +22.4 ps, ``cmd_tdata[103]`` to ``u_cmd_in``      r10 sign-off
+                                                                                             ``slack``
+output setup, functional, SS               +92.9 ps, ``cmd_tready``                          r10 sign-off
+                                                                                             ``slack``
+output hold, functional, FF                +49.6 ps, ``out_tdata[59]``                       r10 sign-off
+                                                                                             ``slack``
+=========================================  ================================================  ==================
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin, asynchronous to its clock. A reset of one domain alone returns
+that domain to idle and leaves the other one running.
+
+======================  ==================================================  ==================================
+item                    ``core_rst_n``                                      ``ring_rst_n``
+======================  ==================================================  ==================================
+synchronizer            two flops in ``core_clk``, for assertion and        two flops in ``ring_clk``, for
+                        release                                             assertion and release
+minimum pulse           low at three ``core_clk`` edges (2.02 ns)           low at three ``ring_clk`` edges
+                                                                            (30 ns)
+assertion at the ports  ``cmd_tready``, ``fill_tready`` and ``out_tvalid``  ``ring_out_valid`` falls, and
+                        fall at the third core edge after the pin falls     ring words in the node are dropped
+                        (the fourth if the first flop resolves late)
+release                 both statistics memories are cleared (512 core      the node passes words again after
+                        cycles), then ``cmd_tready`` and ``fill_tready``    its fixed delay of six ring cycles
+                        rise and STATUS bit 5 reads 1
+ring access meanwhile   answered with the status "core not available"       an access already open in the
+                                                                            core completes, and its answer
+                                                                            is lost
+======================  ==================================================  ==================================
+
+The minimum pulse is the one that the specification states (section Minimum pulse). A shorter pulse can leave a ready
+or valid flop set while the logic behind it is still in reset. The testbench asserts the minimum on every reset that
+it applies in either domain, and one of its runs ends a reset sweep with the shortest pulse allowed.
+
+While a domain is in reset, no port behind it accepts a transfer. In scan mode the synchronizers are bypassed and
+each pin drives its domain's reset directly, so hold both reset pins high while you shift.
 
 Scan
 ----
 
-Sixteen chains stand between ``scan_in[i]`` and ``scan_out[i]``: chains 0 to 14 in ``core_clk`` and chain 15 in
-``ring_clk``. In the shift mode both clocks run at 200 MHz with ``scan_en`` and ``scan_mode`` high. The chains hold
-about 1,130 flops each in ``core_clk`` and 355 in ``ring_clk``.
+The block has full scan in 16 chains, stitched by placement. In shift mode both clocks run at 200 MHz with
+``scan_en`` and ``scan_mode`` high, every clock gate is forced open and the reset synchronizers are bypassed. In
+functional mode both pins are held low. The reset synchronizer flops are not scanned.
+
+==========  ================================  ==========  =======================
+clock       chains                            flops each  inverted at ``scan_out``
+==========  ================================  ==========  =======================
+core_clk    0                                 1,133       yes
+core_clk    1 to 14                           1,130       no
+ring_clk    15                                355         yes
+==========  ================================  ==========  =======================
+
+The chain table is that of ``svh_top_scan.json``, which ``make views`` of commit 430d76a traced from the final
+netlist in run r10 (17,308 scan flops). ``make check-scan`` shifts through every chain of the final netlist.
+
+Latency and block spacing
+-------------------------
+
+Cycle 0 is the core cycle in which the last beat of a command is accepted. With every source pixel of the block
+resident and ``out_tready`` high from then on, the block's first pixel is valid on ``out_tdata`` in cycle 22, and its
+other 255 pixels follow one per cycle in raster order. The compositor's sync delay is set to this latency.
+
+===========================================  ============================================  =========================
+figure                                       value                                         source
+===========================================  ============================================  =========================
+command to first pixel                       22 cycles (14.8 ns), the same for every       specification
+                                             block
+measured first pixel, earliest and latest    22 and 22 cycles                              r10 bench ``workload``,
+                                                                                           ``make check-latency``
+idle cycles between two blocks of one lane   at least 4 issue cycles                       specification
+shortest block period of one lane            260 cycles (2.92 Gpixel/s for two lanes)      specification
+sustained throughput on the workload         2.33 Gpixel/s                                 r10 bench ``workload``
+===========================================  ============================================  =========================
+
+The two lanes share the output beat and are not aligned with each other. ``out_tkeep[3:0]`` marks lane 0's word and
+``out_tkeep[7:4]`` lane 1's. An output stall stops only the issue stage, so the blocks after a stall keep their
+22-cycle latency.
+
+Estimates on typical SRAM views
+-------------------------------
+
+The tile banks and the statistics memories have typical views only, which serve the slow and the fast corner alike.
+The constraints derate their cells by 10% each way instead of 5%. These figures therefore rest on the typical views
+and are estimates:
+
+* every setup and hold slack of a path that starts or ends at an SRAM, at SS and at FF, among them the 218 ps bank
+  read that the pipeline budgets at 240 ps
+* every arc of the timing models that passes through an SRAM
+* the SRAM share of the power (175.1 of 199.6 mW, r10 sign-off ``power``) and with it the static drop
+* DRC and LVS inside the SRAM outlines, which sign-off took as black boxes with their LEF pins
+
+What is not signed off
+----------------------
+
+Run r10 signed this layout off as a whole. These items stay open on it:
+
+* The DRC deck judges a draw of the die's windows, not all of them. In r10 it judged 69 of the die's 345 windows and
+  found no violation (r10 sign-off ``drc``). It does not judge the 16 rules that stock blocks break too, which held
+  55,031 markers. For the two further draws with other seeds, see runs/r10.
+* The sign-off ``rtl`` check leaves 112 of 54,750 compare points to 64 random runs of 20,000 cycles instead of a
+  proof (r10 sign-off ``rtl``).
+* The SRAMs have typical views only, so the figures listed under Estimates on typical SRAM views are estimates.
+* The timing models are nominal, and your timer must apply the block's derates to them (see Views).
+* Capture (``scan_en`` low with ``scan_mode`` high) has no constraints of its own. Only the functional and the shift
+  mode are timed.
+* Some mutants survive the testbench. They are listed with the reason for each in the testbench document, section
+  Mutants.
 
 Registers duplicated for fan-out
 --------------------------------
 
-The registers that placement copied, with their slack before and after, are listed in the duplication document
-(``doc/duplication.rst``) and in ``build/svh_top/reports/duplication.csv`` of each build. The copies carry the
-original's name with ``_dup1`` appended.
+The registers that placement copied, with their fan-out and their slack before and after, are listed in
+``duplication.csv`` of the views (22 registers on this layout). The register duplication document describes how
+they are chosen. The copies carry the original's name with ``_dup1`` appended.
