@@ -239,7 +239,8 @@ seed 2   27 of 30 (90.0%)        17 of 20 (85.0%)        86.7% and 85.0%
 seed 3   30 of 30 (100%)         20 of 20 (100%)         93.3% and 100%
 =======  ======================  ======================  ===============================
 
-The last column is what binds at a release, where the fault bench does not count. Each draw also had mutants that a
+The whole sign-off run r10 (``make signoff``, default draw) gave the same figures as the first row, and coverage as
+below. The last column is what binds at a release, where the fault bench does not count. Each draw also had mutants that a
 proof showed to change no output (three in the default draw, one in seed 2, two in seed 3), and the default draw set
 aside one that acts only through a clock gate's test pin, which is low outside scan.
 
