@@ -7,3 +7,8 @@ r05,1cc2ba3,ECO (final),23.6,0.0,1.5,0,0,22057,89175,banks opened to 152 nm; 15 
 r06,1cc2ba3,whole sign-off,29.1,,-47.6,0,2479,,89175,SIGNOFF FAIL: 20 passed; structure grid macros lvs electrical slack(shift hold) drc(M7.W.2) ir(5.8%) record
 r07,85ba2c9,whole sign-off,19.7,0.0,5.6,0,102,14768,89714,SIGNOFF FAIL: 27 passed; drc M6.W.2 (102 markers in 69 of 345 windows); IR 1.88%
 r08,97ebafc,whole sign-off,19.1,0.0,6.6,0,0,14669,90310,SIGNOFF PASS: 28 passed; IR 2.15%; own port-register skew check 33.2 ps over the 30 ps bound (pending)
+r09,9ff18ce,ECO (final),-27.3,-1331.5,6.4,0,0,,91251,index fixes; zero word for a pointer past the queue store put out_tready behind the read multiplexer; ECO hold padding rerouted 1300 nets
+r09,79169af,ECO (final),27.5,0.0,6.0,0,0,,90269,clamped queue index; ECO hold repair only on a miss; port leaves tuned (widest spread 28.3 to 23.5 ps)
+r09,430d76a,ECO (final),24.8,0.0,6.2,0,0,,89296,two register copies taken back (22 kept); two hold pads before scan inputs
+r10,430d76a,whole sign-off,22.4,0.0,6.1,0,0,14668,89296,SIGNOFF PASS: 28 passed; clean checkout and empty build (make signoff --record); IR 1.64%; own checks pass (port-register skew 17.3 ps at most)
+r11,808e408,release sign-off,22.4,0.0,6.1,0,0,14668,89296,SIGNOFF PASS with --release: 29 passed on the build of r10; design bench alone 28/30 and 19/20 mutants
