@@ -374,7 +374,8 @@ Run r10 signed this layout off as a whole. These items stay open on it:
 
 * The DRC deck judges a draw of the die's windows, not all of them. In r10 it judged 69 of the die's 345 windows and
   found no violation (r10 sign-off ``drc``). It does not judge the 16 rules that stock blocks break too, which held
-  55,031 markers. For the two further draws with other seeds, see runs/r10.
+  55,031 markers. Six further draws with other seeds were clean too. Together the seven judged 240 of the 345
+  windows, and the other 105 were not checked (map in ``runs/r10_signoff_clean_build.rst``).
 * The sign-off ``rtl`` check leaves 112 of 54,750 compare points to 64 random runs of 20,000 cycles instead of a
   proof (r10 sign-off ``rtl``).
 * The SRAMs have typical views only, so the figures listed under Estimates on typical SRAM views are estimates.

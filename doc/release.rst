@@ -67,9 +67,9 @@ Open
 
 These items are not closed in release 1.0, and the README keeps them up to date:
 
-* The DRC deck judges a draw of windows of the die: the draw of r10 and the draws of ``--seed 2`` and ``--seed 3``
-  on the same layout were clean, and together they judged 160
-  of the 345 windows; the other 185 were not checked (map in ``runs/r10_signoff_clean_build.rst``)
+* The DRC deck judges a draw of windows of the die: the draw of r10 and the draws of ``--seed 2`` to ``--seed 7``
+  on the same layout were clean, and together they judged 240
+  of the 345 windows; the other 105 were not checked (map in ``runs/r10_signoff_clean_build.rst``)
 * The SRAMs have typical views only, so timing, power and IR drop through them are estimates at SS and FF.
 * The timing models are nominal; the chip's timer must apply the block's on-chip variation.
 * The sign-off ``rtl`` check left 112 of 54,750 compare points to random simulation.

@@ -142,26 +142,25 @@ check                         result
 DRC windows
 -----------
 
-The deck ran on 69 of the die's 345 windows, with no marker. Two more draws on the same layout, ``signoff run signoff/svh_top.toml --only drc --seed 2`` and ``--seed 3`` (on the
-build of r10), were clean as well. Together the three draws judged 160 of the 345 windows; the other 185 were not
-checked. The map shows the windows by column (west to east, about 9.9 um each) and row (south to north, about
-9.5 um each): the digit is the draw that judged a window (1 for r10, 2 and 3 for the seeds), ``*`` a window that
-more than one draw judged, and ``.`` a window that no draw judged::
+The deck ran on 69 of the die's 345 windows, with no marker. Six more draws on the same layout, ``signoff run signoff/svh_top.toml --only drc --seed N`` for N from 2 to 7 (on
+the build of r10, each with its own ``--out``), were clean as well. Together the seven draws judged 240 of the 345
+windows; the other 105 were not checked. The map shows the windows by column (west to east, about 9.9 um each) and
+row (south to north, about 9.5 um each): the digit is the draw that judged a window (1 for r10, 2 to 7 for the
+seeds), ``*`` a window that more than one draw judged, and ``.`` a window that no draw judged::
 
          col 01234567890123456789012
-    row 14   ....*....3.....23.....1
-    row 13   1*..*....3..*1.2..*....
-    row 12   ....*..2.*..31.3..1..2.
-    row 11   .3.**..*.22....3..*1.*.
-    row 10   ....11.1.22..*22*..211.
-    row  9   .3.2..3.*.2.3..2.23.*.1
-    row  8   .21*21.2....*.*3.2...*.
-    row  7   221*33**...2..21.***2..
-    row  6   .31..23.3.212..2.3..1.1
-    row  5   .1111*2...33..13..*32**
-    row  4   2...*...........333*.*1
-    row  3   .3.2.1*12.1...*.2**1133
-    row  2   ..*31.322.......2**..13
-    row  1   .22.1*.12........*..331
-    row  0   .31..3.3...*...3*2..1..
-
+    row 14   .7.**....*.6.*.*3.**7.1
+    row 13   1*.5*.7..3*.**.2..*....
+    row 12   .6.4*..*.*..31.*7.*5.*7
+    row 11   .*.**..*.*2.57.*..**.*.
+    row 10   ..*6*1.*6*254****6.**1.
+    row  9   .*4*7*35*5**3..********
+    row  8   6*1*2*6**.4**.**.*7*6*7
+    row  7   ********5..2*.**5****4.
+    row  6   .3**5***3.2**.5***..17*
+    row  5   51****25..3*..1*6.*****
+    row  4   2*6**7**4.**....**3***1
+    row  3   .362.****.*...*****1**3
+    row  2   .**3*6*2*..4...5***.***
+    row  1   .*2.***12.......**..**1
+    row  0   .*145*73*..*..73**.4*.5
