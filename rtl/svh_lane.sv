@@ -352,6 +352,7 @@ module svh_lane #(
             .clk          (clk),
             .pipeline_clk (pipeline_clk),
             .rst          (rst),
+            .scan_en      (scan_en),
             .read_request (read_request[slot]),
             .read_x       (position[slot][0][18:14]),
             .read_y       (position[slot][1][18:14]),

@@ -324,6 +324,7 @@ module svh_stats #(
 
     svh_stats_ram u_ram_0 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (ram_enable[0]),
         .write_enable (ram_write[0]),
         .address      (ram_address[0]),
@@ -333,6 +334,7 @@ module svh_stats #(
 
     svh_stats_ram u_ram_1 (
         .clk          (clk),
+        .scan_en      (scan_en),
         .enable       (ram_enable[1]),
         .write_enable (ram_write[1]),
         .address      (ram_address[1]),

@@ -1,7 +1,12 @@
 // Tile bank
+// Each port's clock runs only in the cycles that access it: the read clock with the read enable and the write
+// clock with the fill write, each through a clock gate beside the macro. Scan shift forces both gates open. The
+// enables stay on the macro's pins as well, so a gated cycle and a cycle with the enable low look the same to the
+// macro: its read data holds the last word read.
 
 module svh_tile_bank (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        write_enable,
     input  logic [6:0]  write_address,
     input  logic [63:0] write_data,
@@ -10,9 +15,26 @@ module svh_tile_bank (
     output logic [63:0] read_data
 );
 
+    logic read_clk;
+    logic write_clk;
+
+    svh_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_enable),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    svh_clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_enable),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
     fakeregfile_128x64 u_macro (
-        .wclk      (clk),
-        .rclk      (clk),
+        .wclk      (write_clk),
+        .rclk      (read_clk),
         .wen_in    (write_enable),
         .waddr_in  (write_address),
         .wdata_in  (write_data),

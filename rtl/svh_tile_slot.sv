@@ -4,6 +4,7 @@ module svh_tile_slot (
     input  logic         clk,
     input  logic         pipeline_clk,
     input  logic         rst,
+    input  logic         scan_en,
     input  logic         read_request,
     input  logic [4:0]   read_x,
     input  logic [4:0]   read_y,
@@ -79,6 +80,7 @@ module svh_tile_slot (
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
         svh_tile_bank u_bank (
             .clk           (clk),
+            .scan_en       (scan_en),
             .write_enable  (fill_write),
             .write_address (fill_address),
             .write_data    (fill_data[bank*WORD_WIDTH +: WORD_WIDTH]),
