@@ -70,11 +70,11 @@ check-slvt-rejects:
 		echo "check-slvt-rejects: the SLVT-heavy placement passed"; exit 1; \
 	else echo "check-slvt-rejects: the SLVT-heavy placement was rejected, as it must be"; fi
 
-verify: check-reset-x check-scan check-slvt check-port-clock check-latency check-connectivity
+verify: check-reset-x check-scan check-slvt check-port-clock check-latency check-connectivity macro-duty
 
 verify-rejects: check-reset-x-rejects check-scan-rejects check-slvt-rejects check-port-clock-rejects \
 	check-latency-rejects check-duplication-rejects check-route-rejects check-floorplan-rejects check-connectivity-rejects check-clones-rejects \
-	check-views-rejects check-bench-rejects
+	check-views-rejects check-bench-rejects check-macro-duty-rejects
 
 
 include tools/equivalence.mk
@@ -216,17 +216,31 @@ check-views-rejects:
 	@echo "check-views-rejects: the disagreeing views were rejected, as they must be"
 
 # Bench runs that expect a wrong value or get a reset pulse under the minimum, on the benches that the functional
-# sign-off built: the design's bench, and the fault build with its memory probes from the mutant check
+# sign-off built: the design's bench, and the fault build with its memory probes from the mutant check. The gate_
+# cases run in the simulator with the gate checks bound in, and a faulty RTL file beside a case takes the place
+# of the file that holds its module.
 BENCH_BINARY ?= build/signoff/function/bench/obj/bench
 FAULT_BENCH_BINARY ?= build/signoff/function/mutants/bench1/obj/bench
+GATE_BENCH := tb/svh_tb.sv bench/svh_gate_checks.sv
 .PHONY: check-bench-rejects
 check-bench-rejects:
 	@mkdir -p $(REJECT_DIR)
 	@for case in tests/cases/bench_rejects/*.args; do \
 		name=$$(basename $$case .args); \
-		case $$name in secded*|tile_parity*) binary=$(FAULT_BENCH_BINARY) ;; *) binary=$(BENCH_BINARY) ;; esac; \
-		test -x $$binary || { echo "check-bench-rejects: $$binary not built, run make signoff-function"; exit 1; }; \
-		if $$binary $$(cat $$case) +period_ns=0.6734 > $(REJECT_DIR)/$$name.log 2>&1 \
+		faulty=$${case%.args}.sv; \
+		if [ $${name%%_*} = gate ]; then \
+			sources=$$(sed 's#^#rtl/#' rtl/files.f); \
+			if [ -f $$faulty ]; then \
+				module=$$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' $$faulty | head -1); \
+				sources="$$(grep -vx "$$module.sv" rtl/files.f | sed 's#^#rtl/#') $$faulty"; \
+			fi; \
+			run() { $(call simulate_rtl,svh_tb,rtl/sim.f,$$sources $(GATE_BENCH) "$$@"); }; \
+		else \
+			case $$name in secded*|tile_parity*) binary=$(FAULT_BENCH_BINARY) ;; *) binary=$(BENCH_BINARY) ;; esac; \
+			test -x $$binary || { echo "check-bench-rejects: $$binary not built, run make signoff-function"; exit 1; }; \
+			run() { $$binary "$$@"; }; \
+		fi; \
+		if run $$(cat $$case) +period_ns=0.6734 > $(REJECT_DIR)/$$name.log 2>&1 \
 			&& ! grep -q 'BENCH FAIL' $(REJECT_DIR)/$$name.log; then \
 			echo "check-bench-rejects: $$name passed"; exit 1; fi; \
 		grep -q 'BENCH FAIL' $(REJECT_DIR)/$$name.log && grep -qF "$$(cat tests/cases/bench_rejects/$$name.expect)" \
@@ -234,3 +248,29 @@ check-bench-rejects:
 			|| { echo "check-bench-rejects: $$name failed for another reason"; tail -5 $(REJECT_DIR)/$$name.log; exit 1; }; \
 		echo "check-bench-rejects: $$name failed, as it must"; \
 	done
+
+# Clock pin duty of every memory macro on the workload, and the macro power that the memory views give for it
+# The run has the gate checks bound in, which count the accesses of each macro and prove that its clock pins
+# rise in exactly those cycles. The window is compared with sign-off's own workload simulation for power.
+POWER_ACTIVITY_LOG ?= build/signoff/full/activity/run.log
+MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
+.PHONY: macro-duty
+macro-duty:
+	@mkdir -p $(VERIFY_DIR)
+	$(call simulate_rtl,svh_tb,rtl/files.f rtl/sim.f,$(GATE_BENCH) +test=workload) > $(VERIFY_DIR)/macro_duty.log 2>&1 \
+		|| { tail -20 $(VERIFY_DIR)/macro_duty.log; exit 1; }
+	$(PYTHON) scripts/macro_duty.py $(VERIFY_DIR)/macro_duty.log --csv $(VERIFY_DIR)/macro_duty.csv \
+		--limits signoff/svh_top.limits.toml --design design.json $(addprefix --liberty ,$(MACRO_VIEWS)) \
+		$(if $(wildcard $(POWER_ACTIVITY_LOG)),--activity-log $(POWER_ACTIVITY_LOG))
+
+# A power simulation whose window starts after the 512 clearing cycles, which the duty run counts
+.PHONY: check-macro-duty-rejects
+check-macro-duty-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@if $(PYTHON) scripts/macro_duty.py tests/cases/macro_duty/workload.log --csv $(REJECT_DIR)/macro_duty.csv \
+		--limits signoff/svh_top.limits.toml --design design.json $(addprefix --liberty ,$(MACRO_VIEWS)) \
+		--activity-log tests/cases/macro_duty/activity_late_start.log > $(REJECT_DIR)/macro_duty.log 2>&1; then \
+		echo "check-macro-duty-rejects: the shorter window passed"; exit 1; fi
+	@grep -q 'window 13113 core edges here, 12601 in .*: FAIL' $(REJECT_DIR)/macro_duty.log \
+		|| { echo "check-macro-duty-rejects: failed for another reason"; tail -5 $(REJECT_DIR)/macro_duty.log; exit 1; }
+	@echo "check-macro-duty-rejects: the shorter window was rejected, as it must be"

@@ -8,7 +8,8 @@ what the reference model (``model/svh_model.py``) gives for the same input. It h
 they also serve the netlist simulations.
 
 Two more runs corrupt words inside the memory models, which no port can do. They use the same bench built together
-with ``tb/svh_memory_faults.sv`` (see `Memory faults`_).
+with ``tb/svh_memory_faults.sv`` (see `Memory faults`_). A third build binds checks of the memory clock gates into
+the design and repeats five of the twelve runs (see `Memory clock gates`_).
 
 Running it
 ----------
@@ -22,10 +23,11 @@ You regenerate the vectors, check the model and run the bench with these command
    signoff run signoff/svh_top.toml --only lock,design,bench --out build/signoff/function
    signoff run signoff/svh_top.toml --only coverage --out build/signoff/coverage
    signoff run signoff/svh_top.toml --only mutants --out build/signoff/mutants
+   make macro-duty
 
-The coverage and mutant checks also build the fault bench and fail when one of its runs fails. To repeat one run by
-hand, use the ``.cmd`` file beside its log in ``build/signoff/function/bench`` (or, for a fault run, in the coverage
-check's folder). The plusarg ``+verbose`` prints every accepted command, ring answer, block start and memory fault.
+The coverage and mutant checks also build the fault bench and the gate check bench, and fail when one of their runs
+fails. To repeat one run by hand, use the ``.cmd`` file beside its log in ``build/signoff/function/bench`` (or, for a
+fault or gate check run, in the coverage check's folder). The plusarg ``+verbose`` prints every accepted command, ring answer, block start and memory fault.
 
 Runs
 ----
@@ -182,16 +184,119 @@ write-back stops the run after 2000 cycles with the word that was found. A mask 
 
 Without the probes, for instance in the design's bench, a fault op fails the run at once.
 
+Memory clock gates
+------------------
+
+Every macro clock pin is gated with its access (see the specification, Clock gating, Memory clocks).
+``bench/svh_gate_checks.sv`` checks that gating from inside the design. It binds a check into each of the 18 macro
+models, one into each camera slot and one into the statistics unit, and a summary into the bench. The sign-off
+configuration lists it as a further extra bench, built with the unchanged ``tb/svh_tb.sv``. At every core edge of
+every run it checks these rules:
+
+* each clock pin (``rclk`` and ``wclk`` of the 16 tile banks, ``clk`` of the two statistics memories) rises exactly
+  once when the enable that its gate latched before the edge was set, or ``scan_en`` was, and not at all otherwise.
+  The edges before the reset has set the enables to known values are not judged.
+* when a slot's taps take a sample (``sample_valid`` set), the one-hot ``tap_select`` of each tap names a half of a
+  bank whose ``read_enable`` was set for the edge before and whose read clock rose at that edge.
+* when the statistics unit loads ``raw_word`` (``read_valid`` set), the memory named by ``read_ram`` was read at the
+  edge before: its clock rose with the chip enable set and the write enable low.
+
+A broken rule prints a ``gate check FAIL`` line and calls ``$error``. Sign-off's simulator stops the run there, and
+the project's simulator goes on to the tenth failure. At the end of the run the summary prints the number of edges
+judged, the cases below and the accesses of each macro, and gives the run's verdict again as its last line, since
+the bench has printed its own before the summary.
+
+The tap and raw word checks bind into ``svh_tile_slot`` and ``svh_stats``. These exist in the coverage check's
+build and in the project's own simulations, but not in the design that the mutant check flattens, where only the
+macro checks act. The summary then prints that the tap and raw word checks are not bound.
+
+Each run must show the cases named for it and fails with ``$error`` when one never occurs. The counts are from the
+coverage check of the sign-off run ``signoff run signoff/svh_top.toml --only lock,design,bench,mutants,coverage
+--out build/signoff/gating_bench``, and the project's simulator gives the same.
+
+==========================  ====================================================================  ==========
+run                         case it must show                                                     count
+==========================  ====================================================================  ==========
+``test=workload``           a read in the first cycle after the bank was idle                     9,436
+``test=workload``           back-to-back blocks that switch between one and two cameras, at most  2 starts,
+                            four idle cycles apart, so that slot 1's read clock starts and stops  3 stops
+``test=tail_alias``         a fill write and a read of the same bank in one cycle                 1,102
+``test=seam_swap``          a write of the old frame's statistics memory within 32 cycles after   2
+                            a lane's first command of the new frame
+``test=reset_core,seed=3``  a macro clock edge among the four core edges from the fall of         4
+                            ``core_rst_n`` to the one at which the logic reset acts
+``test=frames``             an edge with ``scan_en`` set at which all 34 clock pins rose          8
+==========================  ====================================================================  ==========
+
+No fill write met a read of the same word in any run, as the fill rules require.
+
+Scan shift
+~~~~~~~~~~
+
+In the RTL, ``scan_en`` reaches nothing but the test enables of the clock gates, because the scan flops are swapped
+in by the layout flow. In ``frames`` the summary therefore sets the bench's ``scan_en`` and ``scan_mode`` high from
+the third to the tenth core edge, while ``core_rst_n`` still holds the core in reset, and clears them before the bench
+releases the reset. The run then goes on as written and passes. At each of those eight edges every memory clock pin
+must rise, whatever its enable. This costs one run of a few microseconds and needs no netlist.
+
+It shows the connection in the RTL only. ``make check-scan`` shifts all 16 chains through the routed netlist, but it
+does not look at the macro clock pins, so on the netlist the memory clocks in shift are not simulated.
+
+Memory clock duty
+~~~~~~~~~~~~~~~~~
+
+``make macro-duty`` runs ``test=workload`` in the project's simulator with the gate checks bound in, and
+``scripts/macro_duty.py`` turns the counts into ``build/verify/macro_duty.csv`` and a table. A clock pin's duty is
+the share of core edges at which it was clocked for an access (read enable for ``rclk``, fill write for ``wclk``, chip
+enable for ``clk``). The checks prove in the same run that the pins rise at exactly those edges. The four edges before
+the reset reaches the enables, where the simulator sees them as unknown, are left out of the duty.
+
+The macro power that the memory views give is, for each macro, 2.69 pJ (1.345 pJ on each edge) times 1.485 GHz, or
+3.995 mW, times the duty of each clock pin, plus the views' leakage of 0.129 mW and the fixed 2.0 mW (tile bank) or
+2.5 mW (statistics memory) of the sign-off limits. The script reads the energies and the leakage from the views, the
+fixed shares from ``signoff/svh_top.limits.toml`` and the clock from ``design.json``. With every duty at 1 it gives
+175.14 mW, which is the 175.1 mW of macro power that sign-off measured on release 1.0. The figures below are from
+``make macro-duty`` on commit e47ff7f, and are estimates, since the memory views are typical only.
+
+===================================  ==========================  =============  ====================
+macros                               clock pin duty              each           together
+===================================  ==========================  =============  ====================
+lane 0, slot 0 banks                 ``rclk`` 0.204 to 0.205,    3.00 mW        12.0 mW
+                                     ``wclk`` 0.013
+lane 0, slot 1 banks                 ``rclk`` 0.146 to 0.148,    2.76 mW        11.0 mW
+                                     ``wclk`` 0.011
+lane 1, slot 0 banks                 ``rclk`` 0.205, ``wclk``    3.12 mW        12.5 mW
+                                     0.043
+lane 1, slot 1 banks                 ``rclk`` 0.131 to 0.132,    2.77 mW        11.1 mW
+                                     ``wclk`` 0.029
+statistics memory 0                  ``clk`` 0.060               2.87 mW        2.87 mW
+statistics memory 1                  ``clk`` 0.021               2.71 mW        2.71 mW
+all 18 macros                                                                   52.2 mW, against
+                                                                                175.1 mW ungated
+===================================  ==========================  =============  ====================
+
+The clock pins account for 12.9 mW of the 52.2 mW. The rest is the fixed share and leakage, which the gating does
+not change.
+
+The window is the one of sign-off's power check. That check runs the workload, the run whose name holds
+``workload`` since the configuration has no ``[power]`` table, on the final netlist from time zero to the end of the
+run, and the duty run counts every core edge over the same span. The script compares its count, 13,113 edges, with
+the core clock line of sign-off's own workload simulation (``build/signoff/full/activity/run.log`` of run r10,
+13,113 edges), and fails when they differ by more than the edge at which the bench stops.
+
 Checks seen failing
 -------------------
 
-Each check added for the reset and fault runs was run once on a bad input, and each run ended with ``BENCH FAIL`` and
-the line shown. The inputs are the plusarg files in ``tests/cases/bench_rejects``, and ``make check-bench-rejects``
-(part of ``make verify-rejects`` and CI) runs all seven on the benches that ``make signoff-function`` built and
-passes only if each ends with ``BENCH FAIL`` and the line in its ``.expect`` file. You repeat one by running a built
-bench with the file's plusargs and ``+period_ns=0.6734``, for example
+Each check added for the reset and fault runs and for the memory clock gates was run once on a bad input, and each
+run ended with ``BENCH FAIL`` and the line shown. The inputs are the plusarg files in ``tests/cases/bench_rejects``,
+and ``make check-bench-rejects`` (part of ``make verify-rejects`` and CI) runs all twelve and passes only if each
+ends with ``BENCH FAIL`` and the line in its ``.expect`` file. The seven reset and fault cases run on the benches
+that ``make signoff-function`` built. You repeat one by running a built bench with the file's plusargs and
+``+period_ns=0.6734``, for example
 ``build/signoff/function/bench/obj/bench $(cat tests/cases/bench_rejects/reset_edges_wrong_boundary.args) +period_ns=0.6734``
-(the fault runs need the fault build, from the mutant check's ``bench1`` folder).
+(the fault runs need the fault build, from the mutant check's ``bench1`` folder). The five ``gate_`` cases run in
+the project's simulator with ``bench/svh_gate_checks.sv`` bound in. Where a faulty RTL file of the same name stands
+beside the plusarg file, it takes the place of the RTL file that holds its module.
 
 ========================================  ============================================================================
 file                                      failing line
@@ -208,7 +313,26 @@ file                                      failing line
                                           the assertion's ``$error``
 ``reset_ring_short_ring_reset.args``      ``ring_rst_n was low for 2 ring edges, under the minimum pulse of 3``, then
                                           the assertion's ``$error``
+``gate_free_read_clock.args``             ``gate check FAIL: g_lane[0].u_lane.g_slot[0].u_slot.g_bank[0].u_bank.u_macro
+                                          read clock rose while its enable was low, at core edge 5``
+``gate_stats_write_clock.args``           ``gate check FAIL: u_stats.u_ram_0.u_macro chip clock rose while its enable
+                                          was low, at core edge 5``
+``gate_wrong_bank_enable.args``           ``gate check FAIL: tap 0 took g_lane[0].u_lane.g_slot[0].u_slot.g_bank[0]``
+                                          ``.u_bank.u_macro at core edge 1211, which was not read at the edge before``
+``gate_stats_wrong_memory.args``          ``gate check FAIL: raw word loaded from statistics memory 1 at core edge 856,
+                                          which had no read at the edge before``
+``gate_case_never_seen.args``             ``gate check FAIL: run workload never showed the case back-to-back blocks
+                                          switching between one and two cameras``, then the summary's ``$error``
 ========================================  ============================================================================
+
+The faulty RTL files of the gate cases each change one line. ``gate_free_read_clock.sv`` is a tile bank whose read
+clock runs in every cycle, ``gate_stats_write_clock.sv`` a statistics memory whose gate takes the write enable in
+place of the chip enable, ``gate_wrong_bank_enable.sv`` a camera slot that gives each bank its neighbour's read
+enable, and ``gate_stats_wrong_memory.sv`` a statistics unit that tags each update's read with the other memory.
+The macro clock checks hold in the last two, so only the tap and raw word checks catch them, and both runs stop at the
+tenth failure of those checks, before the bench has found a wrong word. ``gate_case_never_seen.args`` runs the scripts of ``tail_alias`` under the name
+``workload`` (``+cases`` points at ``tests/cases/bench_rejects/gate_cases``, whose ``workload`` is a link to
+``tail_alias``), so the bench passes and the camera switch that ``workload`` must show never occurs.
 
 The plusarg ``+wrong=CHECK`` makes one check expect a wrong value: ``fault`` inverts bit 0 of the first fault's
 expected word, ``edge`` expects service from E4+1, ``first_beats`` rejects the edge where the waiting beats were
@@ -222,7 +346,8 @@ node dropped it and read the data word as a header, and the run failed on the an
 Mutants
 -------
 
-The mutant check counts the design's bench and the fault bench together. It was run on the bench described here with
+The mutant check counts the design's bench, the fault bench and, since the memory clock gating, the gate check
+bench together. It was run on the bench described here with
 the default draw, as CI runs it, and with ``--seed 2`` and ``--seed 3``, the two draws used before:
 
 .. code-block:: sh
@@ -243,6 +368,31 @@ The whole sign-off run r10 (``make signoff``, default draw) gave the same figure
 below. The last column is what binds at a release, where the fault bench does not count. Each draw also had mutants that a
 proof showed to change no output (three in the default draw, one in seed 2, two in seed 3), and the default draw set
 aside one that acts only through a clock gate's test pin, which is low outside scan.
+
+The memory clock gating of commit e47ff7f added lines to ``svh_tile_bank.sv``, ``svh_stats_ram.sv`` and their
+callers, and so moved the default draw. The run ``signoff run signoff/svh_top.toml --only
+lock,design,bench,mutants,coverage --out build/signoff/gating_bench``, with the gate check bench as a third bench,
+caught 29 of 30 and 19 of 20 (one mutant in all and two in control proved to change no output). The survivors are
+``svh_lane.sv:148`` and ``svh_gain_solver.sv:684``, the same two as in release 1.0 (see the table below). Every
+mutant drawn in the memory wrappers and their clock gates was caught:
+
+================================  ==============================================  ============================
+place                             change                                          caught by
+================================  ==============================================  ============================
+``svh_tile_bank.sv:35``           the fill write stuck at 0 at one bank's         ``stall_latency``
+                                  ``wen_in`` pin
+``svh_stats_ram.sv:25``           ``ram_enable[1]`` inverted at ``ce_in`` of      ``lane_disabled``
+                                  statistics memory 1
+``svh_clock_gate.sv:10``          a read gate's test enable inverted at the       ``tail_alias`` of the gate
+                                  ``SE`` pin of a write gate, so that bank's      check bench, which sees the
+                                  write clock runs in every cycle                 write clock rise with its
+                                                                                  enable low
+================================  ==============================================  ============================
+
+The last one changes no stored word, since the write enable stays on the macro's pin, so no port shows it. The
+functional sign-off run of commit e47ff7f without the gate check bench left it as a survivor (28 of 30). The
+design's bench alone now catches 27 of 30 and 19 of 20 (release 1.0: 28 of 30 and 19 of 20). It misses the two
+survivors, the gate mutant above and ``svh_stats.sv:448``, which ``secded`` of the fault bench catches as before.
 
 The fault runs catch the three mutants that survived the port-level runs before:
 
@@ -324,7 +474,8 @@ Coverage
 --------
 
 The coverage check was run with ``signoff run signoff/svh_top.toml --only coverage --out build/signoff/coverage``. It
-counts both benches. The design's bench alone gives the same shares.
+counts all three benches. The design's bench alone gives the same shares, and so did the run
+``build/signoff/gating_bench`` after the memory clock gating.
 
 ========  =================  ========
 measure   covered            share
@@ -347,7 +498,7 @@ place                                    why no test reaches it
 of the state case
 ``svh_ring_node.sv:91`` and ``:148``,    ``turn`` counts 0 to 2 and each channel tag is a copy of it, so neither
 the defaults for channel 3               ever holds 3.
-``svh_lane.sv:414``, the clamp of the    The read pointer wraps at ``STORE_LAST``, so it never exceeds it.
+``svh_lane.sv:415``, the clamp of the    The read pointer wraps at ``STORE_LAST``, so it never exceeds it.
 queue read index
 =======================================  =========================================================================
 
@@ -358,4 +509,7 @@ The twelve runs of the design's bench simulate 187,866 core cycles and take unde
 (``rtl_simulation_s`` was 0.98 s in the last ``--only lock,design,bench`` run), against the 40 s that all runs
 together may take. The longest run, ``errors``, takes 0.28 s against the limit of 5 s per run. The fault runs add
 37,951 core cycles and 0.43 s (``secded`` 0.40 s). The bench check took 71 s, most of it spent building the bench,
-the coverage check 108 s, and the three mutant checks 483 s, 556 s and 421 s at four threads.
+the coverage check 108 s, and the three mutant checks 483 s, 556 s and 421 s at four threads. The five runs of the
+gate check bench simulate 71,304 core cycles and took 2.0 s together in the coverage build. In the run
+``build/signoff/gating_bench``, which shared the machine with a layout run, the bench check took 119 s, the coverage
+check 129 s and the mutant check 397 s.

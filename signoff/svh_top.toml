@@ -32,6 +32,14 @@ top = "svh_tb"
 files = ["tb/svh_tb.sv", "tb/svh_memory_faults.sv"]
 plusargs = ["+test=secded", "+test=tile_parity"]
 
+# Memory clock gate checks: the design's bench with checks bound into the memory macros, the camera slots and
+# the statistics unit. Each run must show the gate cases named for it in bench/svh_gate_checks.sv, and frames
+# opens every gate through scan_en while the core is held in reset.
+[[extra_bench]]
+top = "svh_tb"
+files = ["tb/svh_tb.sv", "bench/svh_gate_checks.sv"]
+plusargs = ["+test=workload", "+test=tail_alias", "+test=seam_swap", "+test=reset_core +seed=3", "+test=frames"]
+
 # Scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
