@@ -20,7 +20,7 @@ export BUILD_DIR NUM_CORES FLOW_SDC
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan place report-place flow-place cts route flow-route gds picture final views \
+.PHONY: FORCE synth floorplan place report-place flow-place cts route flow-route gds picture final views memory-clock \
 	check-floorplan check-floorplan-rejects clean-flow check-route check-route-rejects \
 	test-model signoff-function signoff-early signoff ci
 
@@ -130,6 +130,14 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/stamps/gds
 gds: $(BUILD_DIR)/final.gds
 
 final: gds
+
+# Clock arrival of every macro clock pin against the registers that drive the macro, and the gates' enable slack
+MEMORY_CLOCK_REPORT := $(BUILD_DIR)/reports/memory_clock.tsv
+$(MEMORY_CLOCK_REPORT): $(BUILD_DIR)/final.odb flow/memory_clock.tcl
+	$(call timed,memory_clock,env STAGE_DB=$< MEMORY_CLOCK_REPORT=$@ $(call layout,flow/memory_clock.tcl))
+	@grep -E '^memory_clock:' $(BUILD_DIR)/logs/memory_clock.log
+
+memory-clock: $(MEMORY_CLOCK_REPORT)
 
 # Layout picture for the README
 doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
@@ -282,7 +290,7 @@ check-route-rejects:
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff/full
-	$(MAKE) gds views check-views check-route
+	$(MAKE) gds views check-views check-route memory-clock
 	signoff run signoff/svh_top.toml --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
 		&& exit $$status

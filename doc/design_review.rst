@@ -79,8 +79,9 @@ First review
      - The SRAMs have typical views only, so their 218 ps read is derated to 240 ps, leaving about 200 ps for skew.
      - minor
      - Budget 240 ps and hang the SRAM clock pins on the register tree.
-     - clock-tree stage (``make cts``): each SRAM clock pin is fed from a register-tree leaf through its own
-       buffer; sign-off timing at SS and FF (runs r05 and r06)
+     - clock-tree stage (``make cts``): each SRAM clock pin is balanced against the registers behind its own clock
+       gate (release 1.1; a buffer of its own fed from a register-tree leaf at 1.0); sign-off timing at SS and FF
+       (runs r05 and r06, and the runs of each release)
 
 Second review
 -------------
@@ -124,3 +125,61 @@ Second review
      - serious
      - At least four idle issue cycles between blocks, so such a word drains before the next block's first pixel.
      - ``stall_latency``
+
+Memory clock gating
+-------------------
+
+Commit e47ff7f gates the clock pins of all 18 macros with their accesses (see the specification, Clock gating,
+Memory clocks). The table lists the cases in which that gating could lose or corrupt an access, the design's answer
+to each, and the run that shows it. The runs are those of the gate check bench (``bench/svh_gate_checks.sv``), which
+judges every macro clock edge and counts each case. Each run fails when its case never occurs. The counts are from
+the sign-off run ``build/signoff/gating_bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 22 26 17
+
+   * - id
+     - case
+     - what could fail
+     - how the design meets it
+     - covered by
+   * - G1
+     - A read in the first cycle after the bank was idle.
+     - The read clock opens a cycle late, and the block's first taps take the word held from the last read.
+     - The read enable is registered at stage 4, a cycle before the read, and the gate's latch takes it while the
+       clock is low, so the first read edge passes.
+     - ``workload`` (9,436 such reads), and in every run the check that each clock pin rises in every cycle whose
+       enable was set
+   * - G2
+     - A fill write and a read of one bank in one cycle.
+     - One port's gate takes the other port's enable, so the write or the read is lost.
+     - Each port has a gate of its own under its own enable. A read of the word being written returns the old word,
+       and the fill rules keep that word from every pixel that is used.
+     - ``tail_alias`` (1,102 such cycles, none on the same word)
+   * - G3
+     - Back-to-back blocks that switch between one and two cameras, with four idle cycles between them.
+     - Slot 1's read clock keeps running into a one-camera block, or starts late for a two-camera block.
+     - Slot 1's read enables come from ``advance & two_camera`` of the block being issued, so its gates follow the
+       camera count of each pixel.
+     - ``workload`` (two starts and three stops of slot 1's reads at the shortest gap)
+   * - G4
+     - A statistics memory access at the frame swap.
+     - The last update of the old frame reads and writes its memory after the lane has moved to the new frame, and
+       its clock is gated off.
+     - The gate follows the memory's own chip enable, which each access sets for the memory named by the access's
+       own parity, whatever frame the lanes are in.
+     - ``seam_swap`` (two writes of the old memory within 32 cycles after a lane's first command of the new frame)
+   * - G5
+     - A core reset asserted in mid-block.
+     - A macro is clocked with a stale enable after the reset, or a read in flight at the reset reaches a register.
+     - The logic reset clears every memory enable, and the gates close from the edge after. A read at the edge where
+       the reset arrives completes, and its data is dropped with the rest of the pipeline.
+     - ``reset_core,seed=3`` (macro clocks at 4 of the edges between the pin's fall and the logic reset)
+   * - G6
+     - Scan shift.
+     - A memory gate stays closed in shift, so the macro misses the shift clock.
+     - Every memory gate's test enable is ``scan_en``.
+     - ``frames`` of the gate check bench, which sets ``scan_en`` and ``scan_mode`` for eight cycles while the core is
+       held in reset (all 34 clock pins rose at each of the 8 edges). On the netlist the memory clocks in shift are not
+       simulated.

@@ -341,7 +341,8 @@ clears the registers that drive ``cmd_tready``, ``fill_tready`` and ``out_tvalid
 the logic behind them one cycle later. A transfer that completes at the edge where the ready or valid flop falls is
 therefore taken by the logic before that logic is reset, and both sides count it. While a domain is in reset no port
 behind it accepts a transfer. The synchronized reset forces every clock gate of its domain open, so gated registers see
-their reset. In scan mode the synchronizers are bypassed and the pin drives the reset directly.
+their reset. The memory clock gates are the exception (see `Memory clocks`_). In scan mode the synchronizers are
+bypassed and the pin drives the reset directly.
 
 =========================  ==============================================================================
 event                      what is seen
@@ -444,6 +445,34 @@ Low-power RTL design optimization, section 1.b, describes for RTL clock gating. 
 statistics unit are also gated as whole units through the clock gate wrapper (block-level gating, section 1.a of the
 same document). Every gate's test enable is ``scan_en``.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each macro clock pin runs only in the cycles that access the macro. Inside the tile bank wrapper, one clock gate
+passes the read clock (``rclk``) under the bank's read enable and another the write clock (``wclk``) under the
+slot's fill write. Inside the statistics memory wrapper, a clock gate passes the clock under the chip enable. The
+enables also stay on the macro's own pins (``ren_in``, ``wen_in`` and ``ce_in``), so a gated cycle looks to the
+macro like a cycle with its enable low. No word is written, and the read data hold the last word read.
+
+That held word is never used, because each register that takes read data loads exactly one cycle after an enabled
+read and only from the macro that was read:
+
+=========================  ====================  ============================================================
+register                   loads under           its data come from
+=========================  ====================  ============================================================
+taps of a camera slot      ``sample_valid``      the banks read at the edge before. ``sample_valid``,
+                                                 ``tap_select`` and the read enables all come from the same
+                                                 read request, and the one-hot tap selects name only banks
+                                                 whose read enable was set for that window.
+``raw_word`` of the        ``read_valid``        the memory named by ``read_ram``, read at the edge before
+statistics unit                                  with its chip enable set and its write enable low
+=========================  ====================  ============================================================
+
+The reset does not open the memory gates, since no register sits behind them. The logic reset clears the enables,
+and the gates close from the edge after. A read or write at the edge where the logic reset arrives still completes.
+In scan shift, ``scan_en`` opens every memory gate, so the macros see every shift edge as they did before the
+gating.
+
 Floorplan
 ---------
 
@@ -477,11 +506,12 @@ Clock tree
 ~~~~~~~~~~
 
 ``core_clk`` and ``ring_clk`` each have a buffered tree from their pin (south and west edge), built on M5 and above
-with a skew bound of 30 ps. The SRAM clock pins are taken off the clock before the tree is built and put back on leaves of the
-register tree, each through a buffer of its own placed at the macro's pin edge, so that each SRAM is clocked near the
-mean arrival of the registers that it talks to. ``scan_en`` and the resets get buffer trees of their own in timing
-repair. Setup and hold are repaired at the slow and fast corners together, after the constraints are read again with
-the clock marked as built.
+with a skew bound of 30 ps. Every macro clock pin is driven by its own clock gate (see `Memory clocks`_), which is
+placed beside the pin and sized for its 25 fF load (ICGx4). The gates stay on the clock while the tree is built, and
+the tree builder balances the macro pins behind them against the registers, counting the delay of the gate, so
+that each macro is clocked near the mean arrival of the registers that it talks to. ``scan_en`` and the resets get
+buffer trees of their own in timing repair. Setup and hold are repaired at the slow and fast corners together, after
+the constraints are read again with the clock marked as built.
 
 Port delays count from the mean clock arrival of the registers, so the registers behind one interface must see
 nearly one clock. Routing spreads the leaves further than the tree's wire estimate shows, so the ECO stage measures
@@ -509,7 +539,14 @@ commit   change                                                reason
 cd207b0  The queue read index is clamped to the store in       After routing, the path from ``out_tready`` to
          place of the zero word.                               ``head_word`` had grown to 13 cells and missed
                                                                setup by 0.6 ps (run r09).
+e47ff7f  Each memory clock is gated with its access: a tile    Release 1.0 drew 199.6 mW on the workload,
+         bank's read clock by its read enable and its write    175.1 mW of it in the 18 macros. Their views
+         clock by the fill write, a statistics memory's clock  charge 1.345 pJ on each edge of every clock
+         by its chip enable (see `Memory clocks`_).            pin (about 4.0 mW a pin at 1.485 GHz), whether
+                                                               the macro is accessed or not.
 =======  ====================================================  ==============================================
 
-Neither change is visible at the ports, since the indexes cannot reach past their arrays in operation. The
-equivalence job now takes an x of the RTL as a free value that the netlist must match for every value, and passes.
+The first two changes are not visible at the ports, since the indexes cannot reach past their arrays in operation.
+The equivalence job now takes an x of the RTL as a free value that the netlist must match for every value, and
+passes. The gating is not visible at the ports either, because a gated cycle is one in which the macro's enable is
+low and no register takes its read data.

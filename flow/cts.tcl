@@ -15,20 +15,42 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 estimate_parasitics -placement
 report_corners place
 
-# Take the SRAM clock pins off the clock
-# The tree builder would give them a macro tree of their own, clocked well before the registers that talk to
-# them. They go back on leaves of the register tree once it stands.
+# Place the memory clock gates beside their pins
+# Each macro clock pin is driven by a clock gate of its own, which is sized for the pin's load and placed next to
+# the pin, so that the gated wire stays short. The gates stay on the clock: the tree builder balances the macro
+# pins behind them against the registers, counting the gate's delay.
+set db [ord::get_db]
 set block [ord::get_db_block]
-set sram_clock_pins {}
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set memory_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
-        lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate [[[$iterm getNet] getFirstOutput] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        $gate swapMaster [$db findMaster $memory_gate_cell]
+
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set box [$inst getBBox]
+        set width [[$gate getMaster] getWidth]
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+            set x [expr {max([$core xMin], [$box xMin] - $dbu - $width)}]
+        } else {
+            set x [expr {min([$core xMax] - $width, [$box xMax] + $dbu)}]
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend memory_pins $iterm
     }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the clock"
+detailed_placement
+puts "cts: [llength $memory_pins] memory clock gates placed beside their pins"
 
 # Build the trees
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
@@ -38,26 +60,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-
-# Find the nets of a clock that no clock gate stops, with the arrival at their drivers
-proc free_nets {clock_net} {
-    set found {}
-    set nets [list $clock_net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set arrival 0.0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-                lappend nets [[[$iterm getInst] findITerm Y] getNet]
-            }
-        }
-        lappend found [list $net $arrival]
-    }
-    return $found
-}
 
 proc mean_register_arrival {clock} {
     set total 0.0
@@ -70,102 +72,12 @@ proc mean_register_arrival {clock} {
     expr {$total / $count}
 }
 
-# Pick the nearest net whose arrival plus the given delay meets the target, each net feeding two SRAMs at most
-proc nearest_feed {nets delay target window x y used} {
-    set best NULL
-    set best_distance 0
-    foreach entry $nets {
-        lassign $entry net arrival
-        if {abs($arrival + $delay - $target) > $window || [dict exists $used $net] && [dict get $used $net] >= 2} continue
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] ok pin_x pin_y
-            if {!$ok} continue
-            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
-    return [list $best $best_distance]
-}
-
-# Hang each SRAM on the register tree through a buffer of its own
-# The buffer is fed from the nearest net of the clock, behind no clock gate, whose arrival plus the buffer's
-# delay meets the registers' mean arrival at the slow corner. A first pass takes an estimate of that delay, and
-# a second moves each buffer's input by the delay it has.
-set dbu [$block getDbUnitsPerMicron]
-set sram_buffer [lindex $clock_buffers 1]
-set sram_buffer_delay 30.0
-set sram_arrival_window 12.0
-set sram_pins {}
-foreach entry $sram_clock_pins {
-    lassign $entry iterm clock_name
-    dict lappend sram_pins [list [$iterm getInst] $clock_name] $iterm
-}
-set targets {}
-set used {}
-set sram_buffers {}
-dict for {key iterms} $sram_pins {
-    lassign $key inst clock_name
-    if {![dict exists $targets $clock_name]} {
-        dict set targets $clock_name [mean_register_arrival [get_clocks $clock_name]]
-    }
-
-    # Place the buffer just outside the macro edge that carries the pins
-    set pin [[lindex $iterms 0] getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set box [$inst getBBox]
-    set core [$block getCoreArea]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {max([$core xMin], [$box xMin] - $dbu)}]
-    } else {
-        set x [expr {min([$core xMax] - $dbu, [$box xMax] + $dbu)}]
-    }
-
-    lassign [nearest_feed [free_nets [$block findNet $clock_name]] $sram_buffer_delay \
-        [dict get $targets $clock_name] $sram_arrival_window $x $y $used] net distance
-    dict incr used $net
-    set load_pins {}
-    foreach iterm $iterms {
-        $iterm connect $net
-        lappend load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    }
-    set name [string map {\\ "" . _ \[ _ \] _} [$inst getName]]
-    set buffer [insert_buffer -buffer_cell $sram_buffer -load_pins $load_pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name]
-    lappend sram_buffers [list [$block findInst [get_full_name $buffer]] [lindex $iterms 0] $clock_name $x $y $net]
-}
-detailed_placement
-estimate_parasitics -placement
-
-# Move each buffer's input by its measured delay
-foreach entry $sram_buffers {
-    lassign $entry buffer iterm clock_name x y net
-    set inst [$iterm getInst]
-    set input [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
-    set output [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    set delay [expr {$output - $input}]
-    set nets [free_nets [$block findNet $clock_name]]
-    dict incr used $net -1
-    lassign [nearest_feed $nets $delay [dict get $targets $clock_name] $sram_arrival_window $x $y $used] better distance
-    if {$better eq "NULL"} { set better $net }
-    dict incr used $better
-    if {$better ne $net} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $better
-    }
-    puts [format "cts: %s fed from %s, %.1f um away, buffer and wire %.1f ps" [$inst getName] [$better getName] \
-        [expr {double($distance) / $dbu}] $delay]
-}
-estimate_parasitics -placement
-foreach entry $sram_buffers {
-    lassign $entry buffer iterm clock_name
+# Compare the macro clock pins with the registers
+foreach iterm $memory_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set clock [lindex [get_property $pin clocks] 0]
     puts [format "cts: %s arrives at %.1f ps, registers at %.1f ps" [get_full_name $pin] \
-        [get_property $pin arrival_max_rise] [dict get $targets $clock_name]]
+        [get_property $pin arrival_max_rise] [mean_register_arrival $clock]]
 }
 
 # Time the finished tree

@@ -114,6 +114,11 @@ set min_clock_layer M4
 set clock_max_skew 30
 set clock_max_slew 55
 
+# Memory clock gates
+# A macro clock pin loads its gate with 25 fF, fifty times a flop's clock pin, so the gates in the memory wrappers
+# are sized to the tree's middle buffer.
+set memory_gate_cell ICGx4_ASAP7_75t_L
+
 # Clock skew at the port registers
 # Each port interface's registers are held within the target at the slow corner after routing, well inside the
 # tree's skew bound, since port delays count from the registers' mean clock arrival. The leaves that clock them
