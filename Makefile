@@ -30,6 +30,7 @@ PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/duplicate.t
 CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
 ECO_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/clock_skew.tcl flow/eco.tcl $(REPAIR_HOOK)
+LEAKAGE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/leakage.tcl
 VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
 VIEW_CORNERS := SS TT FF
 KLAYOUT ?= klayout
@@ -104,13 +105,21 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/stamps/route
 	$(call timed,5_route,$(call layout,flow/route.tcl))
 	@grep -E '^(groute|groute_repair|route):' $(BUILD_DIR)/logs/5_route.log
 
-# Timing repair on the routed layout, fill, and the final netlist and DEF
+# Timing repair on the routed layout and fill
 $(BUILD_DIR)/stamps/eco: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$< $(ECO_SCRIPTS) $(FLOW_SDC),)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/eco
+$(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/stamps/eco
 	$(call timed,6_eco,$(call layout,flow/eco.tcl))
-	@grep -E '^(routed|skew|eco|final):' $(BUILD_DIR)/logs/6_eco.log
+	@grep -E '^(routed|skew|eco|repaired):' $(BUILD_DIR)/logs/6_eco.log
+
+# Leakage recovery by threshold voltage, and the final netlist and DEF
+$(BUILD_DIR)/stamps/leakage: $(BUILD_DIR)/6_eco.odb FORCE
+	$(call stamp,$< $(LEAKAGE_SCRIPTS) $(FLOW_SDC),)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/leakage
+	$(call timed,6_leakage,$(call layout,flow/leakage.tcl))
+	@grep -E '^(leakage|final):' $(BUILD_DIR)/logs/6_leakage.log
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
@@ -270,7 +279,8 @@ signoff-early: $(BUILD_DIR)/3_place.odb
 
 # Router violations and negative slack of the routed design, unless pending
 check-route: $(BUILD_DIR)/final.odb
-	$(PYTHON) scripts/check_route.py --route-log $(BUILD_DIR)/logs/5_route.log --final-log $(BUILD_DIR)/logs/6_eco.log
+	$(PYTHON) scripts/check_route.py --route-log $(BUILD_DIR)/logs/5_route.log $(BUILD_DIR)/logs/6_eco.log \
+		--final-log $(BUILD_DIR)/logs/6_leakage.log
 
 check-route-rejects:
 	@if $(PYTHON) scripts/check_route.py --route-log tests/cases/route/route.log --final-log tests/cases/route/final.log; \

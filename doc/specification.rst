@@ -491,6 +491,23 @@ slower one or that of the latest to a faster one. A swap keeps the cell's outlin
 each step moves a leaf by a few ps. A swap is kept only where the widest spread narrows and the leaf's slew stays
 within 55 ps. ``make check-port-clock`` then reads the spread on the final layout against the 30 ps bound.
 
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Synthesis and timing repair take SLVT cells wherever a path is short of time, and many of them keep slack once the
+layout is routed. A stage after the ECO stage (``flow/leakage.tcl``) reads the repaired layout with its extracted
+wires and moves such cells to LVT, and on to RVT, by their setup slack at SS. A flavour keeps the cell's outline and
+pins, so no wire changes and nothing is routed again. Cells that drive a clock are left alone, so the tree and the
+tuned port leaves keep their skew. Registers may change, since a flavour moves their clock pin's load by about 3%.
+
+The cells are raised one flavour at a time, in batches from the most slack down, while their slack exceeds the ECO
+margin by a guard for each flavour (``leakage_guards`` in ``flow/settings.tcl``). After each batch, every path whose
+setup slack at SS has fallen to the margin or below gets its raised cells back one flavour, those of the batch first,
+until no such path is left. A raised register that ends a hold path at FF goes back too, where that path's slack is
+under the hold margin and under the worst hold slack before the stage. The stage stops with an error if setup at SS
+ends under the margin, hold at FF under that floor, or a slew, capacitance or fanout limit is broken. It prints the leakage at TT and SS before and after, and writes the final
+database, DEF and netlist.
+
 RTL freeze
 ~~~~~~~~~~
 

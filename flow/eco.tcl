@@ -71,23 +71,11 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
-# Save the final design before extraction, which drops the router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+# Save the repaired design before extraction, which drops the router's patches
+write_db $build_dir/6_eco.odb
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $rc_rules
-write_spef $build_dir/reports/final.spef
-read_spef $build_dir/reports/final.spef
-report_clock_skew -digits 1
-report_clock_latency -digits 1
-report_corners final
-report_cells final
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach scene {ss ff} {
-    report_checks -path_delay max -scenes $scene -group_path_count 5 -format end -digits 1
-    report_checks -path_delay min -scenes $scene -group_path_count 5 -format end -digits 1
-}
-report_checks -path_delay max -scenes ss -digits 1
+write_spef $build_dir/reports/6_eco.spef
+read_spef $build_dir/reports/6_eco.spef
+report_corners repaired

@@ -1,8 +1,9 @@
 # Stage reports of svh_top
 
-# Report setup and hold slack at each corner
-proc report_corners {stage} {
+# Report setup and hold slack at each corner, or at the corners named
+proc report_corners {stage {names {}}} {
     foreach scene [sta::scenes] {
+        if {[llength $names] > 0 && [$scene name] ni $names} continue
         foreach {check side} {setup max hold min} {
             set worst [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
             set total [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]

@@ -138,17 +138,28 @@ set repair_max_fanout 32
 set slvt_pattern *_ASAP7_75t_SL
 set slvt_limit 0.35
 
+# Leakage recovery
+# SLVT cells off the clock network move to LVT, and on to RVT, where the slow corner's setup slack through them
+# exceeds the ECO margin by the guard of that step. Cells on any path that then falls under the margin go back.
+set leakage_flavours {SL L R}
+set leakage_guards {L 10 R 20}
+set leakage_batch 1000
+set leakage_rounds 20
+
 # Read the kit's views
 proc read_kit {} {
     foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] { read_lef $lef }
     foreach lib $::slow_libs { read_liberty $lib }
 }
 
-# Read the kit's views at the slow and fast corners
-# The SRAMs have a typical view alone, which serves both corners.
-proc read_kit_corners {} {
-    define_corners ss ff
+# Read the kit's views at the slow and fast corners, or at the corners named
+# The SRAMs have a typical view alone, which serves every corner.
+proc read_kit_corners {{corners {ss ff}}} {
+    define_corners {*}$corners
     foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] { read_lef $lef }
-    foreach lib $::slow_libs { read_liberty -corner ss $lib }
-    foreach lib $::fast_libs { read_liberty -corner ff $lib }
+    foreach corner $corners {
+        foreach lib [dict get [list ss $::slow_libs ff $::fast_libs tt $::typical_libs] $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
 }

@@ -27,7 +27,8 @@ def listed(key, keys):
 def main():
     parser = argparse.ArgumentParser(description="Fail on router violations or negative slack that are not pending.")
     parser.add_argument("--design", default="svh_top")
-    parser.add_argument("--route-log", type=Path, required=True)
+    parser.add_argument("--route-log", type=Path, nargs="+", required=True,
+                        help="logs of the routing stages, in flow order")
     parser.add_argument("--final-log", type=Path, required=True)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     arguments = parser.parse_args()
@@ -36,7 +37,7 @@ def main():
     failed = 0
 
     # Count the violations that the router left
-    texts = [path.read_text() for path in (arguments.route_log, arguments.final_log) if path.exists()]
+    texts = [path.read_text() for path in (*arguments.route_log, arguments.final_log) if path.exists()]
     counts = [int(match.group(2)) for text in texts for match in ROUTE_LINE.finditer(text)]
     if not counts:
         print("check_route: FAIL no router violation count in the logs")
