@@ -252,6 +252,18 @@ report-place: $(BUILD_DIR)/reports/3_place_timing.rpt
 
 flow-place: report-place check-floorplan check-duplication
 
+# Clock gating of the registers on the workload of a power run
+# The power run simulates the workload on the final netlist, and its activity gives each gate's enabled duty.
+POWER_RUN ?= build/signoff/power
+.PHONY: clock-gate-report
+
+$(POWER_RUN)/activity/activity.tcl: $(BUILD_DIR)/final.def
+	signoff run signoff/svh_top.toml --only power --out $(POWER_RUN)
+
+clock-gate-report: $(BUILD_DIR)/1_synth.v $(POWER_RUN)/activity/activity.tcl
+	$(PYTHON) scripts/clock_gate_report.py $< $(POWER_RUN)/activity/activity.tcl \
+		--power $(POWER_RUN)/power/instances.tsv --csv $(BUILD_DIR)/reports/clock_gates.csv
+
 # Floorplan and scan targets
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD_DIR)/2_floorplan.def \

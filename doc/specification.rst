@@ -444,6 +444,13 @@ Low-power RTL design optimization, section 1.b, describes for RTL clock gating. 
 statistics unit are also gated as whole units through the clock gate wrapper (block-level gating, section 1.a of the
 same document). Every gate's test enable is ``scan_en``.
 
+``make clock-gate-report`` shows how the gating serves on the workload. It traces each register's clock in the
+synthesized netlist to its nearest gate and root port, and takes the activity of a power run of the sign-off command
+(``build/signoff/power`` unless ``POWER_RUN`` names another). A gate's enabled duty is the toggle rate of its gated
+clock over that of its root clock. The report gives the registers behind a gate, a histogram of duty, the gates
+enabled in more than 90% of cycles, the registers on a free clock by hierarchy, and the dynamic power of each group.
+It writes every gate's duty to ``build/svh_top/reports/clock_gates.csv``. It is a report and judges nothing.
+
 Floorplan
 ---------
 
