@@ -445,19 +445,6 @@ Low-power RTL design optimization, section 1.b, describes for RTL clock gating. 
 statistics unit are also gated as whole units through the clock gate wrapper (block-level gating, section 1.a of the
 same document). Every gate's test enable is ``scan_en``.
 
-Memory clocks
-~~~~~~~~~~~~~
-
-Each macro clock pin runs only in the cycles that access the macro. Inside the tile bank wrapper, one clock gate
-passes the read clock (``rclk``) under the bank's read enable and another the write clock (``wclk``) under the
-slot's fill write. Inside the statistics memory wrapper, a clock gate passes the clock under the chip enable. The
-enables also stay on the macro's own pins (``ren_in``, ``wen_in`` and ``ce_in``), so a gated cycle looks to the
-macro like a cycle with its enable low. No word is written, and the read data hold the last word read.
-
-That held word is never used, because each register that takes read data loads exactly one cycle after an enabled
-read and only from the macro that was read:
-
-=========================  ====================  ============================================================
 register                   loads under           its data come from
 =========================  ====================  ============================================================
 taps of a camera slot      ``sample_valid``      the banks read at the edge before. ``sample_valid``,
@@ -472,7 +459,27 @@ The reset does not open the memory gates, since no register sits behind them. Th
 and the gates close from the edge after. A read or write at the edge where the logic reset arrives still completes.
 In scan shift, ``scan_en`` opens every memory gate, so the macros see every shift edge as they did before the
 gating.
+=======
+``make clock-gate-report`` shows how the gating serves on the workload. It traces each register's clock in the
+synthesized netlist to its nearest gate and root port, and takes the activity of a power run of the sign-off command
+(``build/signoff/power`` unless ``POWER_RUN`` names another). A gate's enabled duty is the toggle rate of its gated
+clock over that of its root clock. The report gives the registers behind a gate, a histogram of duty, the gates
+enabled in more than 90% of cycles, the registers on a free clock by hierarchy, and the dynamic power of each group.
+It writes every gate's duty to ``build/svh_top/reports/clock_gates.csv``. It is a report and judges nothing.
 
+Memory clocks
+~~~~~~~~~~~~~
+
+Each macro clock pin runs only in the cycles that access the macro. Inside the tile bank wrapper, one clock gate
+passes the read clock (``rclk``) under the bank's read enable and another the write clock (``wclk``) under the
+slot's fill write. Inside the statistics memory wrapper, a clock gate passes the clock under the chip enable. The
+enables also stay on the macro's own pins (``ren_in``, ``wen_in`` and ``ce_in``), so a gated cycle looks to the
+macro like a cycle with its enable low. No word is written, and the read data hold the last word read.
+
+That held word is never used, because each register that takes read data loads exactly one cycle after an enabled
+read and only from the macro that was read:
+
+=========================  ====================  =====================================================
 Floorplan
 ---------
 
@@ -520,6 +527,24 @@ swaps the threshold-voltage flavour of the leaf driver (clock buffer or clock ga
 slower one or that of the latest to a faster one. A swap keeps the cell's outline and pins, so no wire changes, and
 each step moves a leaf by a few ps. A swap is kept only where the widest spread narrows and the leaf's slew stays
 within 55 ps. ``make check-port-clock`` then reads the spread on the final layout against the 30 ps bound.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+Synthesis and timing repair take SLVT cells wherever a path is short of time, and many of them keep slack once the
+layout is routed. A stage after the ECO stage (``flow/leakage.tcl``) reads the repaired layout with its extracted
+wires and moves such cells to LVT, and on to RVT, by their setup slack at SS. A flavour keeps the cell's outline and
+pins, so no wire changes and nothing is routed again. Cells that drive a clock are left alone, so the tree and the
+tuned port leaves keep their skew. Registers may change, since a flavour moves their clock pin's load by about 3%.
+
+The cells are raised one flavour at a time, in batches from the most slack down, while their slack exceeds a margin
+of 15 ps (the routing stage's, not the ECO stage's 3 ps) by a guard for each flavour (``leakage_guards`` in ``flow/settings.tcl``). After each batch, every path whose
+setup slack at SS has fallen to the margin or below gets its raised cells back one flavour, those of the batch first,
+until no such path is left. A raised register that ends a hold path at FF goes back too, where that path's slack is
+under the hold margin and under the worst hold slack before the stage. The stage stops with an error if setup at SS
+ends under the margin (or under the worst setup slack before the stage, where that is less), hold at FF under that
+floor, or a slew, capacitance or fanout limit is broken. It prints the leakage at TT and SS before and after, and
+writes the final database, DEF and netlist.
 
 RTL freeze
 ~~~~~~~~~~
