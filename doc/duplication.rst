@@ -82,10 +82,10 @@ in its rows, and passes only when the check fails on each of them.
 Copied registers
 ----------------
 
-The list below is from the flow of commit 430d76a (``make signoff``, eight threads, run r10), the layout that sign-off
-passed. It is also the ``duplication.csv`` of the hand-off views. The slacks are those of the duplication step, in
-ps, before and after the copy. Two more copies were made and taken back, because they made their pairs worse at
-``D`` (``sample_9[14]`` of lane 1's ``u_bilinear_a.g_channel[2]`` and ``u_bilinear_b.g_channel[0]``).
+The list below is from the flow of commit 02628af (``make signoff``, eight threads, run r13), the layout of release
+1.1 that sign-off passed. It is also the ``duplication.csv`` of the hand-off views, and ``scripts/duplication_table.py``
+writes the table from it. The slacks are those of the duplication step, in ps, before and after the copy. All 25
+copies chosen were kept.
 
 .. list-table::
    :header-rows: 1
@@ -96,121 +96,137 @@ ps, before and after the copy. Two more copies were made and taken back, because
      - fan-out
      - slack at ``QN``
      - slack at ``D`` and ``QN``
-   * - ``u_solver.u_multiplier.operand_a[14]$_DFFE_PP_``
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[15]$_DFFE_PP_``
      - fanout
-     - 20 to 11 + 9
-     - 10.3 to 72.1
-     - 10.3 to 72.1
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[5]$_DFFE_PP_``
+     - 17 to 8 + 9
+     - 12.4 to 54.4
+     - 12.4 to 54.4
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[181]$_DFFE_PP_``
+     - fanout
+     - 20 to 3 + 17
+     - 14.5 to 33.0
+     - 14.5 to 33.0
+   * - ``u_solver.u_multiplier.operand_a[10]$_DFFE_PP_``
+     - fanout
+     - 17 to 8 + 9
+     - 14.9 to 62.8
+     - 14.9 to 62.8
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[149]$_DFFE_PP_``
+     - fanout
+     - 19 to 10 + 9
+     - 17.6 to 36.6
+     - 17.6 to 36.6
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[7]$_DFFE_PP_``
      - fanout
      - 17 to 9 + 8
-     - 17.2 to 43.5
-     - 17.2 to 43.5
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_b.g_channel[1].sample_9[15]$_DFFE_PP_``
+     - 17.8 to 58.2
+     - 17.8 to 58.2
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[4]$_DFFE_PP_``
      - fanout
-     - 17 to 13 + 4
-     - 17.2 to 39.6
-     - 17.2 to 39.6
-   * - ``g_lane[0].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[0]$_DFFE_PP_``
-     - fanout
-     - 17 to 10 + 7
-     - 17.4 to 52.7
-     - 17.4 to 52.7
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[2]$_DFFE_PP_``
-     - fanout
-     - 19 to 10 + 9
-     - 21.0 to 60.1
-     - 21.0 to 60.1
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[164]$_DFFE_PP_``
-     - fanout
-     - 22 to 7 + 15
-     - 21.6 to 72.5
-     - 21.6 to 72.5
+     - 18 to 9 + 9
+     - 20.3 to 64.1
+     - 20.3 to 64.1
    * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[153]$_DFFE_PP_``
      - fanout
-     - 23 to 12 + 11
-     - 21.7 to 46.7
-     - 21.7 to 46.7
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[14]$_DFFE_PP_``
+     - 20 to 9 + 11
+     - 20.7 to 43.4
+     - 20.7 to 43.4
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[13]$_DFFE_PP_``
      - fanout
      - 18 to 17 + 1
-     - 22.1 to 42.4
-     - 22.1 to 42.4
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[11]$_DFFE_PP_``
+     - 22.1 to 50.9
+     - 22.1 to 50.9
+   * - ``u_solver.u_multiplier.operand_a[8]$_DFFE_PP_``
      - fanout
-     - 17 to 8 + 9
-     - 24.0 to 58.1
-     - 24.0 to 58.1
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[169]$_DFFE_PP_``
+     - 17 to 9 + 8
+     - 22.6 to 70.6
+     - 22.6 to 70.6
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_b.g_channel[1].sample_9[1]$_DFFE_PP_``
+     - fanout
+     - 20 to 9 + 11
+     - 23.0 to 65.8
+     - 23.0 to 65.8
+   * - ``g_lane[0].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[11]$_DFFE_PP_``
+     - fanout
+     - 17 to 9 + 8
+     - 24.6 to 53.3
+     - 24.6 to 53.3
+   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[177]$_DFFE_PP_``
      - fanout
      - 19 to 10 + 9
-     - 24.0 to 56.0
-     - 24.0 to 56.0
-   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[186]$_DFFE_PP_``
-     - fanout
-     - 27 to 15 + 12
-     - 24.2 to 51.4
-     - 24.2 to 51.4
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[189]$_DFFE_PP_``
-     - fanout
-     - 22 to 10 + 12
-     - 26.0 to 51.7
-     - 26.0 to 51.7
-   * - ``g_lane[0].u_lane.u_datapath.stage_gains_a[185]$_DFFE_PP_``
-     - fanout
-     - 23 to 11 + 12
-     - 26.4 to 51.7
-     - 26.4 to 51.7
+     - 24.7 to 41.9
+     - 24.7 to 41.9
    * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[3]$_DFFE_PP_``
      - fanout
+     - 19 to 7 + 12
+     - 25.1 to 62.5
+     - 25.1 to 62.5
+   * - ``g_lane[0].u_lane.u_datapath.stage_gains_a[149]$_DFFE_PP_``
+     - fanout
+     - 21 to 9 + 12
+     - 25.4 to 46.6
+     - 25.4 to 46.6
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[8]$_DFFE_PP_``
+     - fanout
+     - 17 to 9 + 8
+     - 25.6 to 70.9
+     - 25.6 to 70.9
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[1].sample_9[9]$_DFFE_PP_``
+     - fanout
+     - 17 to 9 + 8
+     - 26.1 to 67.7
+     - 26.1 to 28.2
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[169]$_DFFE_PP_``
+     - fanout
+     - 23 to 12 + 11
+     - 26.3 to 52.1
+     - 26.3 to 52.1
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[180]$_DFFE_PP_``
+     - fanout
+     - 24 to 8 + 16
+     - 27.7 to 94.7
+     - 27.7 to 94.7
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_b.g_channel[1].sample_9[2]$_DFFE_PP_``
+     - fanout
+     - 19 to 7 + 12
+     - 27.8 to 61.9
+     - 27.8 to 61.9
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[185]$_DFFE_PP_``
+     - fanout
+     - 20 to 11 + 9
+     - 27.9 to 50.5
+     - 27.9 to 50.5
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[5]$_DFFE_PP_``
+     - fanout
      - 17 to 8 + 9
-     - 26.7 to 67.3
-     - 26.7 to 67.3
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[177]$_DFFE_PP_``
+     - 28.5 to 69.2
+     - 28.5 to 69.2
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_b.g_channel[1].sample_9[5]$_DFFE_PP_``
      - fanout
-     - 23 to 13 + 10
-     - 27.8 to 56.8
-     - 27.8 to 56.8
-   * - ``g_lane[0].u_lane.u_datapath.stage_gains_b[185]$_DFFE_PP_``
+     - 17 to 9 + 8
+     - 28.6 to 64.3
+     - 28.6 to 64.3
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[188]$_DFFE_PP_``
      - fanout
-     - 22 to 13 + 9
-     - 27.8 to 49.6
-     - 27.8 to 49.6
-   * - ``g_lane[0].u_lane.u_datapath.stage_gains_a[181]$_DFFE_PP_``
+     - 24 to 9 + 15
+     - 28.8 to 64.7
+     - 28.8 to 64.7
+   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[157]$_DFFE_PP_``
      - fanout
-     - 22 to 7 + 15
-     - 28.3 to 60.9
-     - 28.3 to 60.9
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_b[149]$_DFFE_PP_``
+     - 19 to 11 + 8
+     - 28.9 to 44.5
+     - 28.9 to 44.5
+   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[3]$_DFFE_PP_``
      - fanout
-     - 22 to 11 + 11
-     - 28.3 to 51.4
-     - 28.3 to 51.4
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[2].sample_9[13]$_DFFE_PP_``
-     - fanout
-     - 18 to 1 + 17
-     - 29.1 to 67.9
-     - 29.1 to 48.0
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[184]$_DFFE_PP_``
-     - fanout
-     - 19 to 4 + 15
-     - 29.4 to 87.1
-     - 29.4 to 87.1
-   * - ``g_lane[1].u_lane.u_datapath.u_bilinear_a.g_channel[0].sample_9[0]$_DFFE_PP_``
-     - fanout
-     - 17 to 8 + 9
-     - 29.5 to 55.2
-     - 29.5 to 55.2
-   * - ``g_lane[1].u_lane.u_datapath.stage_gains_a[173]$_DFFE_PP_``
-     - fanout
-     - 22 to 8 + 14
-     - 29.7 to 52.9
-     - 29.7 to 52.9
+     - 18 to 9 + 9
+     - 29.9 to 68.4
+     - 29.9 to 68.4
 
-All but one are at the sample stage of the lanes: 9 bilinear sums (``sample_9``) and 12 camera gain bits
-(``stage_gains_a`` and ``stage_gains_b``), which drive partial products of the gain multipliers. The last is an
-operand bit of the solver's multiplier. The flow of commit 97ebafc, before the changes of run r09, copied two
-registers of the same kinds, and that of commit 85ba2c9 five.
+All 25 are at the sample stage of the lanes or in the solver: 13 bilinear sums (``sample_9``), 10 camera gain bits
+(``stage_gains_a`` and ``stage_gains_b``), which drive partial products of the gain multipliers, and two operand bits
+of the solver's multiplier. Release 1.0 (commit 430d76a, run r10) copied 22 registers of the same kinds and took
+two more back; the flow of commit 97ebafc, before the changes of run r09, copied two, and that of commit 85ba2c9
+five.
 
 An earlier run of the step, on the placement flow before the bank pins were phased to the tracks and the sample
 multiplexers were padded (four threads), chose four registers, among them ``g_lane[0].u_lane.position[89]``. The

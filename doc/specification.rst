@@ -514,9 +514,12 @@ Clock tree
 
 ``core_clk`` and ``ring_clk`` each have a buffered tree from their pin (south and west edge), built on M5 and above
 with a skew bound of 30 ps. Every macro clock pin is driven by its own clock gate (see `Memory clocks`_), which is
-placed beside the pin and sized for its 25 fF load (ICGx4). The gates stay on the clock while the tree is built, and
-the tree builder balances the macro pins behind them against the registers, counting the delay of the gate, so
-that each macro is clocked near the mean arrival of the registers that it talks to. ``scan_en`` and the resets get
+placed beside the pin. A macro clock pin loads its gate with 25 fF, so the flow swaps the RTL's ICGx1 for ICGx4
+before the tree is built, and the tree builder sizes the gates further with its own cells (ICGx8DC in the layout of
+run r13). The gates stay on the clock while the tree is built, and the tree builder balances the macro pins behind
+them against the registers, counting the delay of the gate, so that each macro is clocked near the mean arrival of
+the registers that it talks to. In r13 each macro clock pin arrives between 0.3 ps before and 13.6 ps after the
+mean of the registers that drive its macro, at SS after routing (``make memory-clock``). ``scan_en`` and the resets get
 buffer trees of their own in timing repair. Setup and hold are repaired at the slow and fast corners together, after
 the constraints are read again with the clock marked as built.
 
