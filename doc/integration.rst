@@ -6,9 +6,10 @@ Integration notes
 composited pixels to the east and talks to the register ring on the west. Port behaviour and the register map are in
 the interface description, and the reasons behind the floorplan are in the specification (section Floorplan).
 
-This page describes the final layout that the flow of commit 430d76a builds. Run r10 built it from a clean
-checkout and an empty build folder and signed it off (SIGNOFF PASS). Every figure stands in a table with the check or
-command that produced it, and figures labelled r10 come from that run.
+This page describes the final layout that the flow of commit 02628af builds. Its last stage is the leakage recovery
+that follows the ECO stage (specification, section Leakage recovery). Run r13 built it from a clean checkout, with an
+empty home and an empty build folder, and signed it off (SIGNOFF PASS, 28 checks passed). Every figure stands in a
+table with the check or command that produced it, and figures labelled r13 come from that run.
 
 .. image:: floorplan.png
    :width: 100%
@@ -16,7 +17,7 @@ command that produced it, and figures labelled r10 come from that run.
 
 The picture is drawn by ``make floorplan-picture`` from the final DEF. Standard cells that keep their hierarchical
 name take their unit from it, and the cells that synthesis flattened take the unit of the cells they are wired to.
-The picture shows the final layout of commit 430d76a.
+The picture shows the final layout of commit 02628af from run r13.
 
 Views
 -----
@@ -108,29 +109,34 @@ Every signal pin is a 24 x 84 nm shape that touches the die edge, on M5 on the n
 east and west edges. Positions are pin centres, measured from the lower left corner of the die, as the abstract of
 ``make views`` gives them.
 
-==========  =============================================================  =====  ======  =====  ===================
+==========  =============================================================  =====  ======  =====  ====================
 interface   ports                                                          pins   edge    layer  position (um)
-==========  =============================================================  =====  ======  =====  ===================
+==========  =============================================================  =====  ======  =====  ====================
 command     ``cmd_tdata[127:0]``, ``cmd_tvalid``, ``cmd_tlast``,           131    north   M5     x 9.516 to 217.836
             ``cmd_tready``
-fill        ``fill_tdata[255:0]``, ``fill_tvalid``, ``fill_tlast``,        259    north   M5     x 37.356 to 210.924
+fill        ``fill_tdata[255:0]``, ``fill_tvalid``, ``fill_tlast``,        259    north   M5     x 66.348 to 189.996
             ``fill_tready``
-output      ``out_tdata[63:0]``, ``out_tkeep[7:0]``, ``out_tvalid``,        74     east    M4     y 4.716 to 32.172
+output      ``out_tdata[63:0]``, ``out_tkeep[7:0]``, ``out_tvalid``,        74     east    M4     y 6.732 to 49.740
             ``out_tready``
-ring        ``ring_in_data[31:0]``, ``ring_in_valid``,                     66     west    M4     y 71.724 to 92.076
+ring        ``ring_in_data[31:0]``, ``ring_in_valid``,                     66     west    M4     y 120.876 to 133.836
             ``ring_out_data[31:0]``, ``ring_out_valid``
-ring        ``ring_clk``                                                   1      west    M4     y 83.532
-ring        ``ring_rst_n``                                                 1      west    M4     y 71.244
-core        ``core_clk``                                                   1      south   M5     x 96.108
-core        ``core_rst_n``                                                 1      south   M5     x 28.428
+ring        ``ring_clk``                                                   1      west    M4     y 127.980
+ring        ``ring_rst_n``                                                 1      west    M4     y 120.972
+core        ``core_clk``                                                   1      south   M5     x 94.284
+core        ``core_rst_n``                                                 1      south   M5     x 38.604
 scan        ``scan_in[15:0]``                                              16     south   M5     x 2.028 to 225.228
-scan        ``scan_out[15:0]``                                             16     south   M5     x 154.092 to 157.932
-scan        ``scan_en``                                                    1      south   M5     x 100.524
-scan        ``scan_mode``                                                  1      south   M5     x 16.908
-==========  =============================================================  =====  ======  =====  ===================
+scan        ``scan_out[15:0]``                                             16     south   M5     x 115.020 to 118.284
+scan        ``scan_en``                                                    1      south   M5     x 111.660
+scan        ``scan_mode``                                                  1      south   M5     x 38.700
+==========  =============================================================  =====  ======  =====  ====================
 
 The command and fill pins are interleaved above the bank row, between its outer banks. ``ring_clk`` and
 ``ring_rst_n`` sit with the ring pins on the west edge, and ``core_clk`` and ``core_rst_n`` on the south edge.
+
+Each interface keeps its edge, layer and pin count from release 1.0, but the pin placer works from the netlist, and
+the positions along the edges moved with the memory clock gates of release 1.1 (``ring_clk``, for example, from
+y 83.532 to y 127.980, and the fill pins from x 37.356 to 210.924 to x 66.348 to 189.996). A chip that placed the
+abstract of release 1.0 must take that of 1.1.
 
 Power
 -----
@@ -161,51 +167,64 @@ workload run.
 ===========================  =============================================================  ====================
 figure                       value                                                          source
 ===========================  =============================================================  ====================
-supply                       0.70 V, TT corner                                              r10 sign-off ``ir``
-power on the workload        199.6 mW                                                       r10 sign-off
+supply                       0.70 V, TT corner                                              r13 sign-off ``ir``
+power on the workload        75.9 mW                                                        r13 sign-off
                                                                                             ``power``
-SRAM share                   175.1 mW, of which 138.1 mW come from the typical SRAM views   r10 sign-off
-                             at the workload's activity and 37.0 mW are the                 ``power``
-                             specification's 2.0 mW per tile bank and 2.5 mW per
-                             statistics memory
-standard cell share          24.5 mW (clock 8.5, registers 9.6, logic 6.4)                  r10 sign-off
+SRAM share                   52.3 mW, of which 15.3 mW come from the typical SRAM views     r13 sign-off
+                             at the workload's activity and 37.0 mW are the fixed 2.0 mW    ``power``
+                             per tile bank and 2.5 mW per statistics memory of the
+                             sign-off limits
+standard cell share          23.7 mW (clock 8.3, registers 9.4, logic 6.0)                  r13 sign-off
                                                                                             ``power``
-worst drop, VDD              9.9 mV (1.41%) at (109.3, 120.6) um, the centre of tile bank    r10 sign-off ``ir``
-                             L0 S1 B3
-worst drop, VSS              11.5 mV (1.64%) at (188.4, 135.5) um, hold buffer              r10 sign-off ``ir``
-                             ``hold21751``
+worst drop, VDD              6.95 mV (0.99%) at (95.5, 122.3) um, clock buffer              r13 sign-off ``ir``
+                             ``clkbuf_leaf_9_core_clk`` in the channel between tile banks
+                             2 and 3 of lane 0, slot 1
+worst drop, VSS              9.00 mV (1.29%) at (47.4, 111.2) um, clock buffer              r13 sign-off ``ir``
+                             ``clkbuf_leaf_32_core_clk`` in the channel between tile banks
+                             2 and 3 of lane 0, slot 0
 ===========================  =============================================================  ====================
 
 The chip's own drop down to the straps adds to these figures, and the specification's limit of 3% per rail must be
-shared between the two levels. With the block's share as measured, 1.36% (9.5 mV) of VSS and 1.59% (11.2 mV) of VDD
-are left for the chip.
+shared between the two levels. With the block's share as measured, 1.71% (12.0 mV) of VSS and 2.01% (14.05 mV) of
+VDD are left for the chip.
+
+The SRAM clock pins are gated (see Clocks), so a pin runs only in the cycles that access its macro. The SRAM views
+charge their clock energy on every edge of a clock pin, whether or not the macro is enabled, so the power figures
+above rest on those views and on the duty of the gates on the workload. With every SRAM clock running, the same views
+give 175.1 mW for the SRAMs (``make macro-duty`` in r13). A real memory spends part of that energy only on an access,
+so it would save less than these views show. In shift mode ``scan_en`` forces every gate open, and the SRAMs see
+every shift edge.
 
 Clocks
 ------
 
 ``core_clk`` enters on the south edge and ``ring_clk`` on the west edge, among the ring pins. Each drives a buffered
-tree from its pin, built with a skew bound of 30 ps. Each SRAM is clocked from a leaf of the register tree, near the
-mean arrival of the registers that it talks to. After routing, the leaf drivers of the port registers are tuned on
-the extracted wires, so that the registers behind each interface see nearly one clock.
+tree from its pin, built with a skew bound of 30 ps. Every SRAM clock pin (``rclk`` and ``wclk`` of a tile bank,
+``clk`` of a statistics memory) is driven by a clock gate of its own, 34 in all, which is placed beside the pin. The
+gates stay on the clock while the tree is built, so the tree builder balances the SRAM pins behind them against the
+registers and counts the delay of each gate. On the final layout every SRAM clock pin arrives between 0.3 ps before
+and 13.6 ps after the mean of the registers that drive its macro, at SS on the extracted wires (``make memory-clock``
+in r13). After routing, the leaf drivers of the port registers are tuned on the extracted wires, so that the registers
+behind each interface see nearly one clock.
 
 Balance the chip's tree to the block's clock pins with the insertion delays below. Each is the mean arrival of the
 clock at the block's registers with an ideal edge at the pin, midway between the early and late derated arrivals.
 ``make views`` writes it beside every timing model, in ``svh_top_<corner>_clocks.csv`` and
 ``svh_top_shift_<corner>_clocks.csv``, which agree because both modes use one tree. The table gives these files as
-``make views`` of commit 430d76a wrote them in run r10. The last column is the mean
+``make views`` of commit 02628af wrote them in run r13. The last column is the mean
 that the sign-off ``clocks`` check read with the constraints' driving cell (``BUFx4``) on the pin, and the port
 budgets below are counted from it.
 
 ======  ==========  ==============================  ==============================
 corner  clock       mean arrival at the registers   mean arrival, driven pin
-                    (``*_clocks.csv``)              (r10 sign-off ``clocks``)
+                    (``*_clocks.csv``)              (r13 sign-off ``clocks``)
 ======  ==========  ==============================  ==============================
-SS      core_clk    241.9 ps                        267.7 ps
-SS      ring_clk    79.7 ps                         92.2 ps
-TT      core_clk    181.0 ps                        196.4 ps
-TT      ring_clk    60.1 ps                         67.9 ps
-FF      core_clk    146.7 ps                        157.0 ps
-FF      ring_clk    49.1 ps                         54.6 ps
+SS      core_clk    267.6 ps                        299.4 ps
+SS      ring_clk    106.2 ps                        130.3 ps
+TT      core_clk    201.0 ps                        220.0 ps
+TT      ring_clk    80.9 ps                         95.2 ps
+FF      core_clk    163.0 ps                        175.3 ps
+FF      ring_clk    66.5 ps                         76.1 ps
 ======  ==========  ==============================  ==============================
 
 The port registers of each interface spread as follows at SS, read on the extracted wires. The flow bounds each
@@ -215,12 +234,12 @@ and to 500 ps in ``ring_clk``.
 ==========================  ==============================  ===========================================================
 port registers              spread                          source
 ==========================  ==============================  ===========================================================
-``cmd_``                    17.3 ps                         ``make check-port-clock`` in r10
-``fill_``                   10.6 ps                         ``make check-port-clock`` in r10
-``out_``                    14.2 ps                         ``make check-port-clock`` in r10
-``ring_``                   1.9 ps                          ``make check-port-clock`` in r10
-all of ``core_clk``         13.1 ps from the mean at most   r10 sign-off ``clocks``
-all of ``ring_clk``         1.4 ps from the mean at most    r10 sign-off ``clocks``
+``cmd_``                    16.3 ps                         ``make check-port-clock`` in r13
+``fill_``                   10.5 ps                         ``make check-port-clock`` in r13
+``out_``                    16.3 ps                         ``make check-port-clock`` in r13
+``ring_``                   3.7 ps                          ``make check-port-clock`` in r13
+all of ``core_clk``         11.6 ps from the mean at most   r13 sign-off ``clocks``
+all of ``ring_clk``         1.8 ps from the mean at most    r13 sign-off ``clocks``
 ==========================  ==============================  ===========================================================
 
 The two clocks are asynchronous to each other. Every path between them is bounded to one core period and has no hold
@@ -274,11 +293,11 @@ scan            ``scan_en``, ``scan_mode``                                  (non
 =========================================  ================================================  ==================
 worst port path                            slack                                             source
 =========================================  ================================================  ==================
-input setup, functional, SS                +22.4 ps, ``cmd_tdata[103]`` to ``u_cmd_in``      r10 sign-off
-                                                                                             ``slack``
-output setup, functional, SS               +92.9 ps, ``cmd_tready``                          r10 sign-off
-                                                                                             ``slack``
-output hold, functional, FF                +49.6 ps, ``out_tdata[59]``                       r10 sign-off
+input setup, functional, SS                +10.6 ps, ``out_tready`` to lane 0's              r13 sign-off
+                                           ``head_word[7]``                                  ``slack``
+output setup, functional, SS               +65.3 ps, ``scan_out[13]``, then ``fill_tready``  r13 sign-off
+                                           at +69.2 ps                                       ``slack``
+output hold, functional, FF                +48.3 ps, ``out_tdata[51]``                       r13 sign-off
                                                                                              ``slack``
 =========================================  ================================================  ==================
 
@@ -323,13 +342,15 @@ functional mode both pins are held low. The reset synchronizer flops are not sca
 ==========  ================================  ==========  =======================
 clock       chains                            flops each  inverted at ``scan_out``
 ==========  ================================  ==========  =======================
-core_clk    0                                 1,133       yes
-core_clk    1 to 14                           1,130       no
+core_clk    0, 1, 3, 5 to 8 and 10 to 13      1,130       no
+core_clk    2                                 1,133       yes
+core_clk    4, 9 and 14                       1,131       yes
 ring_clk    15                                355         yes
 ==========  ================================  ==========  =======================
 
-The chain table is that of ``svh_top_scan.json``, which ``make views`` of commit 430d76a traced from the final
-netlist in run r10 (17,308 scan flops). ``make check-scan`` shifts through every chain of the final netlist.
+The chain table is that of ``svh_top_scan.json``, which ``make views`` of commit 02628af traced from the final
+netlist in run r13 (17,311 scan flops). ``make check-scan`` shifts through every chain of the final netlist, and in
+r13 all 16 chains passed.
 
 Latency and block spacing
 -------------------------
@@ -343,11 +364,11 @@ figure                                       value                              
 ===========================================  ============================================  =========================
 command to first pixel                       22 cycles (14.8 ns), the same for every       specification
                                              block
-measured first pixel, earliest and latest    22 and 22 cycles                              r10 bench ``workload``,
+measured first pixel, earliest and latest    22 and 22 cycles                              r13 bench ``workload``,
                                                                                            ``make check-latency``
 idle cycles between two blocks of one lane   at least 4 issue cycles                       specification
 shortest block period of one lane            260 cycles (2.92 Gpixel/s for two lanes)      specification
-sustained throughput on the workload         2.33 Gpixel/s                                 r10 bench ``workload``
+sustained throughput on the workload         2.33 Gpixel/s                                 r13 bench ``workload``
 ===========================================  ============================================  =========================
 
 The two lanes share the output beat and are not aligned with each other. ``out_tkeep[3:0]`` marks lane 0's word and
@@ -364,20 +385,19 @@ and are estimates:
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and at FF, among them the 218 ps bank
   read that the pipeline budgets at 240 ps
 * every arc of the timing models that passes through an SRAM
-* the SRAM share of the power (175.1 of 199.6 mW, r10 sign-off ``power``) and with it the static drop
+* the SRAM share of the power (52.3 of 75.9 mW, r13 sign-off ``power``) and with it the static drop
 * DRC and LVS inside the SRAM outlines, which sign-off took as black boxes with their LEF pins
 
 What is not signed off
 ----------------------
 
-Run r10 signed this layout off as a whole. These items stay open on it:
+Run r13 signed this layout off as a whole. These items stay open on it:
 
-* The DRC deck judges a draw of the die's windows, not all of them. In r10 it judged 69 of the die's 345 windows and
-  found no violation (r10 sign-off ``drc``). It does not judge the 16 rules that stock blocks break too, which held
-  55,031 markers. Six further draws with other seeds were clean too. Together the seven judged 240 of the 345
-  windows, and the other 105 were not checked (map in ``runs/r10_signoff_clean_build.rst``).
-* The sign-off ``rtl`` check leaves 112 of 54,750 compare points to 64 random runs of 20,000 cycles instead of a
-  proof (r10 sign-off ``rtl``).
+* The DRC deck judges a draw of the die's windows, not all of them. In r13 it judged 69 of the die's 345 windows and
+  found no violation (r13 sign-off ``drc``). The other 276 windows of this layout were not checked. The deck does not
+  judge the 16 rules that stock blocks break too, which held 55,567 markers.
+* The sign-off ``rtl`` check leaves 2,331 of 54,793 compare points to 64 random runs of 20,000 cycles instead of a
+  proof (r13 sign-off ``rtl``).
 * The SRAMs have typical views only, so the figures listed under Estimates on typical SRAM views are estimates.
 * The timing models are nominal, and your timer must apply the block's derates to them (see Views).
 * Capture (``scan_en`` low with ``scan_mode`` high) has no constraints of its own. Only the functional and the shift
@@ -389,5 +409,5 @@ Registers duplicated for fan-out
 --------------------------------
 
 The registers that placement copied, with their fan-out and their slack before and after, are listed in
-``duplication.csv`` of the views (22 registers on this layout). The register duplication document describes how
+``duplication.csv`` of the views (25 registers on this layout). The register duplication document describes how
 they are chosen. The copies carry the original's name with ``_dup1`` appended.

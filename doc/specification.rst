@@ -445,21 +445,6 @@ Low-power RTL design optimization, section 1.b, describes for RTL clock gating. 
 statistics unit are also gated as whole units through the clock gate wrapper (block-level gating, section 1.a of the
 same document). Every gate's test enable is ``scan_en``.
 
-register                   loads under           its data come from
-=========================  ====================  ============================================================
-taps of a camera slot      ``sample_valid``      the banks read at the edge before. ``sample_valid``,
-                                                 ``tap_select`` and the read enables all come from the same
-                                                 read request, and the one-hot tap selects name only banks
-                                                 whose read enable was set for that window.
-``raw_word`` of the        ``read_valid``        the memory named by ``read_ram``, read at the edge before
-statistics unit                                  with its chip enable set and its write enable low
-=========================  ====================  ============================================================
-
-The reset does not open the memory gates, since no register sits behind them. The logic reset clears the enables,
-and the gates close from the edge after. A read or write at the edge where the logic reset arrives still completes.
-In scan shift, ``scan_en`` opens every memory gate, so the macros see every shift edge as they did before the
-gating.
-=======
 ``make clock-gate-report`` shows how the gating serves on the workload. It traces each register's clock in the
 synthesized netlist to its nearest gate and root port, and takes the activity of a power run of the sign-off command
 (``build/signoff/power`` unless ``POWER_RUN`` names another). A gate's enabled duty is the toggle rate of its gated
@@ -479,7 +464,22 @@ macro like a cycle with its enable low. No word is written, and the read data ho
 That held word is never used, because each register that takes read data loads exactly one cycle after an enabled
 read and only from the macro that was read:
 
-=========================  ====================  =====================================================
+=========================  ====================  ============================================================
+register                   loads under           its data come from
+=========================  ====================  ============================================================
+taps of a camera slot      ``sample_valid``      the banks read at the edge before. ``sample_valid``,
+                                                 ``tap_select`` and the read enables all come from the same
+                                                 read request, and the one-hot tap selects name only banks
+                                                 whose read enable was set for that window.
+``raw_word`` of the        ``read_valid``        the memory named by ``read_ram``, read at the edge before
+statistics unit                                  with its chip enable set and its write enable low
+=========================  ====================  ============================================================
+
+The reset does not open the memory gates, since no register sits behind them. The logic reset clears the enables,
+and the gates close from the edge after. A read or write at the edge where the logic reset arrives still completes.
+In scan shift, ``scan_en`` opens every memory gate, so the macros see every shift edge as they did before the
+gating.
+
 Floorplan
 ---------
 
@@ -519,8 +519,8 @@ before the tree is built, and the tree builder sizes the gates further with its 
 run r13). The gates stay on the clock while the tree is built, and the tree builder balances the macro pins behind
 them against the registers, counting the delay of the gate, so that each macro is clocked near the mean arrival of
 the registers that it talks to. In r13 each macro clock pin arrives between 0.3 ps before and 13.6 ps after the
-mean of the registers that drive its macro, at SS after routing (``make memory-clock``). ``scan_en`` and the resets get
-buffer trees of their own in timing repair. Setup and hold are repaired at the slow and fast corners together, after
+mean of the registers that drive its macro, at SS after routing (``make memory-clock``). ``scan_en`` and the resets
+get buffer trees of their own in timing repair. Setup and hold are repaired at the slow and fast corners together, after
 the constraints are read again with the clock marked as built.
 
 Port delays count from the mean clock arrival of the registers, so the registers behind one interface must see
@@ -540,14 +540,14 @@ wires and moves such cells to LVT, and on to RVT, by their setup slack at SS. A 
 pins, so no wire changes and nothing is routed again. Cells that drive a clock are left alone, so the tree and the
 tuned port leaves keep their skew. Registers may change, since a flavour moves their clock pin's load by about 3%.
 
-The cells are raised one flavour at a time, in batches from the most slack down, while their slack exceeds a margin
-of 15 ps (the routing stage's, not the ECO stage's 3 ps) by a guard for each flavour (``leakage_guards`` in ``flow/settings.tcl``). After each batch, every path whose
-setup slack at SS has fallen to the margin or below gets its raised cells back one flavour, those of the batch first,
-until no such path is left. A raised register that ends a hold path at FF goes back too, where that path's slack is
-under the hold margin and under the worst hold slack before the stage. The stage stops with an error if setup at SS
-ends under the margin (or under the worst setup slack before the stage, where that is less), hold at FF under that
-floor, or a slew, capacitance or fanout limit is broken. It prints the leakage at TT and SS before and after, and
-writes the final database, DEF and netlist.
+The cells are raised one flavour at a time, in batches from the most slack down, while their slack exceeds a margin of
+15 ps (the routing stage's, not the ECO stage's 3 ps) by a guard for each flavour (``leakage_guards`` in
+``flow/settings.tcl``). After each batch, every path whose setup slack at SS has fallen to the margin or below gets
+its raised cells back one flavour, those of the batch first, until no such path is left. A raised register that ends a
+hold path at FF goes back too, where that path's slack is under the hold margin and under the worst hold slack before
+the stage. The stage stops with an error if setup at SS ends under the margin (or under the worst setup slack before
+the stage, where that is less), hold at FF under that floor, or a slew, capacitance or fanout limit is broken. It
+prints the leakage at TT and SS before and after, and writes the final database, DEF and netlist.
 
 RTL freeze
 ~~~~~~~~~~
