@@ -455,7 +455,7 @@ place                         change                                reason
                                                                     Three cycles is the specification's shortest
                                                                     pulse, which every run asserts.
 ``svh_tile_bank.sv:13``       write clock of one tile bank          Writes land half a cycle early. A held tail beat
-(seed 2)                      inverted                              is written one edge after the running block's last
+(seed 2; line 36 at 1.1)      inverted                              is written one edge after the running block's last
                                                                     read, ahead packets never write a word that the
                                                                     running block reads, and a command's first read
                                                                     comes cycles after its packets are written. Only a

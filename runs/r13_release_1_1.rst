@@ -46,12 +46,12 @@ rtl compare points on random            112             2,331
 Setup at SS has less slack than at 1.0. The worst path is the one that has bound since r09, from ``out_tready`` to
 ``head_word`` of lane 0 (+10.6 ps). The flow reached +13.5 ps on it after the ECO stage, and leakage recovery, which
 keeps 15 ps on every path that it touches, left it alone. The other figures of the table moved by the gating and the
-new tree. The rtl check left 2,331 compare points to random simulation, against 112 in r10 (``rtl/points.txt``).
-Of them, 2,149 lie in the pixel datapaths (blend and rounding 580, gains 962, bilinear 607) and 64 in the lanes'
-window positions, whose RTL did not change; the rest are in the solver's multiplier (76), the statistics unit (16),
-the ring registers (16) and the fill input (10). The check ran while the CI
-rehearsal of the same commit shared the machine, and its proof steps have time limits, so the count is taken to
-follow the load; that was not tested further. All 64 random runs of 20,000 cycles found no difference.
+new tree. The rtl check left 2,331 compare points to random simulation, against 112 in r10 (``rtl/points.txt``). Of
+them, 2,149 lie in the pixel datapaths (blend and rounding 580, gains 962, bilinear 607) and 64 in the lanes' window
+positions, whose RTL did not change; the rest are in the solver's multiplier (76), the statistics unit (16), the ring
+registers (16) and the fill input (10). The release run r14 on the same build left the same 2,331 points. Why the
+proof leaves more points than at r10 was not found. All 64 random runs of 20,000 cycles found no difference in either
+run.
 
 Power
 -----
@@ -199,3 +199,23 @@ bench plusargs of ``design.json``   2fba5350eef6c9cf  2fba5350eef6c9cf
 ==================================  ================  ================
 
 ``signoff lock`` passes: the testbench equals the locked copy.
+
+Release run r14
+---------------
+
+``signoff run signoff/svh_top.toml --release`` on the build of r13 (same checkout, 02628af with the recorded
+``runs/signoff.csv``): **SIGNOFF PASS** with the release bars, 29 checks passed (frozen, antenna, rebuilt, levels
+and faults do not apply). The record check found every figure of r13 again (20 of 20 items). At a release only the
+design's own bench counts for mutants and coverage::
+
+    PASS  mutants      all 90.0% (27 of 30, bar 85%), control 95.0% (19 of 20, bar 70%)
+    PASS  coverage     lines 99.7%, branches 99.1% (bar 90%)
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS svh_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The design's bench alone misses two mutants more than all benches together. Mutant 17 inverts the test enable of
+one tile bank's write gate, so that bank's write clock runs in every cycle: only power changes, no port can show it,
+and the gate checks catch it in ``tail_alias``. Mutant 30 changes a saturation constant of the statistics update,
+which only the SEC-DED fault run reaches. The two survivors of all benches (``svh_lane.sv:148`` and
+``svh_gain_solver.sv:684``) are those of release 1.0, explained in ``doc/verification.rst``. At 1.0 the design's
+bench alone caught 28 of 30.
