@@ -144,7 +144,8 @@ Memory clocks
 after the mean clock arrival of the registers that drive its macro (pins at 317 to 329 ps). The gate enables have
 at least 115.9 ps of setup slack at SS and 88.9 ps of hold slack at FF. In sign-off's timing the closest enable
 paths end at the write gates of lane 1's slot 1, from ``u_fill_in.fill_slot`` (+125.7 ps at SS). The flow sized
-the gates to ICGx4 before the tree, and the tree builder took them to ICGx8DC.
+the gates to ICGx4 before the tree, and the tree builder took them to ICGx8DC. In the final DEF every gate stands
+next to its pin, at most 1.3 um from the macro's edge and 1.2 um from the pin's height.
 
 Worst paths
 -----------
