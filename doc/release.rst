@@ -113,7 +113,9 @@ Open
 
 These items are not closed in release 1.1, and the README keeps them up to date:
 
-* The DRC deck judges a draw of windows of the die (see the README for the windows judged on the layout of 1.1).
+* The DRC deck judges a draw of windows of the die: on the layout of 1.1, 14 draws were clean and judged 277 of the
+  345 windows; the other 68 were not checked, 40 of them at least half over the SRAM macros
+  (``runs/r15_drc_windows.rst``).
 * The SRAMs have typical views only, so timing, power and IR drop through them are estimates at SS and FF.
 * The timing models are nominal; the chip's timer must apply the block's on-chip variation.
 * The sign-off ``rtl`` check left 2,331 of 54,793 compare points to random simulation in r13.
