@@ -393,8 +393,8 @@ What is not signed off
 
 Run r13 signed this layout off as a whole. These items stay open on it:
 
-* The DRC deck judges a draw of the die's windows, not all of them. The draw of r13 and 13 more (run r15) judged
-  277 of the die's 345 windows and found no violation. The other 68 windows of this layout were not checked, 40 of
+* The DRC deck judges a draw of the die's windows, not all of them. The draw of r13 and 14 more (run r15) judged
+  281 of the die's 345 windows and found no violation. The other 64 windows of this layout were not checked, 38 of
   them at least half over the SRAMs (``runs/r15_drc_windows.rst``). The deck does not judge the 16 rules that stock
   blocks break too, which held 55,567 markers in r13.
 * The sign-off ``rtl`` check leaves 2,331 of 54,793 compare points to 64 random runs of 20,000 cycles instead of a

@@ -113,8 +113,8 @@ Open
 
 These items are not closed in release 1.1, and the README keeps them up to date:
 
-* The DRC deck judges a draw of windows of the die: on the layout of 1.1, 14 draws were clean and judged 277 of the
-  345 windows; the other 68 were not checked, 40 of them at least half over the SRAM macros
+* The DRC deck judges a draw of windows of the die: on the layout of 1.1, 15 draws were clean and judged 281 of the
+  345 windows; the other 64 were not checked, 38 of them at least half over the SRAM macros
   (``runs/r15_drc_windows.rst``).
 * The SRAMs have typical views only, so timing, power and IR drop through them are estimates at SS and FF.
 * The timing models are nominal; the chip's timer must apply the block's on-chip variation.

@@ -15,4 +15,4 @@ r11,808e408,release sign-off,22.4,0.0,6.1,0,0,14668,89296,SIGNOFF PASS with --re
 r12,ee3f04b,ECO (final),13.5,0.0,5.4,0,0,,88764,memory clock gates placed beside their pins and balanced by the tree builder; gates hung on tree nets by hand came out 38 ps early to 73 ps late; 76.6 mW on the workload (--only power on a hand-hung layout of e47ff7f)
 r13,02628af,whole sign-off,10.6,0.0,5.7,0,0,14609,88764,SIGNOFF PASS: 28 passed; clean checkout and empty build (make signoff --record); 75.9 mW on the workload (199.6 at 1.0); macro power within 0.35% of the duty prediction; leakage recovery SLVT 13.4 to 3.6%
 r14,02628af,release sign-off,10.6,0.0,5.7,0,0,14609,88764,SIGNOFF PASS with --release: 29 passed on the build of r13; design bench alone 27/30 and 19/20 mutants; record check 20 of 20
-r15,02628af,DRC draws,,,,,0,,,14 draws on the layout of r13 (its own and --seed 2 to 9 20 to 22 30 31): all clean; 277 of 345 windows judged and 68 not
+r15,02628af,DRC draws,,,,,0,,,15 draws on the layout of r13 (its own and --seed 2 to 9 20 to 22 30 to 32): all clean; 281 of 345 windows judged and 64 not
