@@ -25,7 +25,8 @@ SHELL := /bin/bash
 	test-model signoff-function signoff-early signoff ci
 
 RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl \
+	flow/pin_table.csv
 PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/duplicate.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
@@ -147,6 +148,46 @@ $(MEMORY_CLOCK_REPORT): $(BUILD_DIR)/final.odb flow/memory_clock.tcl
 	@grep -E '^memory_clock:' $(BUILD_DIR)/logs/memory_clock.log
 
 memory-clock: $(MEMORY_CLOCK_REPORT)
+
+# Layout of a released commit, built from a clean worktree of that commit in a build folder of its own
+# Each release is named with the commit whose flow built it. A later release takes the layout of an earlier one
+# as the start of sign-off's frozen check, and a fix on a release takes its base from here.
+RELEASES := 1.0=430d76a 1.1=02628af
+RELEASE ?= 1.1
+RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
+RELEASE_DIR = build/release_$(RELEASE)
+# The flow repeats exactly at a fixed thread count, and a release is rebuilt beside another build, so it takes
+# what the machine has left.
+RELEASE_CORES ?= 7
+.PHONY: release-layout
+
+release-layout: $(RELEASE_DIR)/final.def
+
+build/release_%/final.def:
+	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASES))); \
+	if [ -z "$$commit" ]; then echo "release-layout: no release $* in RELEASES"; exit 1; fi; \
+	if ! git cat-file -e "$$commit^{commit}" 2>/dev/null; then \
+		echo "release-layout: commit $$commit of release $* is not in this clone, so its layout can't be built"; \
+		exit 2; fi; \
+	rm -rf $(@D) && mkdir -p $(@D) && git worktree prune && \
+	git worktree add --detach $(@D)/src $$commit && \
+	$(MAKE) -C $(@D)/src gds NUM_CORES=$(RELEASE_CORES) && \
+	for file in final.def final.v final.gds 1_synth.v; do cp $(@D)/src/build/$(DESIGN)/$$file $(@D)/; done && \
+	echo "release-layout: release $* built from commit $$(git -C $(@D)/src rev-parse HEAD)," \
+		"$(RELEASE_CORES) threads" | tee $(@D)/commit.txt
+
+# Pin table, generated once from the final layout of the release that froze the pins
+PIN_RELEASE := 1.1
+PIN_COMMIT := $(patsubst $(PIN_RELEASE)=%,%,$(filter $(PIN_RELEASE)=%,$(RELEASES)))
+.PHONY: pin-table check-frozen
+
+pin-table: build/release_$(PIN_RELEASE)/final.def scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $< --release $(PIN_RELEASE) \
+		--commit $(PIN_COMMIT) --out flow/pin_table.csv
+
+# Ports, pins, pin order and outline against the layout of the release that froze the pins
+check-frozen: $(BUILD_DIR)/final.def build/release_$(PIN_RELEASE)/final.def
+	signoff run signoff/svh_top.toml --only frozen --out build/signoff/frozen
 
 # Layout picture for the README
 doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
@@ -312,13 +353,33 @@ check-route-rejects:
 SIGNOFF_ARGS ?=
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff/full
-	$(MAKE) gds views check-views check-route memory-clock
+	@mkdir -p build
+	$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_layout.log 2>&1 & release=$$!; \
+	$(MAKE) gds views check-views check-route memory-clock; status=$$?; \
+	wait $$release || { tail -5 build/release_layout.log; exit 1; }; exit $$status
 	signoff run signoff/svh_top.toml --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
 		&& exit $$status
 
 # Continuous integration
-ci: test-model signoff-function flow-place signoff-early route check-route views check-views verify verify-rejects check-equivalence
+# The layout of the release that froze the pins is built beside the checks, when the clone holds its commit.
+CI_CHECKS := test-model signoff-function flow-place signoff-early route check-route views check-views verify \
+	verify-rejects check-equivalence
+ci:
+	@mkdir -p build
+	@if git cat-file -e "$(PIN_COMMIT)^{commit}" 2>/dev/null; then \
+		echo "ci: building release $(PIN_RELEASE) from commit $(PIN_COMMIT) beside the checks"; \
+		$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_layout.log 2>&1 & release=$$!; \
+		$(MAKE) $(CI_CHECKS); status=$$?; \
+		wait $$release; release_status=$$?; tail -1 build/release_layout.log; \
+		[ $$status -eq 0 ] || exit $$status; \
+		[ $$release_status -eq 0 ] || { echo "ci: release $(PIN_RELEASE) failed to build"; exit 1; }; \
+		$(MAKE) check-frozen; \
+	else \
+		$(MAKE) $(CI_CHECKS) || exit 1; \
+		echo "ci: commit $(PIN_COMMIT) of release $(PIN_RELEASE) is not in this clone, so sign-off's frozen check" \
+			"is not run here; make signoff and the release run include it"; \
+	fi
 
 # Verification scripts outside sign-off
 -include verify.mk

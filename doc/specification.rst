@@ -499,7 +499,8 @@ statistics SRAMs   upright at the south edge, one on each side of the lane bound
                    unit and the solver sit between and above them.
 pins               ``cmd_`` and ``fill_`` on the north edge above the bank row, ``out_`` on the east edge,
                    ``ring_`` on the west edge with ``ring_clk`` and ``ring_rst_n``, and ``core_clk``,
-                   ``core_rst_n`` and scan on the south edge. Pins are on M4 and M5.
+                   ``core_rst_n`` and scan on the south edge. Pins are on M4 and M5, frozen at release 1.1
+                   (see `Pins`_).
 power grid         M1 and M2 rails; on M9, three strap pairs per bank column (over each bank and over the
                    channel); on M8, straps over the macros that collect their M4 supply pins. The M9 straps are
                    the block's supply pins. Signals route on M2 to M7.
@@ -508,6 +509,33 @@ power grid         M1 and M2 rails; on M9, three strap pairs per bank column (ov
 Each lane's pipeline sits below its own half of the bank row, and its sample multiplexers sit in the channels next to
 the bank pins. The statistics memories stand on the lane boundary so that both lanes reach them over equal distances
 and the two halves carry equal logic.
+
+Pins
+~~~~
+
+The pins are frozen from release 1.2 on. Each pin keeps the edge, layer, centre and size that it has in the final
+layout of release 1.1 (commit 02628af), so a chip that has placed its connections to the block never places them
+again. The flow places every pin from the committed pin table ``flow/pin_table.csv`` and fails when a port has no
+row or a row names no port. ``scripts/pin_table.py`` generated the table once from that release's final DEF, which
+``make release-layout RELEASE=1.1`` builds from a clean worktree of commit 02628af, and ``make pin-table`` writes it
+again from the same layout. Within each edge the pins keep the order that the pin placer gave them in 1.1, which
+follows the netlist, so the bits of a bus are grouped but not sorted.
+
+=======  =====  =====  ====================================================================
+edge     layer  pins   ports
+=======  =====  =====  ====================================================================
+north    M5     390    ``cmd_`` and ``fill_``, between the outer banks of the bank row
+east     M4     74     ``out_``
+south    M5     36     ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in``
+                       and ``scan_out``
+west     M4     68     ``ring_``, ``ring_clk`` and ``ring_rst_n``
+=======  =====  =====  ====================================================================
+
+A later release never moves a pin unless the chip asks for it. Such a move is made in the pin table alone, by
+regenerating it from a layout that the chip has agreed to or by editing the rows that the chip names, and the
+release note lists each moved pin with its old and new place. Sign-off's ``frozen`` check compares the ports, pin
+shapes, pin order and outline of every final layout with those of release 1.1, whose layout ``make signoff`` and
+CI build beside the design, so a pin that moves without such a change fails sign-off.
 
 Clock tree
 ~~~~~~~~~~

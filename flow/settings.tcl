@@ -57,6 +57,8 @@ set pin_edges {
 }
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# Pins frozen at release 1.1
+set pin_table flow/pin_table.csv
 
 # Power grid
 set rail_width 0.018

@@ -30,9 +30,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
 
+# Scan shift and stuck-at capture run from the tester at 200 MHz
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
 
@@ -57,7 +58,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 

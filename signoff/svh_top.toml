@@ -8,6 +8,12 @@ synth = "build/svh_top/1_synth.v"
 def = "build/svh_top/final.def"
 gds = "build/svh_top/final.gds"
 
+# Pins frozen at release 1.1: the start is that release's final layout, built from its own commit by
+# make release-layout RELEASE=1.1
+[frozen]
+start = "build/release_1.1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
