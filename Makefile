@@ -27,7 +27,7 @@ SHELL := /bin/bash
 RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl \
 	flow/pin_table.csv
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/duplicate.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/duplicate.tcl flow/spares.tcl
 CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
 ECO_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/clock_skew.tcl flow/eco.tcl $(REPAIR_HOOK)
@@ -208,13 +208,14 @@ floorplan-picture: doc/floorplan.png
 
 # Hand-off views of the final layout
 # Each timing model is written in a session of its own mode and corner. The functional session at SS also writes
-# the parasitics, the functional constraints and the layout tool's abstract, and the shift session at SS the
-# shift constraints.
+# the parasitics, the functional constraints and the layout tool's abstract, and the shift and capture sessions
+# at SS the constraints of their mode.
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_SCRATCH := $(BUILD_DIR)/views_scratch
-VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib \
+	$(VIEWS_DIR)/$(DESIGN)_capture_$(corner).lib)
 VIEW_FILES := $(VIEW_MODELS) $(VIEW_MODELS:.lib=_clocks.csv) $(VIEWS_DIR)/duplication.csv \
-	$(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _scan.json)
+	$(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _capture.sdc _scan.json _spares.csv)
 ABSTRACT_EDGE := 0.2
 # Kit library of the budgets' driver cell (BUFx4_ASAP7_75t_R) at each corner
 VIEW_DRIVER_LIBS := $(foreach corner,$(VIEW_CORNERS),$(corner)=$(firstword $(sort \
@@ -223,11 +224,15 @@ VIEW_DRIVER_LIBS := $(foreach corner,$(VIEW_CORNERS),$(corner)=$(firstword $(sor
 .PHONY: check-views
 
 $(BUILD_DIR)/stamps/views: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC) constraints/shift.sdc,)
+	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc,)
 
 $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(BUILD_DIR)/stamps/views
 	@mkdir -p $(@D)
 	$(call timed,8_views_shift_$*,env VIEW_MODE=shift VIEW_CORNER=$* $(call layout,flow/views.tcl))
+
+$(VIEWS_DIR)/$(DESIGN)_capture_%.lib: $(BUILD_DIR)/stamps/views
+	@mkdir -p $(@D)
+	$(call timed,8_views_capture_$*,env VIEW_MODE=capture VIEW_CORNER=$* $(call layout,flow/views.tcl))
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/stamps/views
 	@mkdir -p $(@D)
@@ -238,6 +243,8 @@ $(VIEW_MODELS:.lib=_clocks.csv): %_clocks.csv: %.lib
 $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEW_SCRATCH)/abstract.lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib
 
 $(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(VIEWS_DIR)/$(DESIGN)_shift_SS.lib
+
+$(VIEWS_DIR)/$(DESIGN)_capture.sdc: $(VIEWS_DIR)/$(DESIGN)_capture_SS.lib
 
 # Abstract with the supply straps as pins
 $(BUILD_DIR)/stamps/abstract: FORCE
@@ -269,6 +276,11 @@ $(VIEWS_DIR)/duplication.csv: $(BUILD_DIR)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD_DIR)/reports/duplication.csv $@
 
+# Spare cells with their places and tie nets
+$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD_DIR)/final.def scripts/spare_table.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_table.py --def $< $(addprefix --lef ,$(KIT_LEFS)) --out $@
+
 # Manifest with the commit of the tree
 # The stamps rebuild the final layout whenever an input of the flow changes, so the flow inputs of this
 # commit are those of the run. Files that no view rule writes are removed first, so that no view of an
@@ -286,7 +298,8 @@ views: $(VIEWS_DIR)/manifest.txt
 # Ports, edges, layers, clocks and port budgets across the views
 check-views: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS))
+		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS)) \
+		--def $(BUILD_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS))
 
 # Placed timing at the slow corner
 $(BUILD_DIR)/stamps/report_place: $(BUILD_DIR)/3_place.odb FORCE

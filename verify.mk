@@ -207,9 +207,14 @@ check-views-rejects:
 	@mkdir -p $(REJECT_DIR)
 	@if $(PYTHON) scripts/check_views.py --views tests/cases/views --design $(DESIGN) --corners SS \
 		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(filter SS=%,$(VIEW_DRIVER_LIBS))) \
+		--def tests/cases/views/spares/svh_top.def $(addprefix --lef ,$(KIT_LEFS)) \
 		> $(REJECT_DIR)/views.log 2>&1; then echo "check-views-rejects: the disagreeing views passed"; exit 1; fi
 	@for fault in 'out_tdata\[1\] is on the top edge on M5 in the abstract, planned on the right edge on M4' \
-		'ring_out_data\[1\] is not in svh_top_SS.lib' 'out_tvalid misses its func budget at SS: output margin'; do \
+		'ring_out_data\[1\] is not in svh_top_SS.lib' 'out_tvalid misses its func budget at SS: output margin' \
+		'spare spare_g0_dff_0 is missing from svh_top_spares.csv' \
+		'spare spare_g0_xor2_0 is at (21.654, 79.38, .FN.) in svh_top_spares.csv' \
+		'spare spare_g0_aoi22_0 input B2 is tied to spare_g0_low_0 in svh_top_spares.csv' \
+		'spare spare_g0_nand2_1 output Y drives spare_g0_used'; do \
 		grep "FAIL $$fault" $(REJECT_DIR)/views.log \
 			|| { echo "check-views-rejects: no failure for '$$fault'"; tail -20 $(REJECT_DIR)/views.log; exit 1; }; \
 	done

@@ -352,6 +352,49 @@ The chain table is that of ``svh_top_scan.json``, which ``make views`` of commit
 netlist in run r13 (17,311 scan flops). ``make check-scan`` shifts through every chain of the final netlist, and in
 r13 all 16 chains passed.
 
+Metal-only fixes
+----------------
+
+The block carries 48 groups of spare cells for a logic fix after tape-out (the specification, section Spare cells).
+Each group holds two NAND2, two NOR2, an AND2, an OR2, two inverters, a buffer, an XOR2, an XNOR2, an AO22 that
+serves as a 2:1 multiplexer, AOI21, OAI21, AOI22, OAI22, a flop and a clock gate, all LVT. Every logic cell of the
+block has a group within 22 um. ``svh_top_spares.csv`` in the views lists every spare with its group, cell, place
+(um, lower left corner), orientation and the tie net of each input. Tie cells are listed too, with no inputs.
+``make check-views`` fails when the table and the final netlist and DEF disagree, when an input is not on a tie net
+or an output drives a net, or when a group does not hold the mix of ``flow/settings.tcl``.
+
+A fix keeps the base layers, so only routing changes:
+
+==========================  ==========================================================================
+layers                      in a fix
+==========================  ==========================================================================
+devices, poly, M1           unchanged. M1 holds the rails and the cells' own pins.
+V1 to V6, M2 to M7          signal wiring, which may change
+V7, M8, V8, M9              the power grid, unchanged
+==========================  ==========================================================================
+
+To make a fix, you synthesize the changed RTL and find the gates that the changed registers' fan-in cones need. You
+then take those from the groups nearest to the logic, choosing from the table. On each spare that you use, you clear
+``dont_touch``, since the database refuses to connect a pin of a ``dont_touch`` cell, take its inputs off the tie net
+and connect them to the new nets, and connect its output. The tie cells stay, with their unused loads. A spare flop
+gets its ``CLK`` from the leaf net of its clock nearest to the group, and a spare clock gate the same. Unused inputs
+of a gate that you use stay on the tie net, so check that a low input gives the function that you want (an AOI22
+whose B inputs stay low is a NAND2 of its A inputs). The layout is patched on the final database by an incremental
+route of the touched nets alone, as the ECO stage does, and streamed to GDS again.
+
+The patched layout has a sign-off configuration of its own with the same limits, whose ``[frozen]`` table takes the
+released layout as its start and keeps the base layers, placement, pins and outline, with the spares that the fix
+uses under ``except`` and a reason. These sign-off items judge a fix:
+
+* ``frozen``: no cell was added, removed or moved, and the base layers are those of the release.
+* ``equiv`` and ``rtl``: the patched netlist against the newly synthesized netlist and the changed RTL.
+* ``structure``: no new loop, latch, unread input or undriven net. The unused spares need no entry, because their
+  outputs are open.
+* ``slack``, ``electrical``, ``clocks``: timing, slew and load with the new wires, at every corner, and the skew
+  that a spare flop adds on its leaf.
+* ``routing``, ``antenna``, ``drc``, ``lvs``: the new wires, since rerouted nets can break antenna rules again.
+* ``gatesim``, ``power``, and the scan shift simulation of the patched netlist. A spare flop joins no scan chain.
+
 Latency and block spacing
 -------------------------
 

@@ -431,11 +431,67 @@ mode       description
 func       both clocks at their functional periods, ``scan_en`` and ``scan_mode`` low
 shift      ``scan_en`` and ``scan_mode`` high, both clocks at 200 MHz, every clock gate forced open through its test
            enable, reset synchronizers bypassed
+capture    ``scan_mode`` high and ``scan_en`` low, both clocks at 200 MHz, clock gates on their functional enables,
+           reset synchronizers bypassed, one clock pulsed in each capture cycle
 =========  ==========================================================================================
 
 Scan is full scan in 16 chains: 15 in ``core_clk`` and one in ``ring_clk``. The reset synchronizer flops are not
 scanned. Chains are stitched by placement after the first global placement and never end on a synchronizer's first
 stage.
+
+Scan capture
+~~~~~~~~~~~~
+
+In a capture cycle the scan flops take their functional inputs. ``constraints/capture.sdc`` times this mode with the
+clocks, drivers, loads, derates and port budgets of shift (input and output delays of 0 to 2.0 ns at 200 MHz). Most
+capture paths are functional paths, which functional mode already times at 1.485 GHz. These are timed in capture
+only:
+
+========================  ==================================================================================
+path                      how it is timed in capture
+========================  ==================================================================================
+reset bypass              ``core_rst_n`` and ``ring_rst_n`` drive the port and logic resets of their domain
+                          directly, so they reach every register that has a reset and every clock gate enable
+                          of that domain. Each pin is an input of its domain with the capture budget, for setup
+                          and hold. In functional mode a pin reaches only its first synchronizer flop, and its
+                          hold is not checked.
+clock gates               ``scan_en`` is low, so each gate passes the clock under its functional enable, which is
+                          checked against the gate's clock at 200 MHz. The paths are those of functional mode,
+                          apart from the enables that the reset pins force through the bypass.
+ring and core             The two domains are captured apart. Paths between them keep the bound of the other
+                          modes (673.4 ps of skew, no hold check).
+========================  ==================================================================================
+
+You must pulse only one of ``core_clk`` and ``ring_clk`` in each capture cycle. Data that crosses between the
+domains was then set by the last shift edge and is stable at the capture edge. Captured together, the domains
+would need hold repair on every path from the ring into the core, because the ring's clock tree is much shorter
+than the core's (mean arrivals of 66.5 and 163.0 ps at FF on release 1.1). Timed together at FF, on that layout
+and with the parasitics of the sign-off run below, 36 of these endpoints missed hold, by up to 79.5 ps
+(``u_ring.req_data[66]`` to ``u_regs.access_data[2]``). Every stuck-at fault stays testable apart, since the
+registers of the other domain hold their scanned-in values at the capture edge.
+
+Capture meets setup and hold at SS and FF on the release 1.1 layout, in the sign-off run
+``build/capture/so_release11`` (``slack``, ``constrained``, ``exceptions``, ``sdc`` and ``crossings``):
+
+======  ======  ===========  ===================================================================================
+check   corner  slack        worst path
+======  ======  ===========  ===================================================================================
+setup   SS      +376.9 ps    ``u_ring.req_address[6]`` to ``u_regs.access_address[6]``, the bound between the
+                             domains
+setup   SS      +2,334.2 ps  ``core_rst_n`` through the bypass to lane 1's ``pixel_count[4]``, the worst path
+                             inside a domain
+setup   FF      +537.8 ps    the same path between the domains as at SS
+hold    SS      +14.9 ps     ``scan_in[4]`` to the scan input of a flop in lane 0's rounding stage
+hold    FF      +5.7 ps      ``taps[32]`` to the scan input of ``taps[3]`` in lane 1's slot 1, as in shift
+======  ======  ===========  ===================================================================================
+
+With the same parasitics, the reset pins hold at FF with +13.7 ps (``core_rst_n``) and +11.5 ps (``ring_rst_n``)
+to their first synchronizer flops, and with +79.9 ps and +20.3 ps through the bypass to the logic
+(``u_solver.sweep[0]``, ``u_ring.ring_out_valid``).
+
+``scan_en`` is held constant in both scan modes, so no mode times its own change. Change it at least one full
+clock period before the capture edge and after it. Change a reset pin within the capture budget, as any other
+input.
 
 Clock gating
 ------------
@@ -576,6 +632,59 @@ hold path at FF goes back too, where that path's slack is under the hold margin 
 the stage. The stage stops with an error if setup at SS ends under the margin (or under the worst setup slack before
 the stage, where that is less), hold at FF under that floor, or a slew, capacitance or fanout limit is broken. It
 prints the leakage at TT and SS before and after, and writes the final database, DEF and netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a logic fix on a taped-out block be made in the metal layers alone. Placement adds them after the
+last global placement and before legalization (``flow/spares.tcl``), so rows, the clock tree, the power grid and the
+routes take them in like any other cell. They are LVT (``_ASAP7_75t_L``), which is unrestricted, because a fix most
+often lands on a path of the core clock. The block holds 48 groups of the same 18 cells:
+
+=========  =====================  =====  ====================================================================
+kind       cell                   count  use in a fix
+=========  =====================  =====  ====================================================================
+nand2      NAND2x1                2      two-input gates, and with an inverter AND and OR of either polarity
+nor2       NOR2x1                 2
+and2       AND2x2                 1
+or2        OR2x2                  1
+inv        INVx2                  2      inversion, and the select of the multiplexer
+buf        BUFx4                  1      a repeater on a rerouted net or a hold delay
+xor2       XOR2x1                 1      a parity bit or a comparison
+xnor2      XNOR2x1                1
+mux2       AO22x1                 1      a 2:1 multiplexer with one inverter, since the kit has no mux cell
+aoi21      AOI21x1                1      a set, clear or enable term
+oai21      OAI21x1                1
+aoi22      AOI22x1                1      a two-way select or a wider term
+oai22      OAI22x1                1
+dff        DFFHQNx2               1      a pipeline or state bit (output QN)
+icg        ICGx1                  1      a clock gate for a new enable
+=========  =====================  =====  ====================================================================
+
+The 864 spare cells, tie cells aside, are 1.0% of the 88,800 placed cells. With two TIELOx1 cells a group, the 960 cells take
+115.5 um2, 0.37% of the core. Every input is tied low, and a tie cell drives at most 24 inputs of its own group.
+Outputs are left open. Instances are named ``spare_g<group>_<kind>_<copy>``, tie cells ``spare_g<group>_tielo_<n>``
+and their nets ``spare_g<group>_low_<n>``.
+
+The groups are spread by the script from the placed logic. It bins the standard cells by 4 um, puts the groups at the
+cell-weighted means of the bins (k-means), and then raises the weight of any bin that is still more than 18 um from
+a group until none is, or keeps the best spread found. The two lanes, which hold most of the logic, are nearest to
+37 of the 48 groups, and each group serves 400 to 2,900 cells. Units are found by instance name (``g_lane[0].u_lane``,
+``u_solver``, ``u_stats`` and so on, from their registers). Every cell of a unit must have a group within 22 um
+(``spare_reach``), or placement stops with an error. The placement log gives the figure of each unit.
+
+Every spare, tie cell and tie net is ``dont_touch``, so timing repair, the leakage stage and the ECO stage neither
+size, split nor remove them. Without it, repair at the clock tree stage gave each input of the flops and clock gates
+a tie cell of its own and sized them down to RVT. The tree builder stops on a ``dont_touch`` register only where it
+has to clock it, and these have their clock pins tied.
+
+The spare flop and clock gate have their clock pins tied low rather than on the tree. A clocked spare would add a
+sink to every group, load the tree and burn clock power in each of the 48 groups on every cycle, for a cell that may
+never be used. A fix that takes a spare flop connects its ``CLK`` to the nearest leaf net of its clock, in metal,
+and the skew that this adds is judged by sign-off timing on the patched layout. The spare flop is a plain flop and
+joins no scan chain, because a chained flop with a tied clock would break its chain in shift. A flop used in a fix is
+therefore not scanned. The ASAP7 scan flops have no asynchronous reset, so a fix that needs a reset flop builds it
+from the spare flop and an AND or AOI gate on ``D``.
 
 RTL freeze
 ~~~~~~~~~~

@@ -502,6 +502,29 @@ the defaults for channel 3               ever holds 3.
 queue read index
 =======================================  =========================================================================
 
+Scan capture
+------------
+
+``make check-scan`` runs the scan bench (``tb/svh_scan_tb.sv``) on the routed netlist. It holds ``scan_en``,
+``scan_mode`` and both reset pins high throughout, and shifts a random pattern longer than the longest chain through
+all 16 chains at 200 MHz on both clocks. It therefore shows the load and the unload of every capture pattern: the
+length and inversion of each chain, and that every bit passes. It shows no capture cycle, because ``scan_en`` never
+falls, and every clock gate stays open through its test enable.
+
+The design's bench covers one condition of a capture cycle, in the RTL only. The run ``test=reset_core`` releases
+``core_rst_n`` with ``scan_mode`` high and ``scan_en`` low, and the ring script then runs on in that state, so the
+bypass that drives both resets straight from their pins is exercised at the functional clocks.
+
+The rest is left to the tester's patterns, which must be simulated on the routed netlist before they are used:
+
+* the capture edge itself, with ``scan_en`` low and each scan flop on its functional input,
+* the clock gates on their functional enables in a capture cycle,
+* the reset pins as data through the bypass,
+* one clock pulsed in each capture cycle, and the change of ``scan_en`` at least one period before and after the
+  capture edge, which no timing mode checks.
+
+The capture timing itself is checked by sign-off in the mode ``capture`` (see the specification, Modes and test).
+
 Run time
 --------
 

@@ -31,6 +31,9 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# Add the spare cells, so that legalization, the clock tree and routing take them in
+source [file dirname [info script]]/spares.tcl
+
 # Legalize
 detailed_placement
 improve_placement

@@ -107,6 +107,36 @@ set duplicate_min_fanout 16
 set duplicate_min_span 50
 set duplicate_max_registers 64
 
+# Spare cells
+# Every group holds the same cells, given by kind, kit cell and count. The kit has no 2:1 multiplexer, so an AO22
+# with one of the group's inverters on the select stands in for one. Groups are spread over the standard-cell
+# logic, weighted by the cell count of each bin raised to the density power, and every named unit's cells must have
+# a group within the reach. Each tie cell drives at most the tie fanout inputs of its group.
+set spare_groups 48
+set spare_mix {
+    nand2 NAND2x1 2
+    nor2 NOR2x1 2
+    and2 AND2x2 1
+    or2 OR2x2 1
+    inv INVx2 2
+    buf BUFx4 1
+    xor2 XOR2x1 1
+    xnor2 XNOR2x1 1
+    mux2 AO22x1 1
+    aoi21 AOI21x1 1
+    oai21 OAI21x1 1
+    aoi22 AOI22x1 1
+    oai22 OAI22x1 1
+    dff DFFHQNx2 1
+    icg ICGx1 1
+}
+set spare_flavour L
+set spare_tie_cell TIELOx1
+set spare_tie_fanout 24
+set spare_reach 22.0
+set spare_bin 4.0
+set spare_density_power 1.0
+
 # Clock tree
 # The tree is estimated on M5, whose resistance is less than half the platform's clock wire figure.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -141,6 +171,7 @@ set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_delay 20
 set hold_margin 5
 set shift_sdc constraints/shift.sdc
+set capture_sdc constraints/capture.sdc
 set repair_max_fanout 32
 set slvt_pattern *_ASAP7_75t_SL
 set slvt_limit 0.35

@@ -24,7 +24,7 @@ read_spef $spef
 
 # Split the mode's constraints into the input drivers and the rest
 # The model is written without the drivers, because it would count the driving cell into every arc from a port.
-set source [open [dict get [list func $::env(FLOW_SDC) shift $shift_sdc] $mode]]
+set source [open [dict get [list func $::env(FLOW_SDC) shift $shift_sdc capture $capture_sdc] $mode]]
 set drivers {}
 set constraints {}
 foreach line [split [read $source] \n] {

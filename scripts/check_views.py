@@ -14,13 +14,15 @@ import sys
 import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from check_floorplan import read_settings  # noqa: E402
+from check_floorplan import read_lefs, read_settings  # noqa: E402
+from scan_chains import Netlist  # noqa: E402
+from spare_table import SPARE, read_spares  # noqa: E402
 
 EDGE_LAYER = {"top": "pin_layer_vertical", "bottom": "pin_layer_vertical",
               "left": "pin_layer_horizontal", "right": "pin_layer_horizontal"}
 LEF_DIRECTION = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 SPEF_DIRECTION = {"I": "input", "O": "output", "B": "inout"}
-MODES = {"func": "", "shift": "shift_"}
+MODES = {"func": "", "shift": "shift_", "capture": "capture_"}
 # A layer counts as closed when it is obstructed everywhere farther than this from the outline.
 CLOSED_MARGIN_UM = 0.5
 
@@ -652,6 +654,77 @@ def check_duplication(checks, path, netlist_path):
           "check_views: no duplicated registers listed")
 
 
+def check_spares(checks, path, netlist_path, def_path, settings, masters):
+    """Every spare of the netlist is in the table at its layout place, inputs on tie cells, outputs open, and the
+    groups hold the settings' mix."""
+    print(f"check_views: reading {path}")
+    if not checks.expect(path.exists(), f"no spare table {path.name}"):
+        return
+    with open(path) as handle:
+        table = {row["instance"]: row for row in csv.DictReader(handle)}
+    netlist = Netlist(netlist_path.read_text())
+    spares = {name: master for name, master in netlist.masters.items() if SPARE.match(name)}
+    flavour = settings["spare_flavour"]
+    tie_cell = f"{settings['spare_tie_cell']}_ASAP7_75t_{flavour}"
+    tie_nets = {net for name, master in spares.items() if master == tie_cell for net in netlist.pins[name].values()}
+    places = {}
+    if checks.expect(def_path is not None and def_path.exists(), f"no layout {def_path} to check the spare places"):
+        places, _ = read_spares(def_path)
+
+    # Cells, places and ties against the netlist and layout
+    for name, master in sorted(spares.items()):
+        row = table.get(name)
+        if not checks.expect(row is not None, f"spare {name} is missing from {path.name}"):
+            continue
+        checks.expect(row["cell"] == master, f"spare {name} is {row['cell']} in {path.name}, {master} in the netlist")
+        if places:
+            place = places.get(name)
+            listed = (row["cell"], float(row["x_um"]), float(row["y_um"]), row["orientation"])
+            checks.expect(place is not None and place[0] == listed[0] and abs(place[1] - listed[1]) < 5e-4
+                          and abs(place[2] - listed[2]) < 5e-4 and place[3] == listed[3],
+                          f"spare {name} is at {listed[1:]} in {path.name}, {place[1:] if place else 'nowhere'} "
+                          "in the layout")
+        if master == tie_cell:
+            continue
+        ties = dict(entry.split(":", 1) for entry in row["ties"].split())
+        pins = masters.get(master, {}).get("pins", {})
+        checks.expect(pins, f"spare {name} is a {master}, which no kit LEF holds")
+        for pin, direction in sorted(pins.items()):
+            net = netlist.pins[name].get(pin)
+            if direction == "INPUT":
+                checks.expect(net in tie_nets, f"spare {name} input {pin} is on {net or 'no net'}, not a tie cell")
+                checks.expect(ties.get(pin) == net,
+                              f"spare {name} input {pin} is tied to {ties.get(pin) or 'nothing'} in {path.name}, "
+                              f"to {net} in the netlist")
+            elif direction == "OUTPUT":
+                checks.expect(net is None, f"spare {name} output {pin} drives {net}")
+    extra = sorted(set(table) - set(spares))
+    checks.expect(not extra, f"{path.name} lists {len(extra)} spares that the netlist lacks, first {extra[:1]}")
+
+    # Group count and content
+    mix = settings["spare_mix"]
+    expected = sorted(f"{mix[index]} {mix[index + 1]}_ASAP7_75t_{flavour}" for index in range(0, len(mix), 3)
+                      for copy in range(int(mix[index + 2])))
+    inputs = sum(int(mix[index + 2]) * list(masters.get(f"{mix[index + 1]}_ASAP7_75t_{flavour}", {})
+                                            .get("pins", {}).values()).count("INPUT") for index in range(0, len(mix), 3))
+    expected_ties = -(-inputs // int(settings["spare_tie_fanout"]))
+    groups, ties = {}, {}
+    for name, master in spares.items():
+        if master == tie_cell:
+            group = SPARE.match(name).group(1)
+            ties[group] = ties.get(group, 0) + 1
+        else:
+            group, kind = re.match(r"spare_g(\d+)_(\w+?)_\d+$", name).groups()
+            groups.setdefault(group, []).append(f"{kind} {master}")
+    checks.expect(len(groups) == int(settings["spare_groups"]),
+                  f"{len(groups)} spare groups in the netlist, {settings['spare_groups']} in the settings")
+    for group, content in sorted(groups.items()):
+        checks.expect(sorted(content) == expected, f"spare group {group} holds other cells than the settings' mix")
+        checks.expect(ties.get(group, 0) == expected_ties,
+                      f"spare group {group} has {ties.get(group, 0)} tie cells, {expected_ties} by the settings")
+    print(f"check_views: {len(spares)} spare cells in {len(groups)} groups, {len(table)} in the table")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Check that the hand-off views agree with each other and with the port budgets.")
@@ -663,6 +736,8 @@ def main():
                         help="sign-off configuration with the port budgets")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIB",
                         help="kit library that holds the budgets' driver cell at a corner")
+    parser.add_argument("--def", dest="def_path", type=pathlib.Path, help="final layout, for the spare places")
+    parser.add_argument("--lef", action="append", default=[], type=pathlib.Path, help="kit LEF, for pin directions")
     args = parser.parse_args()
     checks = Checks()
     views, design = args.views, args.design
@@ -720,6 +795,7 @@ def main():
     duplication_path = views / "duplication.csv"
     if checks.expect(duplication_path.exists(), "no duplication list"):
         check_duplication(checks, duplication_path, netlist_path)
+    check_spares(checks, views / f"{design}_spares.csv", netlist_path, args.def_path, settings, read_lefs(args.lef))
 
     if checks.failures:
         print(f"check_views: FAIL, {len(checks.failures)} of {checks.count} checks failed")

@@ -23,6 +23,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # Macros: kit views, own simulation models with the LEF's ports
 [[macro]]
 name = "fakeregfile_128x64"
@@ -68,6 +72,14 @@ scheme = "synchroniser"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "reset pins, synchronized in their own domain for assertion and release"
+
+# In capture the pins bypass the synchronizers and reach the registers of their domain directly. They are timed
+# from the ports with the capture budgets, like every other input of their domain.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "reset pins in scan capture, synchronizers bypassed, timed as inputs of their own domain at the port budget"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -27,4 +27,49 @@ module svh_top (core_clk,
  output [1:0] ring_out_data;
  input [1:0] scan_in;
  output [1:0] scan_out;
+ AND2x2_ASAP7_75t_L spare_g0_and2_0 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0));
+ AOI21x1_ASAP7_75t_L spare_g0_aoi21_0 (.A1(spare_g0_low_0),
+    .A2(spare_g0_low_1),
+    .B(spare_g0_low_1));
+ AOI22x1_ASAP7_75t_L spare_g0_aoi22_0 (.A1(spare_g0_low_1),
+    .A2(spare_g0_low_1),
+    .B1(spare_g0_low_1),
+    .B2(spare_g0_low_1));
+ BUFx4_ASAP7_75t_L spare_g0_buf_0 (.A(spare_g0_low_0));
+ DFFHQNx2_ASAP7_75t_L spare_g0_dff_0 (.CLK(spare_g0_low_1),
+    .D(spare_g0_low_1));
+ ICGx1_ASAP7_75t_L spare_g0_icg_0 (.ENA(spare_g0_low_1),
+    .SE(spare_g0_low_1),
+    .CLK(spare_g0_low_1));
+ INVx2_ASAP7_75t_L spare_g0_inv_0 (.A(spare_g0_low_0));
+ INVx2_ASAP7_75t_L spare_g0_inv_1 (.A(spare_g0_low_0));
+ AO22x1_ASAP7_75t_L spare_g0_mux2_0 (.A1(spare_g0_low_0),
+    .A2(spare_g0_low_0),
+    .B1(spare_g0_low_0),
+    .B2(spare_g0_low_0));
+ NAND2x1_ASAP7_75t_L spare_g0_nand2_0 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0));
+ NAND2x1_ASAP7_75t_L spare_g0_nand2_1 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0),
+    .Y(spare_g0_used));
+ NOR2x1_ASAP7_75t_L spare_g0_nor2_0 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0));
+ NOR2x1_ASAP7_75t_L spare_g0_nor2_1 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0));
+ OAI21x1_ASAP7_75t_L spare_g0_oai21_0 (.A1(spare_g0_low_1),
+    .A2(spare_g0_low_1),
+    .B(spare_g0_low_1));
+ OAI22x1_ASAP7_75t_L spare_g0_oai22_0 (.A1(spare_g0_low_1),
+    .A2(spare_g0_low_1),
+    .B1(spare_g0_low_1),
+    .B2(spare_g0_low_1));
+ OR2x2_ASAP7_75t_L spare_g0_or2_0 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0));
+ TIELOx1_ASAP7_75t_L spare_g0_tielo_0 (.L(spare_g0_low_0));
+ TIELOx1_ASAP7_75t_L spare_g0_tielo_1 (.L(spare_g0_low_1));
+ XNOR2x1_ASAP7_75t_L spare_g0_xnor2_0 (.B(spare_g0_low_0),
+    .A(spare_g0_low_0));
+ XOR2x1_ASAP7_75t_L spare_g0_xor2_0 (.A(spare_g0_low_0),
+    .B(spare_g0_low_0));
 endmodule
