@@ -1,7 +1,9 @@
 # Kurtatsch-SVH sign-off configuration
 include = "signoff/svh_top.limits.toml"
 design = "design.json"
-patience = 3
+# The rtl check's last proof round took about 310 s of one core on release 1.1, close to its time-out at a
+# patience of 3, and a busy machine then left 2,210 more compare points to random cycles.
+patience = 6
 
 [files]
 synth = "build/svh_top/1_synth.v"
