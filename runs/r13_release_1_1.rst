@@ -49,8 +49,8 @@ keeps 15 ps on every path that it touches, left it alone. The other figures of t
 new tree. The rtl check left 2,331 compare points to random simulation, against 112 in r10 (``rtl/points.txt``). Of
 them, 2,149 lie in the pixel datapaths (blend and rounding 580, gains 962, bilinear 607) and 64 in the lanes' window
 positions, whose RTL did not change; the rest are in the solver's multiplier (76), the statistics unit (16), the ring
-registers (16) and the fill input (10). The release run r14 on the same build left the same 2,331 points. Why the
-proof leaves more points than at r10 was not found. All 64 random runs of 20,000 cycles found no difference in either
+registers (16) and the fill input (10). The release run r14 on the same build left the same 2,331 points. Run r16
+later traced the extra points to the time-out of the check's last proof call (see that record). All 64 random runs of 20,000 cycles found no difference in either
 run.
 
 Power

@@ -16,3 +16,4 @@ r12,ee3f04b,ECO (final),13.5,0.0,5.4,0,0,,88764,memory clock gates placed beside
 r13,02628af,whole sign-off,10.6,0.0,5.7,0,0,14609,88764,SIGNOFF PASS: 28 passed; clean checkout and empty build (make signoff --record); 75.9 mW on the workload (199.6 at 1.0); macro power within 0.35% of the duty prediction; leakage recovery SLVT 13.4 to 3.6%
 r14,02628af,release sign-off,10.6,0.0,5.7,0,0,14609,88764,SIGNOFF PASS with --release: 29 passed on the build of r13; design bench alone 27/30 and 19/20 mutants; record check 20 of 20
 r15,02628af,DRC draws,,,,,0,,,15 draws on the layout of r13 (its own and --seed 2 to 9 20 to 22 30 to 32): all clean; 281 of 345 windows judged and 64 not
+r16,02628af,rebuild of release 1.1,10.57,0.0,5.677,0,,14609,88764,make release-layout RELEASE=1.1 from a clean worktree; every figure equal to r13; rtl check 121 random points against 2331 (r13 time-out of the last proof call; patience 1 reproduces 2331)
