@@ -257,10 +257,10 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SCRATCH)/abstract.lef $(BUILD_DIR)/final.def 
 
 # Scan chains, shift clocks and held controls
 $(VIEWS_DIR)/$(DESIGN)_scan.json: $(BUILD_DIR)/final.v scripts/scan_description.py scripts/scan_chains.py \
-		constraints/shift.sdc $(FLOW_SDC)
+		constraints/shift.sdc constraints/capture.sdc $(FLOW_SDC)
 	@mkdir -p $(@D)
 	$(call timed,8_views_scan,$(PYTHON) scripts/scan_description.py $< --design $(DESIGN) \
-		--shift-sdc constraints/shift.sdc --func-sdc $(FLOW_SDC) --out $@)
+		--shift-sdc constraints/shift.sdc --capture-sdc constraints/capture.sdc --func-sdc $(FLOW_SDC) --out $@)
 	@tail -1 $(BUILD_DIR)/logs/8_views_scan.log
 
 # Layout, netlist and duplication list as the flow wrote them

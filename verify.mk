@@ -214,7 +214,8 @@ check-views-rejects:
 		'spare spare_g0_dff_0 is missing from svh_top_spares.csv' \
 		'spare spare_g0_xor2_0 is at (21.654, 79.38, .FN.) in svh_top_spares.csv' \
 		'spare spare_g0_aoi22_0 input B2 is tied to spare_g0_low_0 in svh_top_spares.csv' \
-		'spare spare_g0_nand2_1 output Y drives spare_g0_used'; do \
+		'spare spare_g0_nand2_1 output Y drives spare_g0_used' \
+		'the scan description has no capture mode'; do \
 		grep "FAIL $$fault" $(REJECT_DIR)/views.log \
 			|| { echo "check-views-rejects: no failure for '$$fault'"; tail -20 $(REJECT_DIR)/views.log; exit 1; }; \
 	done

@@ -596,22 +596,25 @@ def print_summary(summary):
               + "".join(f"{cell[0]:13.1f}" if cell else f"{'':>13}" for cell in cells))
 
 
-def check_scan(checks, scan, ports, constraints):
-    """Chains use every scan port once; shift clocks and held controls match the shift constraints."""
-    print(f"check_views: scan description of {len(scan['chains'])} chains, {scan.get('scan_flops')} flops")
-    ends = [port for chain in scan["chains"] for port in (chain["scan_in"], chain["scan_out"])]
-    scan_ports = sorted(port for port in ports if port.startswith(("scan_in[", "scan_out[")))
-    checks.expect(sorted(ends) == scan_ports,
-                  "the scan chains do not use every scan_in and scan_out bit exactly once")
-    checks.expect(all(chain["length"] > 0 for chain in scan["chains"]), "a scan chain is empty")
+def check_scan(checks, scan, ports, constraints, mode="shift"):
+    """Chains use every scan port once; a scan mode's clocks and held controls match its constraints."""
+    if mode == "shift":
+        print(f"check_views: scan description of {len(scan['chains'])} chains, {scan.get('scan_flops')} flops")
+        ends = [port for chain in scan["chains"] for port in (chain["scan_in"], chain["scan_out"])]
+        scan_ports = sorted(port for port in ports if port.startswith(("scan_in[", "scan_out[")))
+        checks.expect(sorted(ends) == scan_ports,
+                      "the scan chains do not use every scan_in and scan_out bit exactly once")
+        checks.expect(all(chain["length"] > 0 for chain in scan["chains"]), "a scan chain is empty")
+    if not checks.expect(mode in scan, f"the scan description has no {mode} mode"):
+        return
     if constraints:
         held, periods = constraints["held"], constraints["periods"]
-        checks.expect(scan["shift"]["ports"] == held,
-                      f"the scan description holds {scan['shift']['ports']}, the shift constraints {held}")
-        for clock, entry in scan["shift"]["clocks"].items():
+        checks.expect(scan[mode]["ports"] == held,
+                      f"the scan description holds {scan[mode]['ports']} in {mode}, the {mode} constraints {held}")
+        for clock, entry in scan[mode]["clocks"].items():
             checks.expect(clock in periods and abs(entry["period_ns"] * 1000 - periods[clock]) < 1e-3,
-                          f"the scan description shifts {clock} at {entry['period_ns']} ns, "
-                          f"the shift constraints at {periods.get(clock)} ps")
+                          f"the scan description runs {clock} at {entry['period_ns']} ns in {mode}, "
+                          f"the {mode} constraints at {periods.get(clock)} ps")
 
 
 def check_parasitics(checks, path, design, ports):
@@ -789,6 +792,7 @@ def main():
 
     if scan:
         check_scan(checks, scan, ports, constraints.get("shift"))
+        check_scan(checks, scan, ports, constraints.get("capture"), "capture")
     spef_path = views / f"{design}.spef"
     if checks.expect(spef_path.exists(), f"no parasitics {spef_path.name}"):
         check_parasitics(checks, spef_path, design, ports)

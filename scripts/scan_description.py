@@ -22,10 +22,11 @@ def read_mode(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Describe the scan chains of a netlist and the shift mode.")
+    parser = argparse.ArgumentParser(description="Describe the scan chains of a netlist and the scan modes.")
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("--design", required=True)
     parser.add_argument("--shift-sdc", required=True, type=pathlib.Path)
+    parser.add_argument("--capture-sdc", required=True, type=pathlib.Path)
     parser.add_argument("--func-sdc", required=True, type=pathlib.Path)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
@@ -57,15 +58,19 @@ def main():
 
     # Take the shift clocks and the held controls from the mode constraints
     periods, shift_held = read_mode(args.shift_sdc)
+    capture_periods, capture_held = read_mode(args.capture_sdc)
     _, func_held = read_mode(args.func_sdc)
     shift_clocks = {clock: {"period_ns": periods[clock] / 1000, "frequency_mhz": round(1e6 / periods[clock], 3)}
                     for clock in sorted({chain["clock"] for chain in chains})}
+    capture_clocks = {clock: {"period_ns": capture_periods[clock] / 1000,
+                              "frequency_mhz": round(1e6 / capture_periods[clock], 3)} for clock in shift_clocks}
 
     description = {
         "design": args.design,
         "chains": chains,
         "scan_flops": scan_flops,
         "shift": {"clocks": shift_clocks, "ports": shift_held},
+        "capture": {"clocks": capture_clocks, "ports": capture_held, "clocks_pulsed_per_cycle": 1},
         "function": {"ports": func_held},
     }
     args.out.write_text(json.dumps(description, indent=2) + "\n")
