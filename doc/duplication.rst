@@ -82,8 +82,9 @@ in its rows, and passes only when the check fails on each of them.
 Copied registers
 ----------------
 
-The list below is from the flow of commit 02628af (``make signoff``, eight threads, run r13), the layout of release
-1.1 that sign-off passed. It is also the ``duplication.csv`` of the hand-off views, and ``scripts/duplication_table.py``
+The list below is from the flow of commit 841dbac (``make signoff``, eight threads, run r17), the layout of release
+1.2 that sign-off passed. It equals the list of release 1.1 (commit 02628af, run r13) row for row, because the step
+runs on the same netlist and pins, before the spare cells are added. It is also the ``duplication.csv`` of the hand-off views, and ``scripts/duplication_table.py``
 writes the table from it. The slacks are those of the duplication step, in ps, before and after the copy. All 25
 copies chosen were kept.
 

@@ -6,10 +6,12 @@ Integration notes
 composited pixels to the east and talks to the register ring on the west. Port behaviour and the register map are in
 the interface description, and the reasons behind the floorplan are in the specification (section Floorplan).
 
-This page describes the final layout that the flow of commit 02628af builds. Its last stage is the leakage recovery
-that follows the ECO stage (specification, section Leakage recovery). Run r13 built it from a clean checkout, with an
-empty home and an empty build folder, and signed it off (SIGNOFF PASS, 28 checks passed). Every figure stands in a
-table with the check or command that produced it, and figures labelled r13 come from that run.
+This page describes release 1.2, the final layout that the flow of commit 841dbac builds. Its last stage is the
+leakage recovery that follows the ECO stage (specification, section Leakage recovery). Release 1.2 keeps the RTL of
+release 1.1. It places every pin where 1.1 placed it, adds 48 groups of spare cells for metal-only fixes and times
+the scan capture mode. Run r17 built it with ``make signoff`` from a clean clone and signed it off (SIGNOFF PASS, 29
+checks passed). Every figure stands in a table with the check or command that produced it, and figures labelled r17
+come from that run.
 
 .. image:: floorplan.png
    :width: 100%
@@ -17,7 +19,7 @@ table with the check or command that produced it, and figures labelled r13 come 
 
 The picture is drawn by ``make floorplan-picture`` from the final DEF. Standard cells that keep their hierarchical
 name take their unit from it, and the cells that synthesis flattened take the unit of the cells they are wired to.
-The picture shows the final layout of commit 02628af from run r13.
+The picture shows the final layout of commit 841dbac from run r17.
 
 Views
 -----
@@ -38,16 +40,21 @@ file                                content
 ``svh_top_func.sdc``                the functional constraints as the router read them, with the input drivers, output
                                     loads and derates
 ``svh_top_shift.sdc``               the shift constraints, written in the same way
+``svh_top_capture.sdc``             the capture constraints, written in the same way
 ``svh_top_{SS,TT,FF}.lib``          timing models of the functional mode at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
                                     (0.77 V, 0 C)
 ``svh_top_shift_{SS,TT,FF}.lib``    timing models of the shift mode at the same corners, with the scan ports and the
                                     other signal ports timed against the 200 MHz clocks
+``svh_top_capture_{SS,TT,FF}.lib``  timing models of the capture mode at the same corners, with the reset pins timed
+                                    as inputs of their domain
 ``*_clocks.csv``                    the mean clock arrival at the registers of each clock (ps), in one file beside each
                                     timing model
 ``svh_top_scan.json``               every chain with its ``scan_in`` and ``scan_out`` pins, clock, length, inversion and
                                     first and last flop, the shift frequency of each clock, and the values of
-                                    ``scan_en`` and ``scan_mode`` in each mode
+                                    ``scan_en`` and ``scan_mode`` in shift and functional mode
 ``duplication.csv``                 the registers that placement copied, with fan-out and slack before and after
+``svh_top_spares.csv``              every spare cell and tie cell with its group, cell, place and tie nets (see
+                                    Metal-only fixes)
 ``manifest.txt``                    the commit of the tree that wrote the views, with ``-dirty`` if it had uncommitted
                                     changes, and a SHA-256 digest of every file above
 ==================================  ====================================================================================
@@ -65,13 +72,16 @@ manifest names a clean commit.
 * every timing model meets the port budgets below at its corner
 * the chains of the scan description use every scan port once, at the shift constraints' clocks and held values
 * the parasitics name every port, and every register of the duplication list is in the netlist
+* the spare table lists every spare and tie cell of the netlist, with the cell and place of the final DEF and the
+  tie net of every input, no spare output drives a net, and every group holds the cells and tie cells that the
+  settings give (``flow/settings.tcl``, Spare cells)
 
 The timing models are nominal. The router's model writer ignores the timing derates of the constraints (5% early and
 late on cells and nets, 10% on the SRAM cells), so your timer must apply the block's on-chip variation to the models
 itself. ``make check-views`` applies those derates to the models' delays and to the clock arrival when it holds the
 models to the port budgets, so its margins are those of a derated timer. The models also leave out the exceptions
 that the constraints write with ``-to``, which are the bounds between ``core_clk`` and ``ring_clk`` inside the
-block. ``scan_en`` and ``scan_mode`` have no arcs, because both modes hold them static.
+block. ``scan_en`` and ``scan_mode`` have no arcs, because every mode holds them static.
 
 The models are written from the constraints without the input driving cells, because the model would otherwise count
 the driver into every arc from a port. Each clock pin carries ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -133,10 +143,14 @@ scan        ``scan_mode``                                                  1    
 The command and fill pins are interleaved above the bank row, between its outer banks. ``ring_clk`` and
 ``ring_rst_n`` sit with the ring pins on the west edge, and ``core_clk`` and ``core_rst_n`` on the south edge.
 
-Each interface keeps its edge, layer and pin count from release 1.0, but the pin placer works from the netlist, and
-the positions along the edges moved with the memory clock gates of release 1.1 (``ring_clk``, for example, from
-y 83.532 to y 127.980, and the fill pins from x 37.356 to 210.924 to x 66.348 to 189.996). A chip that placed the
-abstract of release 1.0 must take that of 1.1.
+The pins are frozen at release 1.1. From release 1.2 on, the flow places every pin from a pin table that was
+generated once from the final layout of 1.1, so every pin keeps the edge, layer, centre, size and order along its
+edge that it has in 1.1, and the positions above are those of 1.1. A chip that has placed the abstract of 1.1 keeps
+its connections to the block. Sign-off's ``frozen`` check compares the ports, the pin shapes, the pin order along
+each edge and the outline with the layout of release 1.1, which ``make signoff`` builds beside the design from a
+clean worktree of that release's commit (02628af), and it fails on any difference. In r17 it found no change in any
+of the four. A later release moves a pin only when the chip asks for it, and its release note then lists every moved
+pin with its old and new place (specification, section Pins).
 
 Power
 -----
@@ -167,31 +181,30 @@ workload run.
 ===========================  =============================================================  ====================
 figure                       value                                                          source
 ===========================  =============================================================  ====================
-supply                       0.70 V, TT corner                                              r13 sign-off ``ir``
-power on the workload        75.9 mW                                                        r13 sign-off
+supply                       0.70 V, TT corner                                              r17 sign-off ``ir``
+power on the workload        75.9 mW                                                        r17 sign-off
                                                                                             ``power``
-SRAM share                   52.3 mW, of which 15.3 mW come from the typical SRAM views     r13 sign-off
+SRAM share                   52.3 mW, of which 15.3 mW come from the typical SRAM views     r17 sign-off
                              at the workload's activity and 37.0 mW are the fixed 2.0 mW    ``power``
                              per tile bank and 2.5 mW per statistics memory of the
                              sign-off limits
-standard cell share          23.7 mW (clock 8.3, registers 9.4, logic 6.0)                  r13 sign-off
+standard cell share          23.6 mW (clock 8.3, registers 9.3, logic 6.0)                  r17 sign-off
                                                                                             ``power``
-worst drop, VDD              6.95 mV (0.99%) at (95.5, 122.3) um, clock buffer              r13 sign-off ``ir``
-                             ``clkbuf_leaf_9_core_clk`` in the channel between tile banks
-                             2 and 3 of lane 0, slot 1
-worst drop, VSS              9.00 mV (1.29%) at (47.4, 111.2) um, clock buffer              r13 sign-off ``ir``
-                             ``clkbuf_leaf_32_core_clk`` in the channel between tile banks
-                             2 and 3 of lane 0, slot 0
+worst drop, VDD              6.61 mV (0.94%) at (179.5, 134.7) um, inverter ``_088439_``    r17 sign-off ``ir``
+                             in the channel between tile banks 0 and 1 of lane 1, slot 1
+worst drop, VSS              7.81 mV (1.12%) at (187.9, 137.7) um, clock buffer             r17 sign-off ``ir``
+                             ``clkbuf_leaf_129_core_clk`` at the north end of the same
+                             channel, above the bank row
 ===========================  =============================================================  ====================
 
 The chip's own drop down to the straps adds to these figures, and the specification's limit of 3% per rail must be
-shared between the two levels. With the block's share as measured, 1.71% (12.0 mV) of VSS and 2.01% (14.05 mV) of
+shared between the two levels. With the block's share as measured, 1.88% (13.2 mV) of VSS and 2.06% (14.4 mV) of
 VDD are left for the chip.
 
 The SRAM clock pins are gated (see Clocks), so a pin runs only in the cycles that access its macro. The SRAM views
 charge their clock energy on every edge of a clock pin, whether or not the macro is enabled, so the power figures
 above rest on those views and on the duty of the gates on the workload. With every SRAM clock running, the same views
-give 175.1 mW for the SRAMs (``make macro-duty`` in r13). A real memory spends part of that energy only on an access,
+give 175.1 mW for the SRAMs (``make macro-duty`` in r17). A real memory spends part of that energy only on an access,
 so it would save less than these views show. In shift mode ``scan_en`` forces every gate open, and the SRAMs see
 every shift edge.
 
@@ -202,44 +215,44 @@ Clocks
 tree from its pin, built with a skew bound of 30 ps. Every SRAM clock pin (``rclk`` and ``wclk`` of a tile bank,
 ``clk`` of a statistics memory) is driven by a clock gate of its own, 34 in all, which is placed beside the pin. The
 gates stay on the clock while the tree is built, so the tree builder balances the SRAM pins behind them against the
-registers and counts the delay of each gate. On the final layout every SRAM clock pin arrives between 0.3 ps before
-and 13.6 ps after the mean of the registers that drive its macro, at SS on the extracted wires (``make memory-clock``
-in r13). After routing, the leaf drivers of the port registers are tuned on the extracted wires, so that the registers
-behind each interface see nearly one clock.
+registers and counts the delay of each gate. On the final layout every SRAM clock pin arrives between 2.3 ps before
+and 9.5 ps after the mean of the registers that drive its macro, at SS on the extracted wires (``make memory-clock``
+in r17, pins at 294.5 to 305.9 ps). After routing, the leaf drivers of the port registers are tuned on the extracted
+wires, so that the registers behind each interface see nearly one clock.
 
 Balance the chip's tree to the block's clock pins with the insertion delays below. Each is the mean arrival of the
 clock at the block's registers with an ideal edge at the pin, midway between the early and late derated arrivals.
-``make views`` writes it beside every timing model, in ``svh_top_<corner>_clocks.csv`` and
-``svh_top_shift_<corner>_clocks.csv``, which agree because both modes use one tree. The table gives these files as
-``make views`` of commit 02628af wrote them in run r13. The last column is the mean
-that the sign-off ``clocks`` check read with the constraints' driving cell (``BUFx4``) on the pin, and the port
-budgets below are counted from it.
+``make views`` writes it beside every timing model, in ``svh_top_<corner>_clocks.csv``,
+``svh_top_shift_<corner>_clocks.csv`` and ``svh_top_capture_<corner>_clocks.csv``, which agree because every mode
+uses one tree. The table gives these files as ``make views`` of commit 841dbac wrote them in run r17. The last column
+is the mean that the sign-off ``clocks`` check read with the constraints' driving cell (``BUFx4``) on the pin, the
+same in all three modes, and the port budgets below are counted from it.
 
 ======  ==========  ==============================  ==============================
 corner  clock       mean arrival at the registers   mean arrival, driven pin
-                    (``*_clocks.csv``)              (r13 sign-off ``clocks``)
+                    (``*_clocks.csv``, r17)         (r17 sign-off ``clocks``)
 ======  ==========  ==============================  ==============================
-SS      core_clk    267.6 ps                        299.4 ps
-SS      ring_clk    106.2 ps                        130.3 ps
-TT      core_clk    201.0 ps                        220.0 ps
-TT      ring_clk    80.9 ps                         95.2 ps
-FF      core_clk    163.0 ps                        175.3 ps
-FF      ring_clk    66.5 ps                         76.1 ps
+SS      core_clk    257.9 ps                        273.9 ps
+SS      ring_clk    99.1 ps                         122.4 ps
+TT      core_clk    192.7 ps                        203.4 ps
+TT      ring_clk    75.1 ps                         88.8 ps
+FF      core_clk    155.9 ps                        164.2 ps
+FF      ring_clk    61.5 ps                         70.8 ps
 ======  ==========  ==============================  ==============================
 
 The port registers of each interface spread as follows at SS, read on the extracted wires. The flow bounds each
 spread to 30 ps. Sign-off bounds the distance of a port register's clock from the mean to 33.67 ps in ``core_clk``
-and to 500 ps in ``ring_clk``.
+and to 500 ps in ``ring_clk`` in functional mode, and to 250 ps in the scan modes.
 
 ==========================  ==============================  ===========================================================
 port registers              spread                          source
 ==========================  ==============================  ===========================================================
-``cmd_``                    16.3 ps                         ``make check-port-clock`` in r13
-``fill_``                   10.5 ps                         ``make check-port-clock`` in r13
-``out_``                    16.3 ps                         ``make check-port-clock`` in r13
-``ring_``                   3.7 ps                          ``make check-port-clock`` in r13
-all of ``core_clk``         11.6 ps from the mean at most   r13 sign-off ``clocks``
-all of ``ring_clk``         1.8 ps from the mean at most    r13 sign-off ``clocks``
+``cmd_``                    8.7 ps                          ``make check-port-clock`` in r17
+``fill_``                   13.5 ps                         ``make check-port-clock`` in r17
+``out_``                    13.5 ps                         ``make check-port-clock`` in r17
+``ring_``                   3.2 ps                          ``make check-port-clock`` in r17
+all of ``core_clk``         13.1 ps from the mean at most   r17 sign-off ``clocks``
+all of ``ring_clk``         7.1 ps from the mean at most    r17 sign-off ``clocks``
 ==========================  ==============================  ===========================================================
 
 The two clocks are asynchronous to each other. Every path between them is bounded to one core period and has no hold
@@ -290,16 +303,51 @@ ring            ``scan_out[15]``, ``ring_out_data``, ``ring_out_valid``     ring
 scan            ``scan_en``, ``scan_mode``                                  (none)    (none)    (none)    held at 1
 ==============  ==========================================================  ========  ========  ========  ==========
 
-=========================================  ================================================  ==================
-worst port path                            slack                                             source
-=========================================  ================================================  ==================
-input setup, functional, SS                +10.6 ps, ``out_tready`` to lane 0's              r13 sign-off
-                                           ``head_word[7]``                                  ``slack``
-output setup, functional, SS               +65.3 ps, ``scan_out[13]``, then ``fill_tready``  r13 sign-off
-                                           at +69.2 ps                                       ``slack``
-output hold, functional, FF                +48.3 ps, ``out_tdata[51]``                       r13 sign-off
+Capture mode (both clocks at 200 MHz, ``scan_en`` held low and ``scan_mode`` high):
+
+==============  ==========================================================  ========  ========  ========  ==========
+domain          ports                                                       clock     max (ps)  min (ps)  kind
+==============  ==========================================================  ========  ========  ========  ==========
+core            ``scan_in[14:0]``, ``core_rst_n``, ``out_tready`` and the   core_clk  2,000     0         input
+                ``cmd_`` and ``fill_`` inputs
+core            ``scan_out[14:0]``, ``cmd_tready``, ``fill_tready`` and     core_clk  2,000     0         output
+                the ``out_`` outputs
+ring            ``scan_in[15]``, ``ring_rst_n``, ``ring_in_data``,          ring_clk  2,000     0         input
+                ``ring_in_valid``
+ring            ``scan_out[15]``, ``ring_out_data``, ``ring_out_valid``     ring_clk  2,000     0         output
+scan            ``scan_en``                                                 (none)    (none)    (none)    held at 0
+scan            ``scan_mode``                                               (none)    (none)    (none)    held at 1
+==============  ==========================================================  ========  ========  ========  ==========
+
+In capture mode the reset synchronizers are bypassed, so each reset pin reaches every register and clock gate
+enable of its domain and is timed as an input of that domain, for setup and hold. Change it within the budget above,
+as any other input. You must pulse only one of ``core_clk`` and ``ring_clk`` in each capture cycle. Paths between the
+two clocks are then bounded as in shift mode, to one core period with no hold check, because their data was set by
+the last shift edge. The specification gives the reasons (section Scan capture).
+
+The table gives the worst port paths of each mode, read from the endpoint slacks that the sign-off ``slack`` check
+wrote in r17. Capture gives the same paths and slacks as shift.
+
+=======================================  ==================================================  ==================
+worst port path                          slack                                               source
+=======================================  ==================================================  ==================
+input setup, functional, SS              +14.5 ps, ``out_tready`` to lane 0's                r17 sign-off
+                                         ``head_word[10]``                                   ``slack``
+output setup, functional, SS             +84.8 ps, ``cmd_tready``, then ``fill_tready`` at   r17 sign-off
+                                         +103.5 ps                                           ``slack``
+input hold, functional, FF               +8.3 ps, ``ring_in_data[24]`` to                    r17 sign-off
+                                         ``u_ring.stage_data[1][24]``                        ``slack``
+output hold, functional, FF              +52.5 ps, ``ring_out_data[20]``                     r17 sign-off
                                                                                              ``slack``
-=========================================  ================================================  ==================
+input setup, shift and capture, SS       +2,301.3 ps, ``core_rst_n`` through the bypass to   r17 sign-off
+                                         lane 0's ``completed_0[1]``                         ``slack``
+output setup, shift and capture, SS      +2,632.8 ps, ``scan_out[15]``                       r17 sign-off
+                                                                                             ``slack``
+input hold, shift and capture, FF        +5.8 ps, ``core_rst_n`` to its first synchronizer   r17 sign-off
+                                         flop                                                ``slack``
+output hold, shift and capture, FF       +52.5 ps, ``ring_out_data[20]``                     r17 sign-off
+                                                                                             ``slack``
+=======================================  ==================================================  ==================
 
 Resets
 ------
@@ -337,7 +385,9 @@ Scan
 
 The block has full scan in 16 chains, stitched by placement. In shift mode both clocks run at 200 MHz with
 ``scan_en`` and ``scan_mode`` high, every clock gate is forced open and the reset synchronizers are bypassed. In
-functional mode both pins are held low. The reset synchronizer flops are not scanned.
+capture mode ``scan_en`` is low and ``scan_mode`` stays high, so the clock gates follow their functional enables and
+the synchronizers stay bypassed, and one clock is pulsed in each capture cycle. In functional mode both pins are held
+low. The reset synchronizer flops are not scanned.
 
 ==========  ================================  ==========  =======================
 clock       chains                            flops each  inverted at ``scan_out``
@@ -348,20 +398,23 @@ core_clk    4, 9 and 14                       1,131       yes
 ring_clk    15                                355         yes
 ==========  ================================  ==========  =======================
 
-The chain table is that of ``svh_top_scan.json``, which ``make views`` of commit 02628af traced from the final
-netlist in run r13 (17,311 scan flops). ``make check-scan`` shifts through every chain of the final netlist, and in
-r13 all 16 chains passed.
+The chain table is that of ``svh_top_scan.json``, which ``make views`` of commit 841dbac traced from the final
+netlist in run r17 (17,311 scan flops). ``make check-scan`` shifts through every chain of the final netlist, and in
+r17 all 16 chains passed. The spare flops are on no chain.
 
 Metal-only fixes
 ----------------
 
 The block carries 48 groups of spare cells for a logic fix after tape-out (the specification, section Spare cells).
-Each group holds two NAND2, two NOR2, an AND2, an OR2, two inverters, a buffer, an XOR2, an XNOR2, an AO22 that
-serves as a 2:1 multiplexer, AOI21, OAI21, AOI22, OAI22, a flop and a clock gate, all LVT. Every logic cell of the
-block has a group within 22 um. ``svh_top_spares.csv`` in the views lists every spare with its group, cell, place
-(um, lower left corner), orientation and the tie net of each input. Tie cells are listed too, with no inputs.
-``make check-views`` fails when the table and the final netlist and DEF disagree, when an input is not on a tie net
-or an output drives a net, or when a group does not hold the mix of ``flow/settings.tcl``.
+Each group holds 18 spares, all LVT: two NAND2, two NOR2, an AND2, an OR2, two inverters, a buffer, an XOR2, an XNOR2,
+an AO22 that serves as a 2:1 multiplexer, AOI21, OAI21, AOI22, OAI22, a flop (``DFFHQNx2``, output ``QN``) and a clock
+gate. Two ``TIELOx1`` cells a group hold every spare input low, so the groups hold 960 cells in all (864 spares and 96
+tie cells). Every logic cell of the block has a group within 22 um, and the placement log of r17 gives 20.2 um at
+most. ``svh_top_spares.csv`` in the views lists every spare with its group, cell, place (um, lower left corner),
+orientation and the tie net of each input. Tie cells are listed too, with no inputs. Instances are named
+``spare_g<group>_<kind>_<copy>`` (``spare_g12_nand2_1``, for example), tie cells ``spare_g<group>_tielo_<n>`` and
+their nets ``spare_g<group>_low_<n>``. ``make check-views`` holds the table to the final netlist and DEF (see Views),
+and in r17 it found all 960 cells of the 48 groups in the table.
 
 A fix keeps the base layers, so only routing changes:
 
@@ -407,11 +460,11 @@ figure                                       value                              
 ===========================================  ============================================  =========================
 command to first pixel                       22 cycles (14.8 ns), the same for every       specification
                                              block
-measured first pixel, earliest and latest    22 and 22 cycles                              r13 bench ``workload``,
+measured first pixel, earliest and latest    22 and 22 cycles                              r17 bench ``workload``,
                                                                                            ``make check-latency``
 idle cycles between two blocks of one lane   at least 4 issue cycles                       specification
 shortest block period of one lane            260 cycles (2.92 Gpixel/s for two lanes)      specification
-sustained throughput on the workload         2.33 Gpixel/s                                 r13 bench ``workload``
+sustained throughput on the workload         2.33 Gpixel/s                                 r17 bench ``workload``
 ===========================================  ============================================  =========================
 
 The two lanes share the output beat and are not aligned with each other. ``out_tkeep[3:0]`` marks lane 0's word and
@@ -428,24 +481,23 @@ and are estimates:
 * every setup and hold slack of a path that starts or ends at an SRAM, at SS and at FF, among them the 218 ps bank
   read that the pipeline budgets at 240 ps
 * every arc of the timing models that passes through an SRAM
-* the SRAM share of the power (52.3 of 75.9 mW, r13 sign-off ``power``) and with it the static drop
+* the SRAM share of the power (52.3 of 75.9 mW, r17 sign-off ``power``) and with it the static drop
 * DRC and LVS inside the SRAM outlines, which sign-off took as black boxes with their LEF pins
 
 What is not signed off
 ----------------------
 
-Run r13 signed this layout off as a whole. These items stay open on it:
+Run r17 signed this layout off as a whole. These items stay open on it:
 
-* The DRC deck judges a draw of the die's windows, not all of them. The draw of r13 and 14 more (run r15) judged
-  281 of the die's 345 windows and found no violation. The other 64 windows of this layout were not checked, 38 of
-  them at least half over the SRAMs (``runs/r15_drc_windows.rst``). The deck does not judge the 16 rules that stock
-  blocks break too, which held 55,567 markers in r13.
-* The sign-off ``rtl`` check leaves 2,331 of 54,793 compare points to 64 random runs of 20,000 cycles instead of a
-  proof (r13 sign-off ``rtl``).
+* The DRC deck judges a draw of the die's windows, not all of them. The draw of r17 judged 69 of the die's 345
+  windows and found no violation. The other 276 windows of this layout were not checked. The further draws of run
+  r15, which judged 281 windows together with r13's, were made on the layout of release 1.1, and no such draws were
+  made on this layout. The deck does not judge the 17 rules that stock blocks break too, which held 55,385 markers in
+  r17.
+* The sign-off ``rtl`` check leaves 120 of 54,793 compare points to 64 random runs of 20,000 cycles instead of a
+  proof, and these runs found no difference (r17 sign-off ``rtl``).
 * The SRAMs have typical views only, so the figures listed under Estimates on typical SRAM views are estimates.
 * The timing models are nominal, and your timer must apply the block's derates to them (see Views).
-* Capture (``scan_en`` low with ``scan_mode`` high) has no constraints of its own. Only the functional and the shift
-  mode are timed.
 * Some mutants survive the testbench. They are listed with the reason for each in the testbench document, section
   Mutants.
 

@@ -19,6 +19,7 @@ UNITS = [
     ("command and fill input", "#b07aa1", ["u_cmd_in", "u_fill_in"]),
     ("output merge", "#edc948", ["u_out_merge"]),
     ("ring node, registers, resets", "#76b7b2", ["u_ring", "u_regs", "u_core_reset", "u_ring_reset"]),
+    ("spare cells", "#ff00ff", []),
     ("clock tree buffers", "#404040", []),
 ]
 UNASSIGNED = ("shared buffer trees", "#c8c8c8")
@@ -148,6 +149,7 @@ def assign_units(design, sizes):
         for top in tops:
             prefixes[top] = index
     clock_unit = len(UNITS) - 1
+    spare_unit = len(UNITS) - 2
 
     # Take the unit of every cell that keeps its hierarchical name
     unit = {}
@@ -159,6 +161,8 @@ def assign_units(design, sizes):
             unit[name] = prefixes[top]
         elif name.startswith("clkbuf_"):
             unit[name] = clock_unit
+        elif name.startswith("spare_"):
+            unit[name] = spare_unit
 
     # Give the flattened cells the unit that most of their neighbours have, nearest neighbours first
     neighbours = collections.defaultdict(list)
