@@ -183,3 +183,57 @@ the sign-off run ``build/signoff/gating_bench``.
      - ``frames`` of the gate check bench, which sets ``scan_en`` and ``scan_mode`` for eight cycles while the core is
        held in reset (all 34 clock pins rose at each of the 8 edges). On the netlist the memory clocks in shift are not
        simulated.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the block a base for later metal-only fixes: the pins are frozen at release 1.1, spare cells are
+designed in, and the scan capture mode is timed (see the specification, sections Pins, Spare cells and Scan
+capture). The RTL is that of release 1.1. The table lists what each change could break and the check or run that
+shows it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 22 26 17
+
+   * - id
+     - case
+     - what could fail
+     - how the design meets it
+     - covered by
+   * - F1
+     - A release after 1.1 is built from a changed netlist.
+     - The pin placer follows the netlist, so pins move along their edges and the chip has to place its
+       connections again.
+     - Every pin is placed from the pin table of release 1.1 (``flow/pin_table.csv``), and the floorplan stops when
+       a port has no row or a row names no port.
+     - sign-off ``frozen`` (ports, pins, pin order and outline against release 1.1, built from commit 02628af by
+       ``make release-layout``) in run r17, the release run r18 and CI
+   * - F2
+     - A bug is found after the base layers of the block are made.
+     - A fix needs new cells, so every mask is made again.
+     - 48 groups of 18 spare cells (gates, XOR, an AO22 as a multiplexer, AOI and OAI, a flop and a clock gate) lie
+       within 22 um of every unit's logic, inputs tied low, outputs open, so a fix changes only metal and vias.
+     - placement log of run r17 (each unit's distance to its nearest group), ``make check-views`` (spare table
+       against the final layout), sign-off ``structure``, ``equiv``, ``gatesim`` and ``power`` in r17
+   * - F3
+     - Timing repair or the leakage stage meets a spare cell.
+     - A spare is sized, split onto tie cells of its own or removed, so the table no longer describes the layout.
+     - Spares, their tie cells and tie nets are ``dont_touch`` from placement on.
+     - ``make check-views`` in r17 (every spare with its cell, place and tie net); a first try without
+       ``dont_touch`` on the flop and clock gate failed it in all 48 groups
+   * - F4
+     - Scan capture: ``scan_mode`` high, ``scan_en`` low.
+     - The reset pins reach every register through the synchronizer bypass, and the gates run on their functional
+       enables, in paths that neither functional nor shift mode times.
+     - ``constraints/capture.sdc`` times capture at 200 MHz with the port budgets of shift, the reset pins as
+       inputs of their domain for setup and hold.
+     - sign-off ``slack``, ``constrained``, ``exceptions``, ``sdc`` and ``crossings`` in capture, run r17
+   * - F5
+     - Both clocks pulsed in one capture cycle.
+     - The ring's tree is about 100 ps shorter than the core's, so ring-to-core paths miss hold (36 endpoints, up
+       to 79.5 ps, on the release 1.1 layout at FF).
+     - The tester pulses one clock in each capture cycle, so data between the domains was set by the last shift
+       edge. Those paths keep the bound of the other modes with no hold check, as the capture constraints state.
+     - timing of both clocks together at FF on the release 1.1 layout (specification, Scan capture); the capture
+       protocol is left to the tester's patterns

@@ -470,24 +470,21 @@ and with the parasitics of the sign-off run below, 36 of these endpoints missed 
 (``u_ring.req_data[66]`` to ``u_regs.access_data[2]``). Every stuck-at fault stays testable apart, since the
 registers of the other domain hold their scanned-in values at the capture edge.
 
-Capture meets setup and hold at SS and FF on the release 1.1 layout, in the sign-off run
-``build/capture/so_release11`` (``slack``, ``constrained``, ``exceptions``, ``sdc`` and ``crossings``):
+Capture meets setup and hold at SS and FF in the whole sign-off run r17 on the layout of release 1.2:
 
 ======  ======  ===========  ===================================================================================
 check   corner  slack        worst path
 ======  ======  ===========  ===================================================================================
-setup   SS      +376.9 ps    ``u_ring.req_address[6]`` to ``u_regs.access_address[6]``, the bound between the
+setup   SS      +352.2 ps    ``u_ring.req_address[17]`` to ``u_regs.access_address[1]``, the bound between the
                              domains
-setup   SS      +2,334.2 ps  ``core_rst_n`` through the bypass to lane 1's ``pixel_count[4]``, the worst path
-                             inside a domain
-setup   FF      +537.8 ps    the same path between the domains as at SS
-hold    SS      +14.9 ps     ``scan_in[4]`` to the scan input of a flop in lane 0's rounding stage
-hold    FF      +5.7 ps      ``taps[32]`` to the scan input of ``taps[3]`` in lane 1's slot 1, as in shift
+setup   FF      +525.4 ps    the same path as at SS
+hold    SS      +23.3 ps     inside lane 1's blend stage (``part_d_13[0]`` to ``pair_high_14[6]``)
+hold    FF      +5.8 ps      ``core_rst_n`` to the first flop of its synchronizer, as in shift
 ======  ======  ===========  ===================================================================================
 
-With the same parasitics, the reset pins hold at FF with +13.7 ps (``core_rst_n``) and +11.5 ps (``ring_rst_n``)
-to their first synchronizer flops, and with +79.9 ps and +20.3 ps through the bypass to the logic
-(``u_solver.sweep[0]``, ``u_ring.ring_out_valid``).
+On the release 1.1 layout, with sign-off's parasitics, the reset pins also held through the bypass to the logic at
+FF, with +79.9 ps to ``u_solver.sweep[0]`` and +20.3 ps to ``u_ring.ring_out_valid``, and the worst setup path inside
+a domain ran from ``core_rst_n`` through the bypass with +2,334.2 ps at SS.
 
 ``scan_en`` is held constant in both scan modes, so no mode times its own change. Change it at least one full
 clock period before the capture edge and after it. Change a reset pin within the capture budget, as any other
@@ -661,8 +658,11 @@ dff        DFFHQNx2               1      a pipeline or state bit (output QN)
 icg        ICGx1                  1      a clock gate for a new enable
 =========  =====================  =====  ====================================================================
 
-The 864 spare cells, tie cells aside, are 1.0% of the 88,800 placed cells. With two TIELOx1 cells a group, the 960 cells take
-115.5 um2, 0.37% of the core. Every input is tied low, and a tie cell drives at most 24 inputs of its own group.
+The 864 spare cells, tie cells aside, are 0.95% of the 91,020 placed cells of run r17. With two TIELOx1 cells a
+group, the 960 cells take 115.5 um2, 0.37% of the core and 0.78% of the standard-cell area. Their inputs never toggle
+and their clock pins are tied, so they add only leakage: 1.1 uW at TT and 9.7 uW at SS, about 1.2% of the
+standard-cell leakage, and nothing to the clock power. Sign-off's power check gives 75.90 mW on the workload in r17,
+against 75.94 mW for release 1.1 in r13. Every input is tied low, and a tie cell drives at most 24 inputs of its own group.
 Outputs are left open. Instances are named ``spare_g<group>_<kind>_<copy>``, tie cells ``spare_g<group>_tielo_<n>``
 and their nets ``spare_g<group>_low_<n>``.
 
