@@ -1,6 +1,122 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``svh_top`` is the base on which later fixes are made. It has the RTL, ports, timing targets, latency
+and outline of release 1.1, keeps every pin where 1.1 put it, carries spare cells for metal-only fixes, and times
+the scan capture mode. Its layout is the one that the flow of commit 841dbac builds, which run r17 built from a clean
+checkout and signed off. The later commits change documents, run records, a picture script and the scan
+description of the views (which now gives the capture mode), and no input of the flow, so any later commit on
+``main`` builds the same layout. The manifest of the views names the commit that built them.
+
+What changed from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================================  =================================================================
+change                                     reason
+=========================================  =================================================================
+Every pin is placed from the committed     The pin placer follows the netlist, so pins moved along their
+pin table ``flow/pin_table.csv``, which    edges with every release. A chip that has placed its connections
+``scripts/pin_table.py`` generated from    to 1.1 keeps them from now on. Sign-off's ``frozen`` check compares
+the final layout of 1.1 (commit            ports, pin shapes, pin order and outline with the layout of 1.1,
+45a12e4).                                  which ``make release-layout RELEASE=1.1`` builds from its own
+                                           commit (4 of 4 items passed in r17).
+48 groups of 18 spare cells (gates, XOR,   A fix found after the base layers are made can then be wired in
+an AO22 for a multiplexer, AOI, OAI, a     metal alone. Every unit's logic has a group within 22 um (18.9 um
+flop and a clock gate), inputs tied low,   at most in r17). They add 115.5 um2 (0.37% of the core), about
+outputs open, placed before legalization   1.2% of the standard-cell leakage and no clock power; the power
+and ``dont_touch`` (commit f44f2e0).       on the workload is 75.90 mW against 75.94 mW at 1.1.
+The spare table ``svh_top_spares.csv``     It tells the chip team where each spare lies and which tie net
+among the views, checked by                feeds each input, which a metal-only fix needs
+``make check-views``, and the section      (``doc/integration.rst``).
+Metal-only fixes of the integration
+notes.
+``constraints/capture.sdc`` and the        The reset bypass and the clock gates on their functional enables
+sign-off mode ``capture`` (``scan_mode``   made paths that no mode timed. One clock is pulsed in each
+high, ``scan_en`` low, both clocks at      capture cycle, because the ring's tree is about 100 ps shorter than
+200 MHz, commit f44f2e0), with capture     the core's and ring-to-core paths would miss hold if both clocks
+timing models and constraints among the    were pulsed together. Capture meets setup (+352.2 ps) and hold
+views and capture in the scan              (+5.8 ps at FF) in r17.
+description (commit 8968f6b).
+The sign-off ``patience`` is 6 instead of  The rtl check's last proof call needs about 5 minutes, near its
+3 (commit 841dbac).                        time-out at 3, and in r13 it was cut off, which left 2,331 compare
+                                           points to random cycles (run r16). At 6 it left 120.
+``make release-layout`` builds a released  The frozen check needs the layout of 1.1, and a metal-only fix on
+commit's layout from a clean worktree in   1.2 will take its base from the same target. Rebuilt that way, 1.1
+a build folder of its own (commit          gave every figure of r13 (run r16).
+45a12e4).
+=========================================  =================================================================
+
+Sign-off
+~~~~~~~~
+
+============  ======================================================================  ===================
+run           command, on a clean checkout                                            verdict
+============  ======================================================================  ===================
+r17           ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 841dbac    SIGNOFF PASS
+r18           ``signoff run signoff/svh_top.toml --release`` on the build of r17      SIGNOFF PASS
+============  ======================================================================  ===================
+
+Run r18 applied the release bars, in which nothing may be open, and gave SIGNOFF PASS with 30 checks passed
+(antenna, rebuilt, levels and faults do not apply). Its record check found every figure of r17 again, and its
+``frozen`` check passed against the layout of release 1.1. At a release only the design's own bench counts for
+mutants and coverage: 27 of 30 mutants of all modules (bar 85%), 19 of 20 in control logic (bar 70%), 99.7% of lines
+and 99.1% of branches, as at 1.1.
+
+The figures of r17, with those of release 1.1 (r13):
+
+=====================================  ================================  ================================
+figure                                 r13 (1.1)                         r17 (1.2)
+=====================================  ================================  ================================
+power on the workload                  75.94 mW                          75.90 mW (estimate)
+setup slack, func, SS                  +10.6 ps                          +14.5 ps
+hold slack, func, FF                   +5.7 ps                           +7.8 ps
+setup and hold, shift                  +376.9 ps, +5.7 ps                +352.2 ps, +5.8 ps
+setup and hold, capture                not timed                         +352.2 ps, +5.8 ps
+static IR drop                         1.29%                             1.12%
+SLVT share                             3.6%                              3.3%
+placed cells                           88,764                            91,020 (960 spare and tie cells)
+rtl compare points on random           2,331                             120
+mutants, all / control                 29/30, 19/20                      29/30, 19/20
+coverage, lines / branches             99.7% / 99.1%                     99.7% / 99.1%
+=====================================  ================================  ================================
+
+``runs/r17_release_1_2.rst`` holds the own checks of the same build, and ``runs/r19_drc_windows.rst`` the DRC draws
+on this layout.
+
+Views
+~~~~~
+
+The views are those of release 1.1 with three more kinds: the capture timing models
+(``svh_top_capture_SS.lib``, ``_TT``, ``_FF``, with their ``*_clocks.csv``), the capture constraints
+(``svh_top_capture.sdc``) and the spare table (``svh_top_spares.csv``). The scan description gives the capture mode
+too. ``doc/integration.rst`` describes every file. You build them with ``make signoff`` from a checkout, or with
+``make views check-views`` on a build that has its final layout.
+
+Building earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release builds from its own commit: ``make release-layout RELEASE=1.1`` (or ``1.0``) checks that commit out in
+a worktree under ``build/release_1.1`` and runs its own flow there, and ``make signoff`` in a checkout of that commit
+signs it off. Release 1.1 is commit 02628af, and release 1.0 commit 430d76a.
+
+Open
+~~~~
+
+These items are not closed in release 1.2, and the README keeps them up to date:
+
+* The DRC deck judges a draw of 69 of the die's 345 windows; the windows that the draws on the 1.2 layout did not
+  judge are listed with their signal wire length in ``runs/r19_drc_windows.rst``.
+* The SRAMs have typical views only, so timing, power and IR drop through them are estimates at SS and FF.
+* The timing models are nominal; the chip's timer must apply the block's on-chip variation.
+* The sign-off ``rtl`` check leaves 120 of 54,793 compare points to random cycles: registers that the RTL can only
+  load with zeros, those that load from them, and a few adder and parity registers.
+* The capture protocol (one clock pulsed per capture cycle, ``scan_en`` changed at least one period from the capture
+  edge) is left to the tester's patterns, and the scan bench simulates no capture cycle.
+* Mutant survivors and one real miss of the testbench are listed in ``doc/verification.rst``.
+
 Release 1.1
 -----------
 
@@ -31,10 +147,10 @@ A leakage recovery stage after the ECO     Standard-cell leakage at SS fell from
 stage swaps SLVT cells to LVT or RVT by    SLVT share from 13.4% to 3.6%, with setup unchanged and hold
 setup slack at SS, keeping 15 ps on every  improved (run r13).
 path it touches (commit 96699ed).
-The pin positions along the edges moved   The pin placer works from the netlist, which the gates changed.
-(``ring_clk`` from y 83.532 to y 127.980,  No pin is frozen between releases, so a chip that placed the
-for example). Edges, layers and pin        abstract of 1.0 must take that of 1.1 (``doc/integration.rst``).
-counts are those of 1.0.
+The pin positions along the edges moved    The pin placer works from the netlist, which the gates changed.
+(``ring_clk`` from y 83.532 to y           No pin is frozen between releases, so a chip that placed the
+127.980, for example). Edges, layers       abstract of 1.0 must take that of 1.1 (``doc/integration.rst``).
+and pin counts are those of 1.0.
 Checks of the memory clock gates bound     Each clock pin must rise exactly at the edges whose enable was
 into the design, run as a further bench    set, no register may take read data of a gated cycle, and each
 of sign-off, and ``make macro-duty``       gating case of the design review must occur in its run. The duty
@@ -111,7 +227,7 @@ power, clock and test the block, and which figures rest on estimates.
 Open
 ~~~~
 
-These items are not closed in release 1.1, and the README keeps them up to date:
+These items were not closed in release 1.1:
 
 * The DRC deck judges a draw of windows of the die: on the layout of 1.1, 15 draws were clean and judged 281 of the
   345 windows; the other 64 were not checked, 38 of them at least half over the SRAM macros

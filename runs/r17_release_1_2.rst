@@ -90,6 +90,23 @@ The 120 are of the kinds that r16 lists: the same 86 registers with tied inputs 
 registers of the blend and bilinear stages (19 in r16, not all the same bits) and the same 16 parity registers. Its
 64 random runs of 20,000 cycles found no difference.
 
+Release run r18
+---------------
+
+``signoff run signoff/svh_top.toml --release --out build/signoff/release`` on the build of r17, with the checkout
+at commit 5a725eb (which adds only records and documents to 841dbac and the figures that r17 wrote), gave::
+
+    PASS  frozen       4 of 4 items passed, 816 s
+    PASS  rtl          7 of 7 items passed, 2950 s
+            note: not a full proof: 120 of 54793 compare points rest on 20000 random cycles
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS svh_top: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The design's own bench caught 27 of 30 mutants and 19 of 20 in control logic. Its three survivors of all modules
+are a memory gate's test enable (caught by the gate checks), ``svh_lane.sv:148`` and a saturation constant of
+``svh_stats.sv:448``, as listed in the verification plan. The run took 62 minutes, while two DRC draws of r19 shared
+the machine.
+
 Not checked
 -----------
 
