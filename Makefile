@@ -384,7 +384,7 @@ ci:
 		echo "ci: building release $(PIN_RELEASE) from commit $(PIN_COMMIT) beside the checks"; \
 		$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_layout.log 2>&1 & release=$$!; \
 		$(MAKE) $(CI_CHECKS); status=$$?; \
-		wait $$release; release_status=$$?; tail -1 build/release_layout.log; \
+		wait $$release; release_status=$$?; grep "^release-layout:" build/release_layout.log; \
 		[ $$status -eq 0 ] || exit $$status; \
 		[ $$release_status -eq 0 ] || { echo "ci: release $(PIN_RELEASE) failed to build"; exit 1; }; \
 		$(MAKE) check-frozen; \
