@@ -489,11 +489,10 @@ What is not signed off
 
 Run r17 signed this layout off as a whole. These items stay open on it:
 
-* The DRC deck judges a draw of the die's windows, not all of them. The draw of r17 judged 69 of the die's 345
-  windows and found no violation. The other 276 windows of this layout were not checked. The further draws of run
-  r15, which judged 281 windows together with r13's, were made on the layout of release 1.1, and no such draws were
-  made on this layout. The deck does not judge the 17 rules that stock blocks break too, which held 55,385 markers in
-  r17.
+* The DRC deck judges a draw of the die's windows, not all of them. The draw of r17 and eight further draws of run
+  r19 judged 253 of the die's 345 windows on this layout and found no violation. Those windows hold 85.2% of the
+  signal wire. The other 92 windows were not checked (``runs/r19_drc_windows.rst`` lists them). The deck does not
+  judge the 17 rules that stock blocks break too, which held 55,385 markers in r17.
 * The sign-off ``rtl`` check leaves 120 of 54,793 compare points to 64 random runs of 20,000 cycles instead of a
   proof, and these runs found no difference (r17 sign-off ``rtl``).
 * The SRAMs have typical views only, so the figures listed under Estimates on typical SRAM views are estimates.

@@ -92,7 +92,8 @@ Views
 The views are those of release 1.1 with three more kinds: the capture timing models
 (``svh_top_capture_SS.lib``, ``_TT``, ``_FF``, with their ``*_clocks.csv``), the capture constraints
 (``svh_top_capture.sdc``) and the spare table (``svh_top_spares.csv``). The scan description gives the capture mode
-too. ``doc/integration.rst`` describes every file. You build them with ``make signoff`` from a checkout, or with
+too. ``doc/integration.rst`` describes every file. The views of commit a52ec61, built on the layout of r17, passed ``make
+check-views`` with 41,485 checks. You build them with ``make signoff`` from a checkout, or with
 ``make views check-views`` on a build that has its final layout.
 
 Building earlier releases
@@ -107,8 +108,9 @@ Open
 
 These items are not closed in release 1.2, and the README keeps them up to date:
 
-* The DRC deck judges a draw of 69 of the die's 345 windows; the windows that the draws on the 1.2 layout did not
-  judge are listed with their signal wire length in ``runs/r19_drc_windows.rst``.
+* The DRC deck judges a draw of 69 of the die's 345 windows. Nine draws on the 1.2 layout were clean and judged
+  253 windows with 85.2% of the signal wire; the other 92 are unchecked and listed with their wire length in
+  ``runs/r19_drc_windows.rst``.
 * The SRAMs have typical views only, so timing, power and IR drop through them are estimates at SS and FF.
 * The timing models are nominal; the chip's timer must apply the block's on-chip variation.
 * The sign-off ``rtl`` check leaves 120 of 54,793 compare points to random cycles: registers that the RTL can only

@@ -19,3 +19,4 @@ r15,02628af,DRC draws,,,,,0,,,15 draws on the layout of r13 (its own and --seed 
 r16,02628af,rebuild of release 1.1,10.57,0.0,5.677,0,,14609,88764,make release-layout RELEASE=1.1 from a clean worktree; every figure equal to r13; rtl check 121 random points against 2331 (r13 time-out of the last proof call; patience 1 reproduces 2331)
 r17,841dbac,whole sign-off,14.5,0.0,5.8,0,0,14817,91020,SIGNOFF PASS: 29 passed; release 1.2 from a clean checkout (make signoff --record); pins frozen at 1.1 (frozen 4 of 4); 960 spare cells; capture timed (+352.2/+5.8 ps); 75.9 mW; rtl 120 random points
 r18,841dbac (checkout 5a725eb),release sign-off,14.5,0.0,5.8,0,0,14817,91020,SIGNOFF PASS with --release: 30 passed on the build of r17 (frozen included); design bench alone 27/30 and 19/20 mutants; record check 20 of 20
+r19,841dbac,DRC draws,,,,,0,,,9 draws on the layout of r17 (its own and --seed 2 to 9): all clean; 253 of 345 windows judged (85.2% of the signal wire) and 92 not
