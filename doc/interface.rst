@@ -149,9 +149,15 @@ address   name        bits   reset     description
 0x01C     CORRECTED   15:0   0         single errors corrected in the statistics memories
 0x020     UNCORRECT   15:0   0         double errors found in the statistics memories
 0x024     FRAMING     15:0   0         discarded commands
+0x028     REVISION    7:0    0x01      metal revision on the base layers (read-only)
+                      15:8   0x12      base-layer release, 1.2
+                      31:16  0
 0x040     MANUAL      15:0   0x4000    manual gain of camera k, channel c at 0x040 + 4 (3 k + c), 12 registers
 0x080     GAIN        15:0   0x4000    applied gain of camera k, channel c at 0x080 + 4 (3 k + c), read-only
 ========  ==========  =====  ========  =======================================================================
+
+``REVISION`` was added in release 1.2.1 and holds 0x00001201 there. At release 1.2 and earlier 0x028 holds no
+register and reads zero. A write to it is ignored at every release.
 
 Resets
 ------

@@ -329,6 +329,10 @@ continuous burst. The answer is due five cycles after the request's data word, a
 When the acknowledge has not been seen when the answer is due, the answer carries the status "core not available" and
 the request is withdrawn. This covers the core being in reset or having just left it.
 
+The read-only register ``REVISION`` gives the release of the layout: the base-layer release and the metal revision on
+that base. ``ID`` is the same in every release, and the chip's software reads ``REVISION`` to tell metal revisions of
+one base apart. Its value and the addresses of all registers are in the interface description.
+
 Resets
 ------
 
@@ -709,9 +713,13 @@ e47ff7f  Each memory clock is gated with its access: a tile    Release 1.0 drew 
          clock by the fill write, a statistics memory's clock  charge 1.345 pJ on each edge of every clock
          by its chip enable (see `Memory clocks`_).            pin (about 4.0 mW a pin at 1.485 GHz), whether
                                                                the macro is accessed or not.
+1.2.1    The read-only register ``REVISION`` at 0x028, an      The chip's software must tell metal revisions
+         address that read zero before. A write to it is       of one base layer apart, and ``ID`` is the
+         still ignored.                                        same in all of them.
 =======  ====================================================  ==============================================
 
 The first two changes are not visible at the ports, since the indexes cannot reach past their arrays in operation.
 The equivalence job now takes an x of the RTL as a free value that the netlist must match for every value, and
 passes. The gating is not visible at the ports either, because a gated cycle is one in which the macro's enable is
-low and no register takes its read data.
+low and no register takes its read data. ``REVISION`` is seen only in a read of 0x028. Every other register and
+port keeps its behaviour, cycle for cycle.

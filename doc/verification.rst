@@ -61,7 +61,9 @@ run                            what it shows
                                disabled, so lane 1 alone opens and closes the memories, and ``STATUS`` shows their
                                states. Frame 0 runs on manual gains whose low bits complement those of ``workload``.
                                Camera 2 sees a dim square on both its seams, so at a lambda of 1 the solver's sweeps
-                               pass gains above 2.0.
+                               pass gains above 2.0. ``REVISION`` is read, written with all ones and all zeros, and
+                               read again unchanged. Its unused neighbours 0x02C and 0x03C then read zero, and every
+                               other register still holds the value it had before those writes.
 ``test=tail_alias``            Tail packets that alias the running footprint, some sent early so that they are held
                                until the running block's last read.
 ``test=seam_swap``             Statistics blocks whose camera A is camera s+1, so the sums are swapped, at a lambda
@@ -394,6 +396,23 @@ functional sign-off run of commit e47ff7f without the gate check bench left it a
 design's bench alone now catches 27 of 30 and 19 of 20 (release 1.0: 28 of 30 and 19 of 20). It misses the two
 survivors, the gate mutant above and ``svh_stats.sv:448``, which ``secded`` of the fault bench catches as before.
 
+Release 1.2.1 adds the ``REVISION`` decode to ``svh_regs.sv``. The run ``signoff run signoff/svh_top.toml -j 6
+--only mutants,coverage`` on it caught 29 of 30 and 19 of 20 again (one mutant in all and two in control proved to
+change no output), with the same two survivors (``svh_lane.sv:148`` and ``svh_gain_solver.sv:684``), and the
+design's bench alone caught 27 of 30 and 19 of 20. The draw holds no mutant of the new decode, so two were made by hand
+in a copy of the RTL, built with the sign-off bench's own commands and run with all twelve plusargs. Each failed
+``ring`` alone, and every other run passed:
+
+================================  ==============================================  ============================
+place                             change                                          failing lines in ``ring``
+================================  ==============================================  ============================
+``svh_regs.sv:57``                ``ADDRESS_REVISION`` 8'h0B in place of 8'h0A    three reads of 0x028 got
+                                                                                  00000000, and the read of
+                                                                                  0x02C got 00001201
+``svh_regs.sv:44``                bit 12 of ``REVISION_VALUE`` cleared            three reads of 0x028 got
+                                                                                  00000201
+================================  ==============================================  ============================
+
 The fault runs catch the three mutants that survived the port-level runs before:
 
 ==============================  ===============================================  ==================
@@ -475,13 +494,14 @@ Coverage
 
 The coverage check was run with ``signoff run signoff/svh_top.toml --only coverage --out build/signoff/coverage``. It
 counts all three benches. The design's bench alone gives the same shares, and so did the run
-``build/signoff/gating_bench`` after the memory clock gating.
+``build/signoff/gating_bench`` after the memory clock gating. The figures below are from release 1.2.1, whose
+``REVISION`` read adds one line and one branch, both covered by ``ring``.
 
 ========  =================  ========
 measure   covered            share
 ========  =================  ========
-lines     1204 of 1208       99.7%
-branches  574 of 579         99.1%
+lines     1205 of 1209       99.7%
+branches  575 of 580         99.1%
 ========  =================  ========
 
 Twenty points in constant functions and in code that parameters switch off are not counted. No point is excluded.
@@ -528,9 +548,9 @@ The capture timing itself is checked by sign-off in the mode ``capture`` (see th
 Run time
 --------
 
-The twelve runs of the design's bench simulate 187,866 core cycles and take under 1 s of simulation together
-(``rtl_simulation_s`` was 0.98 s in the last ``--only lock,design,bench`` run), against the 40 s that all runs
-together may take. The longest run, ``errors``, takes 0.28 s against the limit of 5 s per run. The fault runs add
+The twelve runs of the design's bench simulate 188,667 core cycles and take about 1 s of simulation together
+(``rtl_simulation_s`` was 1.28 s in the ``--only lock,design,bench`` run of release 1.2.1), against the 40 s that all
+runs together may take. The longest run, ``errors``, takes 0.28 s against the limit of 5 s per run. The fault runs add
 37,951 core cycles and 0.43 s (``secded`` 0.40 s). The bench check took 71 s, most of it spent building the bench,
 the coverage check 108 s, and the three mutant checks 483 s, 556 s and 421 s at four threads. The five runs of the
 gate check bench simulate 71,304 core cycles and took 2.0 s together in the coverage build. In the run
