@@ -8,6 +8,26 @@ FLOW_SDC := constraints/func.sdc
 RTL_LIST := rtl/files.f
 PYTHON ?= python3
 
+# Layout flow: full runs every stage from the RTL, metal_fix patches the layout of the base release
+LAYOUT_FLOW ?= metal_fix
+FIX_BASE := 1.2
+FIX_BASE_DIR := build/release_$(FIX_BASE)
+FIX_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/metal_fix_slack.tcl flow/metal_fix.tcl flow/metal_fix_final.tcl \
+	scripts/metal_fix_patch.py scripts/splice_wiring.py
+
+# REVISION of release 1.2.1: word address 0x0A reads 0x0000_1201
+FIX_ADDRESS := 0x0A
+FIX_VALUE := 0x00001201
+
+# Floorplan and placement that the checks read: the flow's own, or the base release's, which its rebuild keeps
+ifeq ($(LAYOUT_FLOW),full)
+PLACED_DIR = $(BUILD_DIR)
+PLACED_DB = $(BUILD_DIR)/3_place.odb
+else
+PLACED_DIR = $(FIX_BASE_DIR)/src/build/$(DESIGN)
+PLACED_DB = $(FIX_BASE_DIR)/final.def
+endif
+
 # Frozen outline: 520 rows by 4,169 sites, a core of 225.126 x 140.400 um
 CORE_ROWS ?= 520
 CORE_SITES ?= 4169
@@ -118,9 +138,35 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/stamps/eco
 $(BUILD_DIR)/stamps/leakage: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,$< $(LEAKAGE_SCRIPTS) $(FLOW_SDC),)
 
+ifeq ($(LAYOUT_FLOW),full)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/leakage
 	$(call timed,6_leakage,$(call layout,flow/leakage.tcl))
 	@grep -E '^(leakage|final):' $(BUILD_DIR)/logs/6_leakage.log
+else
+# Metal-only fix on the base release's layout
+# The slack of the base's read path picks the decode's taps and the merge inputs, the patch table maps the new
+# logic onto one group of spares, the router routes only the patch nets with every other net held, and their
+# wiring is spliced into the base's.
+$(BUILD_DIR)/stamps/metal_fix: $(FIX_BASE_DIR)/final.def FORCE
+	$(call stamp,$< $(FIX_SCRIPTS) $(FLOW_SDC),FIX_ADDRESS=$(FIX_ADDRESS) FIX_VALUE=$(FIX_VALUE))
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/metal_fix
+	@mkdir -p $(BUILD_DIR)/reports
+	$(call timed,6_fix_slack,env BASE_DEF=$(FIX_BASE_DIR)/final.def SLACK_TABLE=$(BUILD_DIR)/reports/metal_fix_slack.tsv \
+		$(call layout,flow/metal_fix_slack.tcl))
+	$(call timed,6_fix_patch,$(PYTHON) scripts/metal_fix_patch.py --def $(FIX_BASE_DIR)/final.def \
+		$(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --lef ,$(KIT_LEFS)) --slack $(BUILD_DIR)/reports/metal_fix_slack.tsv \
+		--address $(FIX_ADDRESS) --value $(FIX_VALUE) --out $(BUILD_DIR)/metal_fix_patch.csv)
+	@grep '^metal_fix_patch:' $(BUILD_DIR)/logs/6_fix_patch.log
+	$(call timed,6_fix_route,env BASE_DEF=$(FIX_BASE_DIR)/final.def PATCH_TABLE=$(BUILD_DIR)/metal_fix_patch.csv \
+		$(call layout,flow/metal_fix.tcl))
+	@grep -E '^(metal_fix|route):' $(BUILD_DIR)/logs/6_fix_route.log | grep -v 'patch net'
+	$(call timed,6_fix_splice,$(PYTHON) scripts/splice_wiring.py --patched $(BUILD_DIR)/metal_fix_patched.def \
+		--routed $(BUILD_DIR)/metal_fix_routed.def --nets $(BUILD_DIR)/metal_fix_nets.txt --out $(BUILD_DIR)/final.def)
+	@tail -1 $(BUILD_DIR)/logs/6_fix_splice.log
+	$(call timed,6_fix_final,$(call layout,flow/metal_fix_final.tcl))
+	@grep -E '^(final|fix):' $(BUILD_DIR)/logs/6_fix_final.log
+endif
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
@@ -152,13 +198,14 @@ memory-clock: $(MEMORY_CLOCK_REPORT)
 # Layout of a released commit, built from a clean worktree of that commit in a build folder of its own
 # Each release is named with the commit whose flow built it. A later release takes the layout of an earlier one
 # as the start of sign-off's frozen check, and a fix on a release takes its base from here.
-RELEASES := 1.0=430d76a 1.1=02628af
+RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
-# The flow repeats exactly at a fixed thread count, and a release is rebuilt beside another build, so it takes
-# what the machine has left.
-RELEASE_CORES ?= 7
+# The flow repeats exactly only at a fixed thread count: every release was built at eight threads, and is rebuilt
+# at eight, so that the rebuild equals the released layout. A release whose digests are listed in
+# releases/NAME.digests must rebuild to them, or the rule fails.
+RELEASE_CORES ?= 8
 .PHONY: release-layout
 
 release-layout: $(RELEASE_DIR)/final.def
@@ -172,9 +219,14 @@ build/release_%/final.def:
 	rm -rf $(@D) && mkdir -p $(@D) && git worktree prune && \
 	git worktree add --detach $(@D)/src $$commit && \
 	$(MAKE) -C $(@D)/src gds NUM_CORES=$(RELEASE_CORES) && \
-	for file in final.def final.v final.gds 1_synth.v; do cp $(@D)/src/build/$(DESIGN)/$$file $(@D)/; done && \
+	for file in final.odb final.def final.v final.gds 1_synth.v; do cp $(@D)/src/build/$(DESIGN)/$$file $(@D)/; done && \
 	echo "release-layout: release $* built from commit $$(git -C $(@D)/src rev-parse HEAD)," \
-		"$(RELEASE_CORES) threads" | tee $(@D)/commit.txt
+		"$(RELEASE_CORES) threads" | tee $(@D)/commit.txt && \
+	if [ -f releases/$*.digests ]; then \
+		$(PYTHON) scripts/release_digests.py --dir $(@D) --check releases/$*.digests | sed 's/^/release-layout: /' && \
+		echo "release-layout: release $* equals the released layout" | tee -a $(@D)/commit.txt || \
+		{ echo "release-layout: release $* differs from the released layout"; rm -f $(@D)/final.def; exit 1; }; \
+	fi
 
 # Pin table, generated once from the final layout of the release that froze the pins
 PIN_RELEASE := 1.1
@@ -185,8 +237,8 @@ pin-table: build/release_$(PIN_RELEASE)/final.def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $< --release $(PIN_RELEASE) \
 		--commit $(PIN_COMMIT) --out flow/pin_table.csv
 
-# Ports, pins, pin order and outline against the layout of the release that froze the pins
-check-frozen: $(BUILD_DIR)/final.def build/release_$(PIN_RELEASE)/final.def
+# Cells, fill, pins, outline, first metal and supply grid against the base release's layout
+check-frozen: $(BUILD_DIR)/final.def $(FIX_BASE_DIR)/final.def
 	signoff run signoff/svh_top.toml --only frozen --out build/signoff/frozen
 
 # Layout picture for the README
@@ -272,14 +324,22 @@ $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/duplication.csv: $(BUILD_DIR)/final.odb
+$(VIEWS_DIR)/duplication.csv: $(BUILD_DIR)/final.odb $(PLACED_DB)
 	@mkdir -p $(@D)
-	cp $(BUILD_DIR)/reports/duplication.csv $@
+	cp $(PLACED_DIR)/reports/duplication.csv $@
 
-# Spare cells with their places and tie nets
-$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD_DIR)/final.def scripts/spare_table.py
+# Spare cells with their places and tie nets, and with the function and nets of each spare that a fix uses
+ifeq ($(LAYOUT_FLOW),full)
+SPARE_PATCH :=
+else
+SPARE_PATCH := $(BUILD_DIR)/metal_fix_patch.csv
+$(SPARE_PATCH): $(BUILD_DIR)/final.odb
+endif
+
+$(VIEWS_DIR)/$(DESIGN)_spares.csv: $(BUILD_DIR)/final.def scripts/spare_table.py $(SPARE_PATCH)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_table.py --def $< $(addprefix --lef ,$(KIT_LEFS)) --out $@
+	$(PYTHON) scripts/spare_table.py --def $< $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --patch ,$(SPARE_PATCH)) \
+		--out $@
 
 # Manifest with the commit of the tree
 # The stamps rebuild the final layout whenever an input of the flow changes, so the flow inputs of this
@@ -312,7 +372,11 @@ $(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/stamps/report_place
 
 report-place: $(BUILD_DIR)/reports/3_place_timing.rpt
 
+ifeq ($(LAYOUT_FLOW),full)
 flow-place: report-place check-floorplan check-duplication
+else
+flow-place: check-floorplan check-duplication
+endif
 
 # Clock gating of the registers on the workload of a power run
 # The power run simulates the workload on the final netlist, and its activity gives each gate's enabled duty.
@@ -327,9 +391,9 @@ clock-gate-report: $(BUILD_DIR)/1_synth.v $(POWER_RUN)/activity/activity.tcl
 		--power $(POWER_RUN)/power/instances.tsv --csv $(BUILD_DIR)/reports/clock_gates.csv
 
 # Floorplan and scan targets
-check-floorplan: $(BUILD_DIR)/3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD_DIR)/2_floorplan.def \
-		--placed $(BUILD_DIR)/3_place.def $(addprefix --lef ,$(KIT_LEFS))
+check-floorplan: $(PLACED_DB)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PLACED_DIR)/2_floorplan.def \
+		--placed $(PLACED_DIR)/3_place.def $(addprefix --lef ,$(KIT_LEFS))
 
 check-floorplan-rejects:
 	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan tests/cases/floorplan_bad.def \
@@ -348,13 +412,20 @@ signoff-function:
 	signoff run signoff/svh_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints and taps on the placed design
-signoff-early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/svh_top.toml --early $(BUILD_DIR)/3_place.def --out build/signoff/early
+signoff-early: $(PLACED_DB)
+	signoff run signoff/svh_top.toml --early $(PLACED_DIR)/3_place.def --out build/signoff/early
 
 # Router violations and negative slack of the routed design, unless pending
+ifeq ($(LAYOUT_FLOW),full)
+ROUTE_LOGS := $(BUILD_DIR)/logs/5_route.log $(BUILD_DIR)/logs/6_eco.log
+FINAL_LOG := $(BUILD_DIR)/logs/6_leakage.log
+else
+ROUTE_LOGS := $(BUILD_DIR)/logs/6_fix_route.log
+FINAL_LOG := $(BUILD_DIR)/logs/6_fix_final.log
+endif
+
 check-route: $(BUILD_DIR)/final.odb
-	$(PYTHON) scripts/check_route.py --route-log $(BUILD_DIR)/logs/5_route.log $(BUILD_DIR)/logs/6_eco.log \
-		--final-log $(BUILD_DIR)/logs/6_leakage.log
+	$(PYTHON) scripts/check_route.py --route-log $(ROUTE_LOGS) --final-log $(FINAL_LOG)
 
 check-route-rejects:
 	@if $(PYTHON) scripts/check_route.py --route-log tests/cases/route/route.log --final-log tests/cases/route/final.log; \
@@ -362,37 +433,41 @@ check-route-rejects:
 	else echo "check-route-rejects: the failing route was rejected, as it must be"; fi
 
 # Whole sign-off from a clean build, then the project's own checks
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures. A metal-only fix builds its
+# base release first, which the fix stage needs, and compares its wiring and masks with the base's.
 SIGNOFF_ARGS ?=
+ifeq ($(LAYOUT_FLOW),full)
+FIX_CHECKS :=
+else
+FIX_CHECKS := compare-wiring compare-masks
+endif
+
 signoff:
 	rm -rf $(BUILD_DIR) build/signoff/full
 	@mkdir -p build
-	$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_layout.log 2>&1 & release=$$!; \
-	$(MAKE) gds views check-views check-route memory-clock; status=$$?; \
-	wait $$release || { tail -5 build/release_layout.log; exit 1; }; exit $$status
+	$(MAKE) synth gds views check-views check-route memory-clock
 	signoff run signoff/svh_top.toml --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
-		&& exit $$status
+	$(MAKE) verify check-floorplan check-duplication check-equivalence $(FIX_CHECKS) \
+		LATENCY_REPORT=build/signoff/full/report.json && exit $$status
 
 # Continuous integration
-# The layout of the release that froze the pins is built beside the checks, when the clone holds its commit.
-CI_CHECKS := test-model signoff-function flow-place signoff-early route check-route views check-views verify \
-	verify-rejects check-equivalence
+# The function checks run beside the layout: the base release's rebuild and the fix for a metal-only fix, else the
+# flow from the RTL through detailed routing.
+FIX_COMMIT = $(patsubst $(FIX_BASE)=%,%,$(filter $(FIX_BASE)=%,$(RELEASES)))
+CI_LAYOUT_CHECKS := flow-place signoff-early route check-route views check-views verify verify-rejects \
+	check-equivalence $(FIX_CHECKS)
 ci:
 	@mkdir -p build
-	@if git cat-file -e "$(PIN_COMMIT)^{commit}" 2>/dev/null; then \
-		echo "ci: building release $(PIN_RELEASE) from commit $(PIN_COMMIT) beside the checks"; \
-		$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_layout.log 2>&1 & release=$$!; \
-		$(MAKE) $(CI_CHECKS); status=$$?; \
-		wait $$release; release_status=$$?; grep "^release-layout:" build/release_layout.log; \
-		[ $$status -eq 0 ] || exit $$status; \
-		[ $$release_status -eq 0 ] || { echo "ci: release $(PIN_RELEASE) failed to build"; exit 1; }; \
-		$(MAKE) check-frozen; \
-	else \
-		$(MAKE) $(CI_CHECKS) || exit 1; \
-		echo "ci: commit $(PIN_COMMIT) of release $(PIN_RELEASE) is not in this clone, so sign-off's frozen check" \
-			"is not run here; make signoff and the release run include it"; \
-	fi
+	@if [ "$(LAYOUT_FLOW)" != full ] && ! git cat-file -e "$(FIX_COMMIT)^{commit}" 2>/dev/null; then \
+		echo "ci: commit $(FIX_COMMIT) of base release $(FIX_BASE) is not in this clone, so the fix can't be built"; \
+		exit 1; fi
+	$(MAKE) test-model signoff-function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) $(CI_LAYOUT_CHECKS); status=$$?; \
+	wait $$function; function_status=$$?; \
+	echo "ci: function checks:"; grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed)' build/ci_function.log; \
+	[ $$function_status -eq 0 ] || { tail -40 build/ci_function.log; exit 1; }; \
+	[ $$status -eq 0 ] || exit $$status
+	@if [ "$(LAYOUT_FLOW)" != full ]; then $(MAKE) check-frozen; fi
 
 # Verification scripts outside sign-off
 -include verify.mk

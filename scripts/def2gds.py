@@ -44,6 +44,8 @@ if missing:
     print("gds: %d cells have no layout" % len(missing))
     sys.exit(1)
 
-# Write the merged layout
-layout.write(gds_file)
+# Write the merged layout, without header dates, so that a rebuild of one layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("gds: wrote %s, top cell %s, %d cells, %d instances" % (gds_file, top.name, layout.cells(), top.child_instances()))
