@@ -438,8 +438,10 @@ check-route-rejects:
 SIGNOFF_ARGS ?=
 ifeq ($(LAYOUT_FLOW),full)
 FIX_CHECKS :=
+FIX_REJECTS :=
 else
 FIX_CHECKS := compare-wiring compare-masks
+FIX_REJECTS := check-wiring-rejects check-masks-rejects
 endif
 
 signoff:
@@ -455,7 +457,7 @@ signoff:
 # flow from the RTL through detailed routing.
 FIX_COMMIT = $(patsubst $(FIX_BASE)=%,%,$(filter $(FIX_BASE)=%,$(RELEASES)))
 CI_LAYOUT_CHECKS := flow-place signoff-early route check-route views check-views verify verify-rejects \
-	check-equivalence $(FIX_CHECKS)
+	check-equivalence $(FIX_CHECKS) $(FIX_REJECTS)
 ci:
 	@mkdir -p build
 	@if [ "$(LAYOUT_FLOW)" != full ] && ! git cat-file -e "$(FIX_COMMIT)^{commit}" 2>/dev/null; then \

@@ -170,8 +170,8 @@ DUPLICATION_CASES := tests/cases/duplication
 .PHONY: check-duplication check-duplication-rejects
 
 # Copies in the placed design, each no worse than its register before
-check-duplication: $(BUILD_DIR)/3_place.odb
-	$(PYTHON) scripts/check_duplication.py $(BUILD_DIR)/reports/duplication.csv $(BUILD_DIR)/3_place.def
+check-duplication: $(PLACED_DB)
+	$(PYTHON) scripts/check_duplication.py $(PLACED_DIR)/reports/duplication.csv $(PLACED_DIR)/3_place.def
 
 # A list with a missing slack, a copy that is not placed and a copy that lost slack
 check-duplication-rejects:
@@ -192,16 +192,18 @@ check-connectivity: $(BUILD_DIR)/final.odb
 	grep '^connectivity:' $(VERIFY_DIR)/connectivity.log | head -5; exit $$status
 
 # The placed design, which has no wires yet and cells added by repair with their supply pins still open
-check-connectivity-rejects: $(BUILD_DIR)/3_place.odb
+check-connectivity-rejects: $(PLACED_DB)
 	@mkdir -p $(REJECT_DIR)
-	@if $(call check_connectivity,$<) > $(REJECT_DIR)/connectivity.log 2>&1; then \
+	@if $(call check_connectivity,$(PLACED_DIR)/3_place.odb) > $(REJECT_DIR)/connectivity.log 2>&1; then \
 		echo "check-connectivity-rejects: the unrouted design passed"; exit 1; fi
 	@grep -q '^connectivity: FAIL' $(REJECT_DIR)/connectivity.log \
 		|| { echo "check-connectivity-rejects: failed for another reason"; tail -5 $(REJECT_DIR)/connectivity.log; exit 1; }
 	@echo "check-connectivity-rejects: the unrouted design was rejected, as it must be"
 
-# Views of a small stand-in that disagree: a pin on the wrong edge, a port missing from the slow model and a
-# clock-to-output over its budget
+# Views of a small stand-in that disagree: a pin on the wrong edge, a port missing from the slow model, a
+# clock-to-output over its budget, and spares that the table misstates, among them a free spare that drives a net
+# and a used spare on another net than the table lists. The used spares that the table lists as wired must pass.
+# The spare table is also written from a layout that does not carry out its patch table, which must fail.
 .PHONY: check-views-rejects
 check-views-rejects:
 	@mkdir -p $(REJECT_DIR)
@@ -215,10 +217,19 @@ check-views-rejects:
 		'spare spare_g0_xor2_0 is at (21.654, 79.38, .FN.) in svh_top_spares.csv' \
 		'spare spare_g0_aoi22_0 input B2 is tied to spare_g0_low_0 in svh_top_spares.csv' \
 		'spare spare_g0_nand2_1 output Y drives spare_g0_used' \
+		'spare spare_g0_nor2_1 output Y drives fix_select, but svh_top_spares.csv lists it as free' \
+		'spare spare_g0_or2_0 input B is on fix_decode_n in the netlist, on fix_select in svh_top_spares.csv' \
 		'the scan description has no capture mode'; do \
 		grep "FAIL $$fault" $(REJECT_DIR)/views.log \
 			|| { echo "check-views-rejects: no failure for '$$fault'"; tail -20 $(REJECT_DIR)/views.log; exit 1; }; \
 	done
+	@if grep -E 'FAIL spare spare_g0_(nand2_0|inv_0|mux2_0) ' $(REJECT_DIR)/views.log; then \
+		echo "check-views-rejects: a used spare that the table lists as wired failed"; exit 1; fi
+	@if $(PYTHON) scripts/spare_table.py --def tests/cases/views/spares/svh_top.def $(addprefix --lef ,$(KIT_LEFS)) \
+		--patch tests/cases/views/spares/patch.csv --out $(REJECT_DIR)/spares.csv > $(REJECT_DIR)/spare_table.log 2>&1; \
+		then echo "check-views-rejects: a spare table was written from an unpatched layout"; exit 1; fi
+	@grep 'FAIL spare_g0_nand2_0 Y is on no net in the layout, on fix_decode_n in the patch' $(REJECT_DIR)/spare_table.log \
+		|| { echo "check-views-rejects: no failure for the unpatched layout"; cat $(REJECT_DIR)/spare_table.log; exit 1; }
 	@echo "check-views-rejects: the disagreeing views were rejected, as they must be"
 
 # Bench runs that expect a wrong value or get a reset pulse under the minimum, on the benches that the functional
@@ -280,3 +291,87 @@ check-macro-duty-rejects:
 	@grep -q 'window 13113 core edges here, 12601 in .*: FAIL' $(REJECT_DIR)/macro_duty.log \
 		|| { echo "check-macro-duty-rejects: failed for another reason"; tail -5 $(REJECT_DIR)/macro_duty.log; exit 1; }
 	@echo "check-macro-duty-rejects: the shorter window was rejected, as it must be"
+
+# Metal fix against the release that it starts from
+BASE_DEF ?= $(FIX_BASE_DIR)/final.def
+BASE_GDS ?= $(FIX_BASE_DIR)/final.gds
+ECO_BUILD_DIR ?= $(BUILD_DIR)
+FIXED_DEF ?= $(ECO_BUILD_DIR)/final.def
+FIXED_GDS ?= $(ECO_BUILD_DIR)/final.gds
+ALLOW ?= $(ECO_BUILD_DIR)/metal_fix_nets.txt
+MASK_LAYERS ?= M2..M7,V1..V6
+ECO_VERIFY_DIR := $(VERIFY_DIR)/eco
+TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+LAYER_PROPERTIES := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+# Stop on a missing input: target name, files
+define need_files
+for file in $(2); do test -e $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+endef
+
+.PHONY: compare-wiring compare-masks check-wiring-rejects check-masks-rejects
+
+# Placement, pins, supply grid and every net outside the allow list as in the base
+compare-wiring:
+	@$(call need_files,$@,$(BASE_DEF) $(FIXED_DEF) $(ALLOW))
+	@mkdir -p $(ECO_VERIFY_DIR)
+	$(PYTHON) scripts/compare_wiring.py --base $(BASE_DEF) --fixed $(FIXED_DEF) --allow $(ALLOW) --lef $(TECH_LEF) \
+		--report $(ECO_VERIFY_DIR)/changed_nets.csv --windows-out $(ECO_VERIFY_DIR)/changed_windows.csv
+
+# Masks to re-cut, which must be metal and via layers of the allowed list
+compare-masks:
+	@$(call need_files,$@,$(BASE_GDS) $(FIXED_GDS))
+	@mkdir -p $(ECO_VERIFY_DIR)
+	$(PYTHON_EXE) scripts/compare_masks.py --base $(BASE_GDS) --fixed $(FIXED_GDS) --allowed-layers $(MASK_LAYERS) \
+		--layer-properties $(LAYER_PROPERTIES) --out $(ECO_VERIFY_DIR)/masks.csv
+
+# Two copies of the base DEF: an M2 wire moved by one track in a net outside the allow list, beside the same move in
+# an allowed net, which must pass, and a cell moved by one site
+check-wiring-rejects:
+	@$(call need_files,$@,$(BASE_DEF))
+	@mkdir -p $(REJECT_DIR)
+	@$(PYTHON) tests/cases/eco/def_faults.py $(BASE_DEF) $(REJECT_DIR)/wire_moved.def --fault wire \
+		--allow $(REJECT_DIR)/wire_moved.allow
+	@if $(PYTHON) scripts/compare_wiring.py --base $(BASE_DEF) --fixed $(REJECT_DIR)/wire_moved.def \
+		--allow $(REJECT_DIR)/wire_moved.allow --lef $(TECH_LEF) > $(REJECT_DIR)/wire_moved.log 2>&1; then \
+		echo "check-wiring-rejects: the moved wire passed"; exit 1; fi
+	@grep 'FAIL net .* is not in the allow list' $(REJECT_DIR)/wire_moved.log && \
+		grep -q '^compare_wiring: 2 nets changed' $(REJECT_DIR)/wire_moved.log && \
+		grep -q '^compare_wiring: FAIL (1 failures' $(REJECT_DIR)/wire_moved.log \
+		|| { echo "check-wiring-rejects: the moved wire failed for another reason"; tail -20 $(REJECT_DIR)/wire_moved.log; \
+		exit 1; }
+	@$(PYTHON) tests/cases/eco/def_faults.py $(BASE_DEF) $(REJECT_DIR)/cell_moved.def --fault cell \
+		--allow $(REJECT_DIR)/cell_moved.allow
+	@if $(PYTHON) scripts/compare_wiring.py --base $(BASE_DEF) --fixed $(REJECT_DIR)/cell_moved.def \
+		--allow $(REJECT_DIR)/cell_moved.allow --lef $(TECH_LEF) > $(REJECT_DIR)/cell_moved.log 2>&1; then \
+		echo "check-wiring-rejects: the moved cell passed"; exit 1; fi
+	@grep 'FAIL component .* is at .*, was' $(REJECT_DIR)/cell_moved.log && \
+		grep -q '^compare_wiring: FAIL (1 failures' $(REJECT_DIR)/cell_moved.log \
+		|| { echo "check-wiring-rejects: the moved cell failed for another reason"; tail -20 $(REJECT_DIR)/cell_moved.log; \
+		exit 1; }
+	@rm -f $(REJECT_DIR)/wire_moved.def $(REJECT_DIR)/cell_moved.def
+	@echo "check-wiring-rejects: the moved wire and the moved cell were rejected, as they must be"
+
+# Two copies of the base GDS: a logic cell moved by one site, and an active shape of its master moved
+check-masks-rejects:
+	@$(call need_files,$@,$(BASE_GDS))
+	@mkdir -p $(REJECT_DIR)
+	@$(PYTHON_EXE) tests/cases/eco/gds_faults.py $(BASE_GDS) $(REJECT_DIR)/cell_moved.gds --fault cell
+	@if $(PYTHON_EXE) scripts/compare_masks.py --base $(BASE_GDS) --fixed $(REJECT_DIR)/cell_moved.gds \
+		--allowed-layers $(MASK_LAYERS) --layer-properties $(LAYER_PROPERTIES) --out $(REJECT_DIR)/cell_moved_masks.csv \
+		> $(REJECT_DIR)/cell_moved_masks.log 2>&1; then echo "check-masks-rejects: the moved cell passed"; exit 1; fi
+	@grep 'FAIL instance of .* moved from' $(REJECT_DIR)/cell_moved_masks.log && \
+		grep 'FAIL Active 11/0 differs by .* not a metal or via layer' $(REJECT_DIR)/cell_moved_masks.log \
+		|| { echo "check-masks-rejects: the moved cell failed for another reason"; \
+		tail -20 $(REJECT_DIR)/cell_moved_masks.log; exit 1; }
+	@$(PYTHON_EXE) tests/cases/eco/gds_faults.py $(BASE_GDS) $(REJECT_DIR)/active_moved.gds --fault active
+	@if $(PYTHON_EXE) scripts/compare_masks.py --base $(BASE_GDS) --fixed $(REJECT_DIR)/active_moved.gds \
+		--allowed-layers $(MASK_LAYERS) --layer-properties $(LAYER_PROPERTIES) \
+		--out $(REJECT_DIR)/active_moved_masks.csv > $(REJECT_DIR)/active_moved_masks.log 2>&1; then \
+		echo "check-masks-rejects: the moved active shape passed"; exit 1; fi
+	@grep 'FAIL cell .* differs from the base on Active 11/0' $(REJECT_DIR)/active_moved_masks.log && \
+		grep 'FAIL Active 11/0 differs by .* not a metal or via layer' $(REJECT_DIR)/active_moved_masks.log \
+		|| { echo "check-masks-rejects: the moved active shape failed for another reason"; \
+		tail -20 $(REJECT_DIR)/active_moved_masks.log; exit 1; }
+	@rm -f $(REJECT_DIR)/cell_moved.gds $(REJECT_DIR)/active_moved.gds
+	@echo "check-masks-rejects: the moved cell and the moved active shape were rejected, as they must be"

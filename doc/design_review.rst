@@ -237,3 +237,62 @@ shows it holds.
        edge. Those paths keep the bound of the other modes with no hold check, as the capture constraints state.
      - timing of both clocks together at FF on the release 1.1 layout (specification, Scan capture); the capture
        protocol is left to the tester's patterns
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 is the first metal-only fix, on the layout of release 1.2. It adds the read-only register
+``REVISION`` (see the interface description) with seven spare cells and new wiring on M2 to M7. The plan of the fix
+was reviewed before the work, and each row gives the case, its severity, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``REVISION`` changes the next state of bits 0, 9 and 12 of ``ack_data`` in all three channels. Copying the
+       cone of each changed register onto spares takes nine decoders and ORs, or a read multiplexer of 30 inputs per
+       bit, about 70 cells, while one or two groups of 18 serve the register file.
+     - serious
+     - The patch is the smallest difference. The decode of word address 0x0A is the product of four nets that the
+       base's decoder already drives, and the select joins each bit in front of the gate that drives the shared
+       read value, at that gate's input with the most slack: seven spares of one group, listed with their reach
+       before routing.
+     - patch list of run r20, sign-off ``equiv`` and ``rtl`` against the revised RTL (run r21), ``make
+       check-equivalence``
+   * - E2
+     - An incremental route of the touched nets also moves neighbours and clock trunks, and can stop on untouched
+       nets. Hold at FF had +7.8 ps in release 1.2, and a group has only one buffer and two inverters to repair it.
+     - serious
+     - Only the 15 patch nets are routed. Every other net is held as special wiring, which the router sees only as
+       an obstruction, and the routed patch nets are spliced into the base's wiring. A comparison of the two DEF
+       files must list no other net.
+     - ``make compare-wiring`` in run r20 and CI, its reject cases, hold at FF in every mode in run r21
+   * - E3
+     - Each DRC draw is random and takes about 40 minutes, and nine draws on release 1.2 left half of the west column
+       unjudged, where the register file sits, so "windows with changed wiring are judged" cannot be aimed.
+     - serious
+     - The windows that hold changed wiring are found from the wire comparison, seeded draws run until each is
+       judged, and a window left unjudged is listed as open with its wire length.
+     - DRC window record of release 1.2.1 (run r23)
+   * - E4
+     - ``make release-layout`` had no entry for release 1.2 and built at seven threads, while 1.2 was built at
+       eight, and the flow repeats only at a fixed thread count. The frozen check would hold the fix to a start
+       that differs from the released layout.
+     - serious
+     - Release 1.2 is listed at commit 841dbac and every release is rebuilt at eight threads. The rebuild must give
+       the digests of 1.2's final DEF and GDS (``releases/1.2.digests``) before the fix starts.
+     - digest comparison in run r20, every ``make signoff`` and CI
+   * - E5
+     - The ring case expected 0x028 to read zero, the model returned zero there, and ``check-views`` failed on any
+       spare output that drives a net.
+     - minor
+     - The model, the generated ring case and the spare table change with the RTL. The table lists each used spare
+       with its function and nets, and any other driven spare output still fails.
+     - sign-off ``bench``, ``gatesim``, ``mutants`` and ``faults`` (two deliberate decode faults) in run r21, ``make
+       check-views`` and ``check-views-rejects``

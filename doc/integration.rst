@@ -410,11 +410,8 @@ Each group holds 18 spares, all LVT: two NAND2, two NOR2, an AND2, an OR2, two i
 an AO22 that serves as a 2:1 multiplexer, AOI21, OAI21, AOI22, OAI22, a flop (``DFFHQNx2``, output ``QN``) and a clock
 gate. Two ``TIELOx1`` cells a group hold every spare input low, so the groups hold 960 cells in all (864 spares and 96
 tie cells). Every logic cell of the block has a group within 22 um, and the placement log of r17 gives 20.2 um at
-most. ``svh_top_spares.csv`` in the views lists every spare with its group, cell, place (um, lower left corner),
-orientation and the tie net of each input. Tie cells are listed too, with no inputs. Instances are named
-``spare_g<group>_<kind>_<copy>`` (``spare_g12_nand2_1``, for example), tie cells ``spare_g<group>_tielo_<n>`` and
-their nets ``spare_g<group>_low_<n>``. ``make check-views`` holds the table to the final netlist and DEF (see Views),
-and in r17 it found all 960 cells of the 48 groups in the table.
+most. Instances are named ``spare_g<group>_<kind>_<copy>`` (``spare_g12_nand2_1``, for example), tie cells
+``spare_g<group>_tielo_<n>`` and their nets ``spare_g<group>_low_<n>``.
 
 A fix keeps the base layers, so only routing changes:
 
@@ -426,27 +423,139 @@ V1 to V6, M2 to M7          signal wiring, which may change
 V7, M8, V8, M9              the power grid, unchanged
 ==========================  ==========================================================================
 
-To make a fix, you synthesize the changed RTL and find the gates that the changed registers' fan-in cones need. You
-then take those from the groups nearest to the logic, choosing from the table. On each spare that you use, you clear
-``dont_touch``, since the database refuses to connect a pin of a ``dont_touch`` cell, take its inputs off the tie net
-and connect them to the new nets, and connect its output. The tie cells stay, with their unused loads. A spare flop
-gets its ``CLK`` from the leaf net of its clock nearest to the group, and a spare clock gate the same. Unused inputs
-of a gate that you use stay on the tie net, so check that a low input gives the function that you want (an AOI22
-whose B inputs stay low is a NAND2 of its A inputs). The layout is patched on the final database by an incremental
-route of the touched nets alone, as the ECO stage does, and streamed to GDS again.
+Building a fix
+~~~~~~~~~~~~~~
 
-The patched layout has a sign-off configuration of its own with the same limits, whose ``[frozen]`` table takes the
-released layout as its start and keeps the base layers, placement, pins and outline, with the spares that the fix
-uses under ``except`` and a reason. These sign-off items judge a fix:
+Release 1.2.1 is the first fix. It adds the REVISION register on the layout of release 1.2, and the Makefile builds
+it by default (``LAYOUT_FLOW=metal_fix``). ``LAYOUT_FLOW=full`` runs every stage from the RTL instead, as the next
+base-layer release will. ``make final`` runs these steps:
+
+====================================  ==============================================================================
+step                                  what it does
+====================================  ==============================================================================
+``make release-layout RELEASE=1.2``   rebuilds release 1.2 from commit 841dbac at eight threads in
+                                      ``build/release_1.2``. Its DEF and GDS must match ``releases/1.2.digests``,
+                                      so that the fix starts from the released layout.
+``flow/metal_fix_slack.tcl``          times the extracted base layout and writes the setup slack at SS and the hold
+                                      slack at FF of every gate pin that the address registers reach
+                                      (``reports/metal_fix_slack.tsv``).
+``scripts/metal_fix_patch.py``        finds the patch logic and maps it onto one spare group. It writes the patch
+                                      table ``metal_fix_patch.csv``.
+``flow/metal_fix.tcl``                applies the patch table to the base database, holds every other net as fixed
+                                      wiring and routes only the patch nets, on M2 to M7.
+``scripts/splice_wiring.py``          copies the wiring of the patch nets into the patched DEF, whose other nets
+                                      keep the wiring of the base.
+``flow/metal_fix_final.tcl``          writes ``final.odb`` and ``final.v`` from the spliced DEF and times it at SS
+                                      and FF, with the worst paths through the patch.
+====================================  ==============================================================================
+
+The patch script builds the fix from nets that the base already has. It gives every net that the eight address
+registers alone drive its truth table over the address, and takes the fewest of those product terms that together
+select word address 0x0A, the ones with the most setup slack first. The select then joins each bit that the new value
+sets at the gate that drives that bit of the read value, at that gate's input with the most setup slack. An OR gate
+takes the select through an OR2. An AND gate behind an inverter takes the inverted select through an AND2, or through
+the AO22, whose B inputs stay low so that it is an AND2 of its A inputs. The script then picks the spare group nearest
+to these gates that still has every kind of cell needed.
+
+The patch table has one row for each connection that the fix makes:
+
+==========  ==================================================================================================
+action      meaning of the row
+==========  ==================================================================================================
+``input``   the spare's input ``pin`` leaves its tie net and goes to ``net``
+``output``  the spare's output ``pin`` drives ``net``, and ``detail`` gives the kind that the spare serves as
+``move``    the input ``pin`` of a logic cell moves from the net in ``detail`` to ``net``
+==========  ==================================================================================================
+
+A spare's tie is cut only where its input is reconnected, and the tie cells stay with their other loads. Only the
+patch nets and the cut tie nets are routed, 15 nets for 1.2.1, because the router would otherwise move neighbouring
+wires and clock trunks, and hold at FF has only a few picoseconds of margin. For release 1.2.1 the script chose
+group 27, 9.2 um from the gates of the patch, and used seven of its spares:
+
+=====================  ===========  =======================  ============================================
+spare                  cell         output                   inputs
+=====================  ===========  =======================  ============================================
+``spare_g27_nand2_0``  ``NAND2x1``  ``revision_decode_a_n``  ``_023475_`` (address bits 7 to 4 low),
+                                                             ``_017272_`` (bit 0 low)
+``spare_g27_nand2_1``  ``NAND2x1``  ``revision_decode_b_n``  ``_023473_`` (bit 3 high, bit 2 low),
+                                                             ``_023391_`` (bit 1 high)
+``spare_g27_nor2_0``   ``NOR2x1``   ``revision_select``      both decode outputs
+``spare_g27_inv_0``    ``INVx2``    ``revision_select_n``    ``revision_select``
+``spare_g27_and2_0``   ``AND2x2``   ``revision_read_0``      ``_063714_``, ``revision_select_n``
+``spare_g27_mux2_0``   ``AO22x1``   ``revision_read_9``      ``_076072_``, ``revision_select_n`` (A1, A2)
+``spare_g27_or2_0``    ``OR2x2``    ``revision_read_12``     ``_063636_``, ``revision_select``
+=====================  ===========  =======================  ============================================
+
+The ``revision_read`` nets take the place of the three nets in the inputs column at the inputs B of ``_124648_``
+(bit 0), A of ``_135046_`` (bit 9) and B of ``_134969_`` (bit 12), which feed the read value that all three ring
+channels load.
+
+The patch script maps only combinational logic. If your fix needs the spare flop or clock gate, connect its ``CLK``
+to the leaf net of its clock nearest to the group, and check the skew that it adds there.
+
+Spare table and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+``svh_top_spares.csv`` in the views lists every spare with its group, cell, place (um, lower left corner),
+orientation and the tie net of each input, and the tie cells with no inputs. Its last three columns give the state
+of each cell after a fix:
+
+============  =========================================================================================
+column        content
+============  =========================================================================================
+``use``       ``free``, ``used`` for a spare that the patch table connects, or ``tie``
+``function``  for a used spare, its kind and output net (``nand2 -> revision_decode_a_n``)
+``nets``      for a used spare, each connected pin with its net (``A:_023475_ B:_017272_ Y:...``)
+============  =========================================================================================
+
+The ``ties`` column of a used spare keeps only the inputs that stay on the tie net (``B1`` and ``B2`` of
+``spare_g27_mux2_0``). The first seven columns are those of release 1.2, so a reader of that table can read this one.
+``scripts/spare_table.py`` takes the connections from the final DEF and fails if they differ from the patch table.
+
+``make check-views`` holds a used spare to the table. Each pin in ``nets`` must be on its net in
+the netlist, the kind in ``function`` must match the instance name, and every other input must be on a tie cell. Any
+spare that the table does not list as used must still have every input on a tie cell and its output open, so a
+spare output that drives a net without a row in the table fails. ``make check-views-rejects`` runs a small case in
+``tests/cases/views`` that holds both faults. On release 1.2.1 the check found the 7 used spares among the 960 cells
+as the table lists them.
+
+Sign-off of a fix
+~~~~~~~~~~~~~~~~~
+
+The fixed layout is signed off against the revised RTL and its new synthesis. The ``[frozen]`` table of
+``signoff/svh_top.toml`` takes the layout of release 1.2 as its start and keeps the cells, fill, pins, pin order,
+outline, M1 and the supply grid, with the patch nets under ``except`` and a reason. These sign-off items judge a fix:
 
 * ``frozen``: no cell was added, removed or moved, and the base layers are those of the release.
 * ``equiv`` and ``rtl``: the patched netlist against the newly synthesized netlist and the changed RTL.
-* ``structure``: no new loop, latch, unread input or undriven net. The unused spares need no entry, because their
+* ``structure``: no new loop, latch, unread input or undriven net. The free spares need no entry, because their
   outputs are open.
-* ``slack``, ``electrical``, ``clocks``: timing, slew and load with the new wires, at every corner, and the skew
-  that a spare flop adds on its leaf.
+* ``slack``, ``electrical``, ``clocks``: timing, slew and load with the new wires, at every corner.
 * ``routing``, ``antenna``, ``drc``, ``lvs``: the new wires, since rerouted nets can break antenna rules again.
 * ``gatesim``, ``power``, and the scan shift simulation of the patched netlist. A spare flop joins no scan chain.
+
+Two checks of the project compare the fix with its base. ``make compare-wiring`` lists the nets whose wiring differs
+from the base DEF, which must be the patch nets alone, and ``make compare-masks`` lists the GDS layers that change,
+which must be metal and via layers only.
+
+Spares left for a second fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After release 1.2.1, 857 of the 864 spares are free. The 47 other groups are whole. Group 27 keeps 11 spares:
+
+====================================================================  ========  ====
+kind                                                                  at 1.2    free
+====================================================================  ========  ====
+NAND2                                                                 2         0
+NOR2, inverter                                                        2 each    1 each
+AND2, OR2, AO22                                                       1 each    0
+buffer, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, flop, clock gate     1 each    1 each
+====================================================================  ========  ====
+
+A second fix on the read path would therefore find no NAND2, AND2, OR2 or AO22 in group 27. The patch script passes
+over a group that lacks a kind that the fix needs, so a fix that needs one of these would be taken whole from the
+next group, group 41, about 15 um from the gates of this patch. A second fix starts from the layout of 1.2.1, and its spare table shows
+the seven spares of this fix as used.
 
 Latency and block spacing
 -------------------------

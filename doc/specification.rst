@@ -690,6 +690,22 @@ joins no scan chain, because a chained flop with a tied clock would break its ch
 therefore not scanned. The ASAP7 scan flops have no asynchronous reset, so a fix that needs a reset flop builds it
 from the spare flop and an AND or AOI gate on ``D``.
 
+The metal-only fix of release 1.2.1 (``REVISION``) uses seven spares of group 27, the group nearest the register
+file's read multiplexer. Its decode of word address 0x0A is the product of four nets that the decoder of release 1.2
+already drives (``a[7:4] == 0``, ``a3 & !a2``, ``a1`` and ``!a0``), built from two NAND2, a NOR2 and an inverter.
+The select joins bits 0, 9 and 12 of the read value that the three channels load, in front of the gate that drives
+each bit, at that gate's input with the most setup slack: an AND2 and the AO22, with its second pair left tied low,
+before the AND gates that drive bits 0 and 9 through their inverters, and an OR2 before the OR4 of bit 12. The
+integration notes describe the procedure and what the other spares leave for a later fix.
+
+The patch adds no flop, so the 16 scan chains are those of release 1.2, and the scan shift of the final netlist
+runs through them again. The patch gates lie between the address registers and the ``ack_data`` registers, which
+are scan flops, so a capture cycle tests them like the decoder around them: the tester loads an address, a read and
+a channel into the access registers through the chains, the channel's ``ack_data`` registers capture the read
+value, and the unload shows it. A stuck-at fault on a patch gate changes the captured bit 0, 9 or 12 for an address
+of 0x0A or one next to it. No fault simulation of the patch has been run; the patterns are the tester's. The
+spares left unused stay untestable, as before, with inputs tied and outputs open.
+
 RTL freeze
 ~~~~~~~~~~
 

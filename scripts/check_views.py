@@ -658,8 +658,9 @@ def check_duplication(checks, path, netlist_path):
 
 
 def check_spares(checks, path, netlist_path, def_path, settings, masters):
-    """Every spare of the netlist is in the table at its layout place, inputs on tie cells, outputs open, and the
-    groups hold the settings' mix."""
+    """Every spare of the netlist is in the table at its layout place. A spare that the table lists as used has the
+    listed nets and its other inputs on tie cells. Any other spare has every input on a tie cell and its output open.
+    The groups hold the settings' mix."""
     print(f"check_views: reading {path}")
     if not checks.expect(path.exists(), f"no spare table {path.name}"):
         return
@@ -675,6 +676,7 @@ def check_spares(checks, path, netlist_path, def_path, settings, masters):
         places, _ = read_spares(def_path)
 
     # Cells, places and ties against the netlist and layout
+    used_count = 0
     for name, master in sorted(spares.items()):
         row = table.get(name)
         if not checks.expect(row is not None, f"spare {name} is missing from {path.name}"):
@@ -692,15 +694,34 @@ def check_spares(checks, path, netlist_path, def_path, settings, masters):
         ties = dict(entry.split(":", 1) for entry in row["ties"].split())
         pins = masters.get(master, {}).get("pins", {})
         checks.expect(pins, f"spare {name} is a {master}, which no kit LEF holds")
+
+        # Listed connections of a used spare
+        used = row.get("use") == "used"
+        listed = dict(entry.split(":", 1) for entry in (row.get("nets") or "").split()) if used else {}
+        if used:
+            used_count += 1
+            kind, _, output = (row.get("function") or "").partition(" -> ")
+            outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+            checks.expect(kind == re.match(r"spare_g\d+_(\w+?)_\d+$", name).group(1),
+                          f"spare {name} is used as {kind or 'nothing'} in {path.name}, not as its own kind")
+            checks.expect(output and any(listed.get(pin) == output for pin in outputs),
+                          f"spare {name} drives {output or 'nothing'} by its function in {path.name}, "
+                          f"but its nets list {' '.join(listed.get(pin, '-') for pin in outputs)}")
+            unknown = sorted(set(listed) - set(pins))
+            checks.expect(not unknown, f"spare {name} has no pin {' '.join(unknown)} of {path.name}")
         for pin, direction in sorted(pins.items()):
             net = netlist.pins[name].get(pin)
-            if direction == "INPUT":
+            if pin in listed:
+                checks.expect(net == listed[pin], f"spare {name} {direction.lower()} {pin} is on {net or 'no net'} "
+                              f"in the netlist, on {listed[pin]} in {path.name}")
+            elif direction == "INPUT":
                 checks.expect(net in tie_nets, f"spare {name} input {pin} is on {net or 'no net'}, not a tie cell")
                 checks.expect(ties.get(pin) == net,
                               f"spare {name} input {pin} is tied to {ties.get(pin) or 'nothing'} in {path.name}, "
                               f"to {net} in the netlist")
             elif direction == "OUTPUT":
-                checks.expect(net is None, f"spare {name} output {pin} drives {net}")
+                checks.expect(net is None, f"spare {name} output {pin} drives {net}, "
+                              f"but {path.name} lists it as {'used without that output' if used else 'free'}")
     extra = sorted(set(table) - set(spares))
     checks.expect(not extra, f"{path.name} lists {len(extra)} spares that the netlist lacks, first {extra[:1]}")
 
@@ -725,7 +746,8 @@ def check_spares(checks, path, netlist_path, def_path, settings, masters):
         checks.expect(sorted(content) == expected, f"spare group {group} holds other cells than the settings' mix")
         checks.expect(ties.get(group, 0) == expected_ties,
                       f"spare group {group} has {ties.get(group, 0)} tie cells, {expected_ties} by the settings")
-    print(f"check_views: {len(spares)} spare cells in {len(groups)} groups, {len(table)} in the table")
+    print(f"check_views: {len(spares)} spare cells in {len(groups)} groups, {len(table)} in the table, "
+          f"{used_count} used")
 
 
 def main():

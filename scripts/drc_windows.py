@@ -7,21 +7,24 @@ of the die with the run that judged each window. A run is given as LABEL=FOLDER,
 is the centre of its cell shapes, which sign-off clips to the window and a margin of about 0.6 um, so the centre
 falls in the middle of a grid cell. A centre off the middle stops the script. Given the routed DEF, it also gives
 the share of the die's signal wire length that the judged windows hold, and the wire length of each window that no
-run judged.
+run judged. Given the windows with changed wiring that the wire comparison of a metal fix writes, it tells which of
+them the runs judged, and lists the others as open with their changed wire length.
 """
 
 import argparse
+import csv
 import pathlib
 import re
 import sys
-
-import klayout.db as db
 
 # Layers clipped to the window: the cells' diffusion, gate and first metal shapes
 CLIPPED_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0)]
 
 
 def window_centre(path):
+    # Import KLayout here only, because the wire comparison takes the grid from this file on plain Python
+    import klayout.db as db
+
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
@@ -87,13 +90,46 @@ def add_segment(lengths, start, end, die, columns, rows, units):
         position = edge
 
 
+def changed_windows(path, judged, columns, rows):
+    """Tell which windows with changed wiring the runs judged, and list the others as open with their wire length."""
+    with open(path) as stream:
+        windows = list(csv.DictReader(stream))
+    for window in windows:
+        if int(window["column"]) >= columns or int(window["row"]) >= rows:
+            print(f"drc_windows: window ({window['column']},{window['row']}) of {path} is off a grid of {columns} "
+                  f"columns and {rows} rows", file=sys.stderr)
+            return 1
+    added = sum(float(window["added_um"]) for window in windows)
+    removed = sum(float(window["removed_um"]) for window in windows)
+    print(f"changed wiring: {len(windows)} windows, {added:.1f} um added and {removed:.1f} um removed")
+    print("window    added um  removed um  judged by  nets")
+    open_windows = []
+    for window in windows:
+        place = (int(window["column"]), int(window["row"]))
+        labels = judged.get(place, [])
+        if not labels:
+            open_windows.append(window)
+        print(f"({place[0]:2d},{place[1]:2d})  {float(window['added_um']):9.3f}  {float(window['removed_um']):10.3f}  "
+              f"{' '.join(labels) or 'open':9s}  {window['nets']}")
+    print()
+    print(f"{len(windows) - len(open_windows)} of {len(windows)} windows with changed wiring judged, "
+          f"{len(open_windows)} open")
+    for window in sorted(open_windows, key=lambda window: -float(window["added_um"])):
+        print(f"open ({int(window['column'])},{int(window['row'])}): {float(window['added_um']):.3f} um added, "
+              f"{float(window['removed_um']):.3f} um removed")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run, the label one character")
+    parser.add_argument("runs", nargs="*", help="LABEL=FOLDER of a sign-off run, the label one character")
     parser.add_argument("--columns", type=int, default=23)
     parser.add_argument("--rows", type=int, default=15)
     parser.add_argument("--def", dest="def_file", help="routed DEF, to weigh each window by its signal wire length")
+    parser.add_argument("--changed", help="windows with changed wiring, as the wire comparison writes them")
     arguments = parser.parse_args()
+    if not arguments.runs and not arguments.changed:
+        parser.error("give a run, or the windows with changed wiring")
 
     judged = {}
     for run in arguments.runs:
@@ -117,6 +153,12 @@ def main():
             row = min(arguments.rows - 1, int(place_y))
             judged.setdefault((column, row), []).append(label)
         print(f"drc_windows: {label} judged {len(windows)} windows ({folder})", file=sys.stderr)
+
+    if arguments.changed:
+        status = changed_windows(arguments.changed, judged, arguments.columns, arguments.rows)
+        if status or not arguments.runs:
+            return status
+        print()
 
     total = arguments.columns * arguments.rows
     print(f"{len(judged)} of {total} windows judged, {total - len(judged)} not judged")
