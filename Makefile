@@ -454,10 +454,11 @@ signoff:
 
 # Continuous integration
 # The function checks run beside the layout: the base release's rebuild and the fix for a metal-only fix, else the
-# flow from the RTL through detailed routing.
+# flow from the RTL through detailed routing. The checks that read the function run's report or its bench builds
+# follow both.
 FIX_COMMIT = $(patsubst $(FIX_BASE)=%,%,$(filter $(FIX_BASE)=%,$(RELEASES)))
-CI_LAYOUT_CHECKS := flow-place signoff-early route check-route views check-views verify verify-rejects \
-	check-equivalence $(FIX_CHECKS) $(FIX_REJECTS)
+CI_LAYOUT_CHECKS := flow-place signoff-early route check-route views check-views check-equivalence $(FIX_CHECKS) \
+	$(FIX_REJECTS)
 ci:
 	@mkdir -p build
 	@if [ "$(LAYOUT_FLOW)" != full ] && ! git cat-file -e "$(FIX_COMMIT)^{commit}" 2>/dev/null; then \
@@ -469,6 +470,7 @@ ci:
 	echo "ci: function checks:"; grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed)' build/ci_function.log; \
 	[ $$function_status -eq 0 ] || { tail -40 build/ci_function.log; exit 1; }; \
 	[ $$status -eq 0 ] || exit $$status
+	$(MAKE) verify verify-rejects
 	@if [ "$(LAYOUT_FLOW)" != full ]; then $(MAKE) check-frozen; fi
 
 # Verification scripts outside sign-off

@@ -73,8 +73,9 @@ manifest names a clean commit.
 * the chains of the scan description use every scan port once, at the shift constraints' clocks and held values
 * the parasitics name every port, and every register of the duplication list is in the netlist
 * the spare table lists every spare and tie cell of the netlist, with the cell and place of the final DEF and the
-  tie net of every input, no spare output drives a net, and every group holds the cells and tie cells that the
-  settings give (``flow/settings.tcl``, Spare cells)
+  tie net of every input, each spare that a fix uses is connected exactly as the table gives, no other spare output
+  drives a net, and every group holds the cells and tie cells that the settings give (``flow/settings.tcl``, Spare
+  cells)
 
 The timing models are nominal. The router's model writer ignores the timing derates of the constraints (5% early and
 late on cells and nets, 10% on the SRAM cells), so your timer must apply the block's on-chip variation to the models
@@ -441,7 +442,7 @@ step                                  what it does
                                       (``reports/metal_fix_slack.tsv``).
 ``scripts/metal_fix_patch.py``        finds the patch logic and maps it onto one spare group. It writes the patch
                                       table ``metal_fix_patch.csv``.
-``flow/metal_fix.tcl``                applies the patch table to the base database, holds every other net as fixed
+``flow/metal_fix.tcl``                applies the patch table to the base database, holds every other net as special
                                       wiring and routes only the patch nets, on M2 to M7.
 ``scripts/splice_wiring.py``          copies the wiring of the patch nets into the patched DEF, whose other nets
                                       keep the wiring of the base.

@@ -1,6 +1,111 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 of ``svh_top`` is the first metal-only fix on release 1.2. It adds the read-only register
+``REVISION`` at 0x028, which reads 0x0000_1201 (base-layer release 1.2, metal revision 1), so that the chip's
+software can tell metal revisions of one base apart. Every other register, port and cycle behaves as at 1.2. The
+base layers of 1.2 are unchanged: every cell, its master and place, the fill, the pins, the outline, M1 and the
+supply grid on M8 and M9. Its layout is the one that commit 18425aa builds with ``make final`` (run r21 from a
+clean checkout); later commits change documents and run records only.
+
+Change
+~~~~~~
+
+=========================================  =================================================================
+change                                     reason
+=========================================  =================================================================
+``svh_regs.sv`` decodes word address 0x0A  The chip's software must tell metal revisions of one base apart,
+and reads ``REVISION`` (commit d759638).   and ``ID`` is the same in every release. 0x028 read zero before,
+                                           and a write to it is still ignored.
+The layout of 1.2 with seven spares of     A metal-only fix keeps the base layers. The decode of 0x0A is the
+group 27 connected and 15 nets routed on   product of four nets that the decoder of 1.2 already drives, and
+M2 to M7 (commit 2d11ed8).                 the select joins bits 0, 9 and 12 of the shared read value at
+                                           the gates that drive them (``runs/r20_metal_fix_1_2_1.rst``).
+=========================================  =================================================================
+
+Masks
+~~~~~
+
+The masks to cut again are the twelve that ``make compare-masks`` lists as changed between the GDS of 1.2 and that
+of 1.2.1: M2, M3, M4, M5, M6, M7 and V1, V2, V3, V4, V5, V6. Every other mask, M1 included, is unchanged.
+
+Spares
+~~~~~~
+
+=====================  ========  ===================================================
+spare                  serves    output
+=====================  ========  ===================================================
+``spare_g27_nand2_0``  NAND2     ``revision_decode_a_n``, address bits 7 to 4 and 0
+``spare_g27_nand2_1``  NAND2     ``revision_decode_b_n``, address bits 3 to 1
+``spare_g27_nor2_0``   NOR2      ``revision_select``
+``spare_g27_inv_0``    inverter  ``revision_select_n``
+``spare_g27_and2_0``   AND2      ``revision_read_0``, into bit 0
+``spare_g27_mux2_0``   AND2      ``revision_read_9``, into bit 9 (the AO22, B inputs tied)
+``spare_g27_or2_0``    OR2       ``revision_read_12``, into bit 12
+=====================  ========  ===================================================
+
+857 spares are left, eleven of them in group 27 and every other group whole. The spare table of the views marks
+the seven with their function and nets.
+
+Sign-off
+~~~~~~~~
+
+============  ======================================================================  ===================
+run           command, on a clean checkout                                            verdict
+============  ======================================================================  ===================
+r21           ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 18425aa    SIGNOFF PASS
+r22           ``signoff run signoff/svh_top.toml --release`` on the build of r21      SIGNOFF PASS       
+============  ======================================================================  ===================
+
+``make signoff`` rebuilt release 1.2 from commit 841dbac, which matched the digests of 1.2's final DEF and GDS,
+made the fix, and ran sign-off with the ``frozen`` check against 1.2 (11 of 11 items). Run r22 applied the release
+bars, in which nothing may be open, and gave SIGNOFF PASS with 31 checks passed (antenna, rebuilt and levels do not
+apply), among them ``frozen``, ``faults`` (both deliberate faults of the new decode caught) and ``record`` (20 of 20
+figures of r21). At a release only the design's own bench counts for mutants and coverage: 27 of 30 mutants of all
+modules (bar 85%), 19 of 20 in control logic (bar 70%), 99.7% of lines and 99.1% of branches, as at 1.2. The
+figures of r21, with those of release 1.2 (r17):
+
+=====================================  ================================  ================================
+figure                                 r17 (1.2)                         r21 (1.2.1)
+=====================================  ================================  ================================
+setup slack, func, SS                  +14.5 ps                          +15.1 ps
+hold slack, func, FF                   +7.8 ps                           +7.8 ps
+setup and hold, shift and capture      +352.2 ps, +5.8 ps                +352.2 ps, +5.8 ps
+power on the workload                  75.90 mW (estimate)               75.90 mW (estimate)
+static IR drop                         1.12%                             1.12%
+placed cells                           91,020                            91,020 (7 spares used)
+synthesized cells (revised RTL)        78,123                            78,558
+rtl compare points on random           120                               123
+mutants, all / control                 29/30, 19/20                      29/30, 19/20
+coverage, lines / branches             99.7% / 99.1%                     99.7% / 99.1%
+=====================================  ================================  ================================
+
+The views were rebuilt on the layout of 1.2.1. The abstract is byte-equal to 1.2's, the timing models have the same
+arcs (the largest port arc moved by 0.06 ps at SS), and the scan description and duplication list are unchanged.
+
+Building
+~~~~~~~~
+
+``make final`` builds 1.2.1 by default: ``make release-layout RELEASE=1.2`` rebuilds the base, and the fix stage
+patches it (``LAYOUT_FLOW=metal_fix``, see ``doc/integration.rst``, Metal-only fixes). The flow from the RTL
+(``LAYOUT_FLOW=full``) stays for the next base-layer release, which takes the revised RTL as it is. It was not run
+on the revised RTL.
+
+Open
+~~~~
+
+The open items of release 1.2 stay open, and the README keeps them up to date. For 1.2.1:
+
+* DRC: the draw of r21 and three more judged 184 windows of the 1.2.1 layout, all six windows with changed wiring
+  among them, all clean (``runs/r23_drc_windows_1_2_1.rst``). Of the other 161 windows, whose wiring is that of
+  1.2, 69 were judged on the layout of 1.2 only and 92 on neither layout.
+* The flow's patch took the tap of address bit 1 from an inverter with 35.3 ps of slack, which lowers the flow's
+  estimate of that read path by 25 ps. Sign-off times it above its worst path, but a later fix on the read path
+  has less room there.
+
 Release 1.2
 -----------
 

@@ -413,6 +413,10 @@ place                             change                                        
                                                                                   00000201
 ================================  ==============================================  ============================
 
+Both stay in the project as deliberate faults (``tests/faults/revision_address.patch`` and ``revision_value.patch``),
+listed under ``[[fault]]`` in the sign-off configuration, so every whole sign-off plants each in a copy of the
+project and requires the bench to fail. Runs r21 and r22 caught both.
+
 The fault runs catch the three mutants that survived the port-level runs before:
 
 ==============================  ===============================================  ==================

@@ -20,3 +20,7 @@ r16,02628af,rebuild of release 1.1,10.57,0.0,5.677,0,,14609,88764,make release-l
 r17,841dbac,whole sign-off,14.5,0.0,5.8,0,0,14817,91020,SIGNOFF PASS: 29 passed; release 1.2 from a clean checkout (make signoff --record); pins frozen at 1.1 (frozen 4 of 4); 960 spare cells; capture timed (+352.2/+5.8 ps); 75.9 mW; rtl 120 random points
 r18,841dbac (checkout 5a725eb),release sign-off,14.5,0.0,5.8,0,0,14817,91020,SIGNOFF PASS with --release: 30 passed on the build of r17 (frozen included); design bench alone 27/30 and 19/20 mutants; record check 20 of 20
 r19,841dbac,DRC draws,,,,,0,,,9 draws on the layout of r17 (its own and --seed 2 to 9): all clean; 253 of 345 windows judged (85.2% of the signal wire) and 92 not
+r20,2d11ed8 and 18425aa,metal-only fix of release 1.2.1,10.3,0.0,5.6,0,0,14817,91020,make release-layout RELEASE=1.2 equal to 1.2's digests (DEF; GDS without header dates); 7 spares of group 27 and 15 patch nets routed with every other net held; 0 router violations; wiring: only the 15 nets changed; masks M2-M7 and V1-V6; flow timing with parasitics extracted by the router
+r21,18425aa,whole sign-off,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS: 30 passed; release 1.2.1 from a clean checkout (make signoff --record): release 1.2 rebuilt to its digests and the metal-only fix on it; frozen 11 of 11 against 1.2 (14 patch nets under frozen.except for their new M1-M2 vias); faults 2 of 2; rtl 123 random points; every own check passed
+r23,18425aa,DRC draws,,,,,0,,,3 draws (--seed 2 3 9) and r21's own on the 1.2.1 layout: all clean; 184 of 345 windows judged (64.9% of the signal wire); all 6 windows with changed wiring judged
+r22,18425aa,release sign-off,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS with --release: 31 passed on the build of r21 (frozen, faults 2 of 2, record 20 of 20); design bench alone 27/30 and 19/20 mutants; coverage 99.7/99.1%
