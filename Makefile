@@ -198,7 +198,7 @@ memory-clock: $(MEMORY_CLOCK_REPORT)
 # Layout of a released commit, built from a clean worktree of that commit in a build folder of its own
 # Each release is named with the commit whose flow built it. A later release takes the layout of an earlier one
 # as the start of sign-off's frozen check, and a fix on a release takes its base from here.
-RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac
+RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
@@ -218,7 +218,7 @@ build/release_%/final.def:
 		exit 2; fi; \
 	rm -rf $(@D) && mkdir -p $(@D) && git worktree prune && \
 	git worktree add --detach $(@D)/src $$commit && \
-	$(MAKE) -C $(@D)/src gds NUM_CORES=$(RELEASE_CORES) && \
+	$(MAKE) -C $(@D)/src synth gds NUM_CORES=$(RELEASE_CORES) && \
 	for file in final.odb final.def final.v final.gds 1_synth.v; do cp $(@D)/src/build/$(DESIGN)/$$file $(@D)/; done && \
 	echo "release-layout: release $* built from commit $$(git -C $(@D)/src rev-parse HEAD)," \
 		"$(RELEASE_CORES) threads" | tee $(@D)/commit.txt && \

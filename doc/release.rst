@@ -90,7 +90,9 @@ Building
 ~~~~~~~~
 
 ``make final`` builds 1.2.1 by default: ``make release-layout RELEASE=1.2`` rebuilds the base, and the fix stage
-patches it (``LAYOUT_FLOW=metal_fix``, see ``doc/integration.rst``, Metal-only fixes). The flow from the RTL
+patches it (``LAYOUT_FLOW=metal_fix``, see ``doc/integration.rst``, Metal-only fixes). ``make release-layout
+RELEASE=1.2.1`` builds release 1.2.1 from its own commit 18425aa, which in turn rebuilds 1.2 from 841dbac, and
+checks both against their digests in ``releases/``. Built so in the working folder after r22, both matched. The flow from the RTL
 (``LAYOUT_FLOW=full``) stays for the next base-layer release, which takes the revised RTL as it is. It was not run
 on the revised RTL.
 
