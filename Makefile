@@ -8,25 +8,30 @@ FLOW_SDC := constraints/func.sdc
 RTL_LIST := rtl/files.f
 PYTHON ?= python3
 
-# Layout flow: full runs every stage from the RTL, metal_fix patches the layout of the base release
-LAYOUT_FLOW ?= metal_fix
-FIX_BASE := 1.2
-FIX_BASE_DIR := build/release_$(FIX_BASE)
-FIX_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/metal_fix_slack.tcl flow/metal_fix.tcl flow/metal_fix_final.tcl \
-	scripts/metal_fix_patch.py scripts/splice_wiring.py
-
-# REVISION of release 1.2.1: word address 0x0A reads 0x0000_1201
-FIX_ADDRESS := 0x0A
-FIX_VALUE := 0x00001201
-
-# Floorplan and placement that the checks read: the flow's own, or the base release's, which its rebuild keeps
-ifeq ($(LAYOUT_FLOW),full)
+# The main line builds the frozen design, release 1.2, through every stage from the RTL. ECO=NAME builds a change
+# made as an ECO on it instead, from eco/NAME/ (eco.mk): a patched copy of the tree, its synthesis, and the ECO
+# stage on the main line's final database, in build/eco_NAME.
+ECO ?=
+ECOS := 1.2.1
+MAIN_RELEASE := 1.2
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_FUNCTION_OUT := build/signoff/function
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+# Files that sign-off reads besides the checkout's, which make writes first
+SIGNOFF_INPUTS :=
+LIMITS := signoff/$(DESIGN).limits.toml
+# Root of the RTL, model and test cases that the checks read: the checkout, or an ECO's patched copy
+SRC_ROOT :=
+# Floorplan and placement that the checks read: the build's own, or for an ECO the base's, which it keeps
 PLACED_DIR = $(BUILD_DIR)
 PLACED_DB = $(BUILD_DIR)/3_place.odb
-else
-PLACED_DIR = $(FIX_BASE_DIR)/src/build/$(DESIGN)
-PLACED_DB = $(FIX_BASE_DIR)/final.def
+
+ifneq ($(ECO),)
+include eco.mk
 endif
+
+.DEFAULT_GOAL := final
 
 # Frozen outline: 520 rows by 4,169 sites, a core of 225.126 x 140.400 um
 CORE_ROWS ?= 520
@@ -74,6 +79,7 @@ define timed
 @cat $(BUILD_DIR)/logs/$(1).time
 endef
 
+ifeq ($(ECO),)
 # Synthesis
 $(BUILD_DIR)/stamps/synth: FORCE
 	$(call stamp,$(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),LANES=$(LANES))
@@ -138,34 +144,9 @@ $(BUILD_DIR)/6_eco.odb: $(BUILD_DIR)/stamps/eco
 $(BUILD_DIR)/stamps/leakage: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,$< $(LEAKAGE_SCRIPTS) $(FLOW_SDC),)
 
-ifeq ($(LAYOUT_FLOW),full)
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/leakage
 	$(call timed,6_leakage,$(call layout,flow/leakage.tcl))
 	@grep -E '^(leakage|final):' $(BUILD_DIR)/logs/6_leakage.log
-else
-# Metal-only fix on the base release's layout
-# The slack of the base's read path picks the decode's taps and the merge inputs, the patch table maps the new
-# logic onto one group of spares, the router routes only the patch nets with every other net held, and their
-# wiring is spliced into the base's.
-$(BUILD_DIR)/stamps/metal_fix: $(FIX_BASE_DIR)/final.def FORCE
-	$(call stamp,$< $(FIX_SCRIPTS) $(FLOW_SDC),FIX_ADDRESS=$(FIX_ADDRESS) FIX_VALUE=$(FIX_VALUE))
-
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/stamps/metal_fix
-	@mkdir -p $(BUILD_DIR)/reports
-	$(call timed,6_fix_slack,env BASE_DEF=$(FIX_BASE_DIR)/final.def SLACK_TABLE=$(BUILD_DIR)/reports/metal_fix_slack.tsv \
-		$(call layout,flow/metal_fix_slack.tcl))
-	$(call timed,6_fix_patch,$(PYTHON) scripts/metal_fix_patch.py --def $(FIX_BASE_DIR)/final.def \
-		$(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --lef ,$(KIT_LEFS)) --slack $(BUILD_DIR)/reports/metal_fix_slack.tsv \
-		--address $(FIX_ADDRESS) --value $(FIX_VALUE) --out $(BUILD_DIR)/metal_fix_patch.csv)
-	@grep '^metal_fix_patch:' $(BUILD_DIR)/logs/6_fix_patch.log
-	$(call timed,6_fix_route,env BASE_DEF=$(FIX_BASE_DIR)/final.def PATCH_TABLE=$(BUILD_DIR)/metal_fix_patch.csv \
-		$(call layout,flow/metal_fix.tcl))
-	@grep -E '^(metal_fix|route):' $(BUILD_DIR)/logs/6_fix_route.log | grep -v 'patch net'
-	$(call timed,6_fix_splice,$(PYTHON) scripts/splice_wiring.py --patched $(BUILD_DIR)/metal_fix_patched.def \
-		--routed $(BUILD_DIR)/metal_fix_routed.def --nets $(BUILD_DIR)/metal_fix_nets.txt --out $(BUILD_DIR)/final.def)
-	@tail -1 $(BUILD_DIR)/logs/6_fix_splice.log
-	$(call timed,6_fix_final,$(call layout,flow/metal_fix_final.tcl))
-	@grep -E '^(final|fix):' $(BUILD_DIR)/logs/6_fix_final.log
 endif
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
@@ -237,9 +218,21 @@ pin-table: build/release_$(PIN_RELEASE)/final.def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $< --release $(PIN_RELEASE) \
 		--commit $(PIN_COMMIT) --out flow/pin_table.csv
 
-# Cells, fill, pins, outline, first metal and supply grid against the base release's layout
-check-frozen: $(BUILD_DIR)/final.def $(FIX_BASE_DIR)/final.def
-	signoff run signoff/svh_top.toml --only frozen --out build/signoff/frozen
+# Sign-off's frozen check alone: the main line against the release that froze the pins, an ECO against its base
+ifeq ($(ECO),)
+FROZEN_START := build/release_$(PIN_RELEASE)/final.def
+else
+FROZEN_START := $(BASE_DIR)/final.def
+endif
+
+check-frozen: $(BUILD_DIR)/final.def $(FROZEN_START)
+	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)_frozen
+
+# Final DEF and GDS against the digests of the release that the build makes: 1.2 on the main line, the ECO's own
+RELEASE_DIGESTS := releases/$(if $(ECO),$(ECO),$(MAIN_RELEASE)).digests
+.PHONY: check-digests
+check-digests: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	$(PYTHON) scripts/release_digests.py --dir $(BUILD_DIR) --check $(RELEASE_DIGESTS)
 
 # Layout picture for the README
 doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
@@ -329,7 +322,7 @@ $(VIEWS_DIR)/duplication.csv: $(BUILD_DIR)/final.odb $(PLACED_DB)
 	cp $(PLACED_DIR)/reports/duplication.csv $@
 
 # Spare cells with their places and tie nets, and with the function and nets of each spare that a fix uses
-ifeq ($(LAYOUT_FLOW),full)
+ifeq ($(ECO),)
 SPARE_PATCH :=
 else
 SPARE_PATCH := $(BUILD_DIR)/metal_fix_patch.csv
@@ -358,7 +351,7 @@ views: $(VIEWS_DIR)/manifest.txt
 # Ports, edges, layers, clocks and port budgets across the views
 check-views: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS)) \
+		--settings flow/settings.tcl --config $(SIGNOFF_CONFIG) $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS)) \
 		--def $(BUILD_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS))
 
 # Placed timing at the slow corner
@@ -372,7 +365,7 @@ $(BUILD_DIR)/reports/3_place_timing.rpt: $(BUILD_DIR)/stamps/report_place
 
 report-place: $(BUILD_DIR)/reports/3_place_timing.rpt
 
-ifeq ($(LAYOUT_FLOW),full)
+ifeq ($(ECO),)
 flow-place: report-place check-floorplan check-duplication
 else
 flow-place: check-floorplan check-duplication
@@ -383,8 +376,8 @@ endif
 POWER_RUN ?= build/signoff/power
 .PHONY: clock-gate-report
 
-$(POWER_RUN)/activity/activity.tcl: $(BUILD_DIR)/final.def
-	signoff run signoff/svh_top.toml --only power --out $(POWER_RUN)
+$(POWER_RUN)/activity/activity.tcl: $(BUILD_DIR)/final.def $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_RUN)
 
 clock-gate-report: $(BUILD_DIR)/1_synth.v $(POWER_RUN)/activity/activity.tcl
 	$(PYTHON) scripts/clock_gate_report.py $< $(POWER_RUN)/activity/activity.tcl \
@@ -404,19 +397,19 @@ check-floorplan-rejects:
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
-# Model and function checks
-test-model:
-	$(PYTHON) -m pytest -q tests
+# Model and function checks, on the checkout or an ECO's patched copy
+test-model: $(SIGNOFF_INPUTS)
+	cd $(if $(SRC_ROOT),$(SRC_ROOT),.) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
-signoff-function:
-	signoff run signoff/svh_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
+signoff-function: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_FUNCTION_OUT)
 
 # Constraints and taps on the placed design
-signoff-early: $(PLACED_DB)
-	signoff run signoff/svh_top.toml --early $(PLACED_DIR)/3_place.def --out build/signoff/early
+signoff-early: $(PLACED_DB) $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DIR)/3_place.def --out $(SIGNOFF_OUT)_early
 
 # Router violations and negative slack of the routed design, unless pending
-ifeq ($(LAYOUT_FLOW),full)
+ifeq ($(ECO),)
 ROUTE_LOGS := $(BUILD_DIR)/logs/5_route.log $(BUILD_DIR)/logs/6_eco.log
 FINAL_LOG := $(BUILD_DIR)/logs/6_leakage.log
 else
@@ -433,45 +426,70 @@ check-route-rejects:
 	else echo "check-route-rejects: the failing route was rejected, as it must be"; fi
 
 # Whole sign-off from a clean build, then the project's own checks
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures. A metal-only fix builds its
-# base release first, which the fix stage needs, and compares its wiring and masks with the base's.
+# make signoff builds release 1.1, whose layout starts the main line's frozen check, the main line (release 1.2)
+# and every ECO on it, each final layout checked against its release's digests. Sign-off then runs on the main
+# line's configuration and on each ECO's, each with its own --out, one after the other: two runs side by side at
+# seven cores each took 44 of the machine's 47 GB within seven minutes and had to be stopped, so
+# SIGNOFF_SIDE_BY_SIDE=1 is only for a machine with more memory. SIGNOFF_ARGS=--record renews runs/signoff.csv
+# after a change that moves the figures; each configuration writes its own rows. The project's own checks follow
+# on each build.
 SIGNOFF_ARGS ?=
-ifeq ($(LAYOUT_FLOW),full)
-FIX_CHECKS :=
-FIX_REJECTS :=
-else
-FIX_CHECKS := compare-wiring compare-masks
-FIX_REJECTS := check-wiring-rejects check-masks-rejects
-endif
+SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),-j 7)
+ECO_BUILD_TARGETS := eco-tree synth gds check-digests views check-views check-route memory-clock
+ECO_CHECKS := test-model verify check-equivalence compare-wiring compare-masks
+.PHONY: signoff signoff-all
 
 signoff:
-	rm -rf $(BUILD_DIR) build/signoff/full
+	rm -rf build/$(DESIGN) $(addprefix build/eco_,$(ECOS)) build/signoff/full $(addprefix build/signoff/eco_,$(ECOS))
 	@mkdir -p build
-	$(MAKE) synth gds views check-views check-route memory-clock
-	signoff run signoff/svh_top.toml --out build/signoff/full $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) verify check-floorplan check-duplication check-equivalence $(FIX_CHECKS) \
-		LATENCY_REPORT=build/signoff/full/report.json && exit $$status
+	$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_$(PIN_RELEASE).log 2>&1 & release=$$!; \
+	$(MAKE) synth gds check-digests views check-views check-route memory-clock; status=$$?; \
+	wait $$release || { tail -20 build/release_$(PIN_RELEASE).log; exit 1; }; \
+	grep '^release-layout:' build/release_$(PIN_RELEASE).log; exit $$status
+	for eco in $(ECOS); do $(MAKE) ECO=$$eco $(ECO_BUILD_TARGETS) || exit 1; done
+	$(MAKE) signoff-all; status=$$?; \
+	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
+	&& for eco in $(ECOS); do $(MAKE) ECO=$$eco $(ECO_CHECKS) LATENCY_REPORT=build/signoff/eco_$$eco/report.json \
+		|| exit 1; done && exit $$status
+
+# Sign-off of the main line and of each ECO on the builds that are there
+SIGNOFF_RUNS := svh_top:build/signoff/full $(foreach eco,$(ECOS),svh_top_eco:build/signoff/eco_$(eco))
+signoff-all:
+	@status=0; pids=; \
+	for run in $(SIGNOFF_RUNS); do \
+		config=signoff/$${run%%:*}.toml; out=$${run#*:}; mkdir -p $$(dirname $$out); \
+		echo "signoff-all: signoff run $$config $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_ARGS)"; \
+		if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+			signoff run $$config $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_ARGS) > $$out.log 2>&1 & pids="$$pids $$!"; \
+		else signoff run $$config $(SIGNOFF_JOBS) --out $$out $(SIGNOFF_ARGS) > $$out.log 2>&1 || status=1; fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(SIGNOFF_RUNS); do out=$${run#*:}; echo "signoff-all: $$out"; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $$out.log | sed 's/^/    /'; done; \
+	exit $$status
 
 # Continuous integration
-# The function checks run beside the layout: the base release's rebuild and the fix for a metal-only fix, else the
-# flow from the RTL through detailed routing. The checks that read the function run's report or its bench builds
-# follow both.
-FIX_COMMIT = $(patsubst $(FIX_BASE)=%,%,$(filter $(FIX_BASE)=%,$(RELEASES)))
-CI_LAYOUT_CHECKS := flow-place signoff-early route check-route views check-views check-equivalence $(FIX_CHECKS) \
-	$(FIX_REJECTS)
+# The function checks of the main line and of the ECO run beside the layout: the main line through detailed
+# routing to its final layout, then the ECO stage on it with its checks and their reject cases. The checks that
+# read the function runs' reports or their bench builds follow.
+CI_ECO := $(firstword $(ECOS))
+CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
+CI_ECO_CHECKS := eco-tree route check-route check-digests views check-views check-equivalence compare-wiring \
+	compare-masks check-views-rejects check-wiring-rejects check-masks-rejects check-eco-rejects
 ci:
 	@mkdir -p build
-	@if [ "$(LAYOUT_FLOW)" != full ] && ! git cat-file -e "$(FIX_COMMIT)^{commit}" 2>/dev/null; then \
-		echo "ci: commit $(FIX_COMMIT) of base release $(FIX_BASE) is not in this clone, so the fix can't be built"; \
-		exit 1; fi
-	$(MAKE) test-model signoff-function > build/ci_function.log 2>&1 & function=$$!; \
-	$(MAKE) $(CI_LAYOUT_CHECKS); status=$$?; \
-	wait $$function; function_status=$$?; \
-	echo "ci: function checks:"; grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed)' build/ci_function.log; \
-	[ $$function_status -eq 0 ] || { tail -40 build/ci_function.log; exit 1; }; \
+	{ $(MAKE) test-model signoff-function > build/ci_function.log 2>&1; echo "exit $$?" >> build/ci_function.log; } & \
+	{ $(MAKE) ECO=$(CI_ECO) test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench \
+		> build/ci_function_eco.log 2>&1; echo "exit $$?" >> build/ci_function_eco.log; } & \
+	$(MAKE) $(CI_LAYOUT_CHECKS) && $(MAKE) ECO=$(CI_ECO) $(CI_ECO_CHECKS); status=$$?; \
+	wait; \
+	for log in build/ci_function.log build/ci_function_eco.log; do echo "ci: function checks ($$log):"; \
+		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|exit)' $$log; \
+		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; exit 1; }; done; \
 	[ $$status -eq 0 ] || exit $$status
 	$(MAKE) verify verify-rejects
-	@if [ "$(LAYOUT_FLOW)" != full ]; then $(MAKE) check-frozen; fi
+	$(MAKE) ECO=$(CI_ECO) verify check-frozen LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json
 
 # Verification scripts outside sign-off
 -include verify.mk

@@ -1,6 +1,6 @@
 # Verification scripts outside sign-off
 
-VERIFY_DIR := build/verify
+VERIFY_DIR := build/verify$(if $(ECO),_eco_$(ECO))
 REJECT_DIR := $(VERIFY_DIR)/rejects
 SCAN_SEED ?= 1
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -11,9 +11,10 @@ VT_SHARE_INPUT = $(BUILD_DIR)/final.def
 	verify verify-rejects
 
 # Reset in four states on the RTL
-check-reset-x:
+check-reset-x: $(SIGNOFF_INPUTS)
 	@mkdir -p $(VERIFY_DIR)
-	$(call simulate_rtl,svh_reset_tb,rtl/files.f rtl/sim.f,tb/svh_reset_tb.sv) > $(VERIFY_DIR)/reset_x.log 2>&1 \
+	$(call simulate_rtl,svh_reset_tb,$(SRC_ROOT)rtl/files.f $(SRC_ROOT)rtl/sim.f,$(SRC_ROOT)tb/svh_reset_tb.sv) \
+		> $(VERIFY_DIR)/reset_x.log 2>&1 \
 		|| { tail -20 $(VERIFY_DIR)/reset_x.log; exit 1; }
 	@grep '^reset_tb:' $(VERIFY_DIR)/reset_x.log
 	@grep -q '^reset_tb: PASS' $(VERIFY_DIR)/reset_x.log
@@ -84,7 +85,7 @@ EQUIVALENCE_JOB = $(basename $(notdir $(NETLIST)))
 PORT_CLOCK_DB ?= $(BUILD_DIR)/final.odb
 PORT_INTERFACES := cmd_ fill_ out_ ring_
 PORT_CLOCK_MAX_SKEW ?=
-LATENCY_REPORT ?= build/signoff/function/report.json
+LATENCY_REPORT ?= $(SIGNOFF_FUNCTION_OUT)/report.json
 
 .PHONY: check-equivalence check-equivalence-rejects check-clones-rejects check-port-clock check-port-clock-rejects \
 	check-latency check-latency-rejects
@@ -144,8 +145,8 @@ check-port-clock-rejects:
 	@echo "check-port-clock-rejects: the wide skew was rejected, as it must be"
 
 # Function runs of the sign-off command, which give the bench's figures
-build/signoff/function/report.json:
-	signoff run signoff/svh_top.toml --only lock,design,bench --out build/signoff/function
+$(SIGNOFF_FUNCTION_OUT)/report.json: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_FUNCTION_OUT)
 
 # Command to first pixel: within the limit, and the same for every block
 check-latency: $(LATENCY_REPORT)
@@ -201,35 +202,42 @@ check-connectivity-rejects: $(PLACED_DB)
 	@echo "check-connectivity-rejects: the unrouted design was rejected, as it must be"
 
 # Views of a small stand-in that disagree: a pin on the wrong edge, a port missing from the slow model, a
-# clock-to-output over its budget, and spares that the table misstates, among them a free spare that drives a net
-# and a used spare on another net than the table lists. The used spares that the table lists as wired must pass.
-# The spare table is also written from a layout that does not carry out its patch table, which must fail.
+# clock-to-output over its budget, spares that the table misstates and a scan description without capture mode.
+# An ECO's copy of the cases (eco/1.2.1/views_cases.patch) also has spares that a fix uses, among them a free spare
+# that drives a net and a used spare on another net than the table lists; the used spares that the table lists
+# as wired must pass, and a spare table written from a layout that does not carry out its patch table must fail.
+VIEW_CASES := $(SRC_ROOT)tests/cases/views
+VIEW_FAULTS := 'out_tdata\[1\] is on the top edge on M5 in the abstract, planned on the right edge on M4' \
+	'ring_out_data\[1\] is not in svh_top_SS.lib' 'out_tvalid misses its func budget at SS: output margin' \
+	'spare spare_g0_dff_0 is missing from svh_top_spares.csv' \
+	'spare spare_g0_xor2_0 is at (21.654, 79.38, .FN.) in svh_top_spares.csv' \
+	'spare spare_g0_aoi22_0 input B2 is tied to spare_g0_low_0 in svh_top_spares.csv' \
+	'spare spare_g0_nand2_1 output Y drives spare_g0_used' \
+	'the scan description has no capture mode'
+ifneq ($(ECO),)
+VIEW_FAULTS += 'spare spare_g0_nor2_1 output Y drives fix_select, but svh_top_spares.csv lists it as free' \
+	'spare spare_g0_or2_0 input B is on fix_decode_n in the netlist, on fix_select in svh_top_spares.csv'
+endif
 .PHONY: check-views-rejects
-check-views-rejects:
+check-views-rejects: $(SIGNOFF_INPUTS)
 	@mkdir -p $(REJECT_DIR)
-	@if $(PYTHON) scripts/check_views.py --views tests/cases/views --design $(DESIGN) --corners SS \
-		--settings flow/settings.tcl --config signoff/svh_top.toml $(addprefix --driver-lib ,$(filter SS=%,$(VIEW_DRIVER_LIBS))) \
-		--def tests/cases/views/spares/svh_top.def $(addprefix --lef ,$(KIT_LEFS)) \
+	@if $(PYTHON) scripts/check_views.py --views $(VIEW_CASES) --design $(DESIGN) --corners SS \
+		--settings flow/settings.tcl --config $(SIGNOFF_CONFIG) $(addprefix --driver-lib ,$(filter SS=%,$(VIEW_DRIVER_LIBS))) \
+		--def $(VIEW_CASES)/spares/svh_top.def $(addprefix --lef ,$(KIT_LEFS)) \
 		> $(REJECT_DIR)/views.log 2>&1; then echo "check-views-rejects: the disagreeing views passed"; exit 1; fi
-	@for fault in 'out_tdata\[1\] is on the top edge on M5 in the abstract, planned on the right edge on M4' \
-		'ring_out_data\[1\] is not in svh_top_SS.lib' 'out_tvalid misses its func budget at SS: output margin' \
-		'spare spare_g0_dff_0 is missing from svh_top_spares.csv' \
-		'spare spare_g0_xor2_0 is at (21.654, 79.38, .FN.) in svh_top_spares.csv' \
-		'spare spare_g0_aoi22_0 input B2 is tied to spare_g0_low_0 in svh_top_spares.csv' \
-		'spare spare_g0_nand2_1 output Y drives spare_g0_used' \
-		'spare spare_g0_nor2_1 output Y drives fix_select, but svh_top_spares.csv lists it as free' \
-		'spare spare_g0_or2_0 input B is on fix_decode_n in the netlist, on fix_select in svh_top_spares.csv' \
-		'the scan description has no capture mode'; do \
+	@for fault in $(VIEW_FAULTS); do \
 		grep "FAIL $$fault" $(REJECT_DIR)/views.log \
 			|| { echo "check-views-rejects: no failure for '$$fault'"; tail -20 $(REJECT_DIR)/views.log; exit 1; }; \
 	done
+ifneq ($(ECO),)
 	@if grep -E 'FAIL spare spare_g0_(nand2_0|inv_0|mux2_0) ' $(REJECT_DIR)/views.log; then \
 		echo "check-views-rejects: a used spare that the table lists as wired failed"; exit 1; fi
-	@if $(PYTHON) scripts/spare_table.py --def tests/cases/views/spares/svh_top.def $(addprefix --lef ,$(KIT_LEFS)) \
-		--patch tests/cases/views/spares/patch.csv --out $(REJECT_DIR)/spares.csv > $(REJECT_DIR)/spare_table.log 2>&1; \
+	@if $(PYTHON) scripts/spare_table.py --def $(VIEW_CASES)/spares/svh_top.def $(addprefix --lef ,$(KIT_LEFS)) \
+		--patch $(VIEW_CASES)/spares/patch.csv --out $(REJECT_DIR)/spares.csv > $(REJECT_DIR)/spare_table.log 2>&1; \
 		then echo "check-views-rejects: a spare table was written from an unpatched layout"; exit 1; fi
 	@grep 'FAIL spare_g0_nand2_0 Y is on no net in the layout, on fix_decode_n in the patch' $(REJECT_DIR)/spare_table.log \
 		|| { echo "check-views-rejects: no failure for the unpatched layout"; cat $(REJECT_DIR)/spare_table.log; exit 1; }
+endif
 	@echo "check-views-rejects: the disagreeing views were rejected, as they must be"
 
 # Bench runs that expect a wrong value or get a reset pulse under the minimum, on the benches that the functional
@@ -239,6 +247,8 @@ check-views-rejects:
 BENCH_BINARY ?= build/signoff/function/bench/obj/bench
 FAULT_BENCH_BINARY ?= build/signoff/function/mutants/bench1/obj/bench
 GATE_BENCH := tb/svh_tb.sv bench/svh_gate_checks.sv
+# The bench of an ECO reads the copy's test cases
+BENCH_CASES := $(if $(SRC_ROOT),+cases=$(SRC_ROOT)tests/cases)
 .PHONY: check-bench-rejects
 check-bench-rejects:
 	@mkdir -p $(REJECT_DIR)
@@ -269,15 +279,15 @@ check-bench-rejects:
 # Clock pin duty of every memory macro on the workload, and the macro power that the memory views give for it
 # The run has the gate checks bound in, which count the accesses of each macro and prove that its clock pins
 # rise in exactly those cycles. The window is compared with sign-off's own workload simulation for power.
-POWER_ACTIVITY_LOG ?= build/signoff/full/activity/run.log
+POWER_ACTIVITY_LOG ?= $(SIGNOFF_OUT)/activity/run.log
 MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x128.lib
 .PHONY: macro-duty
-macro-duty:
+macro-duty: $(SIGNOFF_INPUTS)
 	@mkdir -p $(VERIFY_DIR)
-	$(call simulate_rtl,svh_tb,rtl/files.f rtl/sim.f,$(GATE_BENCH) +test=workload) > $(VERIFY_DIR)/macro_duty.log 2>&1 \
-		|| { tail -20 $(VERIFY_DIR)/macro_duty.log; exit 1; }
+	$(call simulate_rtl,svh_tb,$(SRC_ROOT)rtl/files.f $(SRC_ROOT)rtl/sim.f,$(addprefix $(SRC_ROOT),$(GATE_BENCH)) \
+		+test=workload $(BENCH_CASES)) > $(VERIFY_DIR)/macro_duty.log 2>&1 || { tail -20 $(VERIFY_DIR)/macro_duty.log; exit 1; }
 	$(PYTHON) scripts/macro_duty.py $(VERIFY_DIR)/macro_duty.log --csv $(VERIFY_DIR)/macro_duty.csv \
-		--limits signoff/svh_top.limits.toml --design design.json $(addprefix --liberty ,$(MACRO_VIEWS)) \
+		--limits $(LIMITS) --design $(SRC_ROOT)design.json $(addprefix --liberty ,$(MACRO_VIEWS)) \
 		$(if $(wildcard $(POWER_ACTIVITY_LOG)),--activity-log $(POWER_ACTIVITY_LOG))
 
 # A power simulation whose window starts after the 512 clearing cycles, which the duty run counts
@@ -293,8 +303,8 @@ check-macro-duty-rejects:
 	@echo "check-macro-duty-rejects: the shorter window was rejected, as it must be"
 
 # Metal fix against the release that it starts from
-BASE_DEF ?= $(FIX_BASE_DIR)/final.def
-BASE_GDS ?= $(FIX_BASE_DIR)/final.gds
+BASE_DEF ?= $(BASE_DIR)/final.def
+BASE_GDS ?= $(BASE_DIR)/final.gds
 ECO_BUILD_DIR ?= $(BUILD_DIR)
 FIXED_DEF ?= $(ECO_BUILD_DIR)/final.def
 FIXED_GDS ?= $(ECO_BUILD_DIR)/final.gds
@@ -330,7 +340,7 @@ compare-masks:
 check-wiring-rejects:
 	@$(call need_files,$@,$(BASE_DEF))
 	@mkdir -p $(REJECT_DIR)
-	@$(PYTHON) tests/cases/eco/def_faults.py $(BASE_DEF) $(REJECT_DIR)/wire_moved.def --fault wire \
+	@$(PYTHON) tests/eco/def_faults.py $(BASE_DEF) $(REJECT_DIR)/wire_moved.def --fault wire \
 		--allow $(REJECT_DIR)/wire_moved.allow
 	@if $(PYTHON) scripts/compare_wiring.py --base $(BASE_DEF) --fixed $(REJECT_DIR)/wire_moved.def \
 		--allow $(REJECT_DIR)/wire_moved.allow --lef $(TECH_LEF) > $(REJECT_DIR)/wire_moved.log 2>&1; then \
@@ -340,7 +350,7 @@ check-wiring-rejects:
 		grep -q '^compare_wiring: FAIL (1 failures' $(REJECT_DIR)/wire_moved.log \
 		|| { echo "check-wiring-rejects: the moved wire failed for another reason"; tail -20 $(REJECT_DIR)/wire_moved.log; \
 		exit 1; }
-	@$(PYTHON) tests/cases/eco/def_faults.py $(BASE_DEF) $(REJECT_DIR)/cell_moved.def --fault cell \
+	@$(PYTHON) tests/eco/def_faults.py $(BASE_DEF) $(REJECT_DIR)/cell_moved.def --fault cell \
 		--allow $(REJECT_DIR)/cell_moved.allow
 	@if $(PYTHON) scripts/compare_wiring.py --base $(BASE_DEF) --fixed $(REJECT_DIR)/cell_moved.def \
 		--allow $(REJECT_DIR)/cell_moved.allow --lef $(TECH_LEF) > $(REJECT_DIR)/cell_moved.log 2>&1; then \
@@ -356,7 +366,7 @@ check-wiring-rejects:
 check-masks-rejects:
 	@$(call need_files,$@,$(BASE_GDS))
 	@mkdir -p $(REJECT_DIR)
-	@$(PYTHON_EXE) tests/cases/eco/gds_faults.py $(BASE_GDS) $(REJECT_DIR)/cell_moved.gds --fault cell
+	@$(PYTHON_EXE) tests/eco/gds_faults.py $(BASE_GDS) $(REJECT_DIR)/cell_moved.gds --fault cell
 	@if $(PYTHON_EXE) scripts/compare_masks.py --base $(BASE_GDS) --fixed $(REJECT_DIR)/cell_moved.gds \
 		--allowed-layers $(MASK_LAYERS) --layer-properties $(LAYER_PROPERTIES) --out $(REJECT_DIR)/cell_moved_masks.csv \
 		> $(REJECT_DIR)/cell_moved_masks.log 2>&1; then echo "check-masks-rejects: the moved cell passed"; exit 1; fi
@@ -364,7 +374,7 @@ check-masks-rejects:
 		grep 'FAIL Active 11/0 differs by .* not a metal or via layer' $(REJECT_DIR)/cell_moved_masks.log \
 		|| { echo "check-masks-rejects: the moved cell failed for another reason"; \
 		tail -20 $(REJECT_DIR)/cell_moved_masks.log; exit 1; }
-	@$(PYTHON_EXE) tests/cases/eco/gds_faults.py $(BASE_GDS) $(REJECT_DIR)/active_moved.gds --fault active
+	@$(PYTHON_EXE) tests/eco/gds_faults.py $(BASE_GDS) $(REJECT_DIR)/active_moved.gds --fault active
 	@if $(PYTHON_EXE) scripts/compare_masks.py --base $(BASE_GDS) --fixed $(REJECT_DIR)/active_moved.gds \
 		--allowed-layers $(MASK_LAYERS) --layer-properties $(LAYER_PROPERTIES) \
 		--out $(REJECT_DIR)/active_moved_masks.csv > $(REJECT_DIR)/active_moved_masks.log 2>&1; then \
@@ -375,3 +385,23 @@ check-masks-rejects:
 		tail -20 $(REJECT_DIR)/active_moved_masks.log; exit 1; }
 	@rm -f $(REJECT_DIR)/cell_moved.gds $(REJECT_DIR)/active_moved.gds
 	@echo "check-masks-rejects: the moved cell and the moved active shape were rejected, as they must be"
+
+# A patch that no longer applies: a copy of the main line's tree in which ADDRESS_MANUAL, context of the REVISION
+# patch's second hunk, has moved, as a later change on the main line might move it. The copy of the tree must stop
+# with the patch's name, and leave no folder behind.
+.PHONY: check-eco-rejects
+check-eco-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@$(PYTHON) scripts/eco_tree.py --out $(REJECT_DIR)/main_moved > $(REJECT_DIR)/eco_tree_main.log
+	@sed -i "s/ADDRESS_MANUAL    = 8'h10;/ADDRESS_MANUAL    = 8'h11;/" $(REJECT_DIR)/main_moved/rtl/svh_regs.sv
+	@grep -q "ADDRESS_MANUAL    = 8'h11;" $(REJECT_DIR)/main_moved/rtl/svh_regs.sv \
+		|| { echo "check-eco-rejects: the main line's copy was not changed"; exit 1; }
+	@if $(PYTHON) scripts/eco_tree.py --tree $(REJECT_DIR)/main_moved --all-files --out $(REJECT_DIR)/eco_moved \
+		--name 1.2.1 $(addprefix --patch ,$(wildcard eco/1.2.1/*.patch)) > $(REJECT_DIR)/eco_tree.log 2>&1; then \
+		echo "check-eco-rejects: the patches applied to a changed main line"; exit 1; fi
+	@cat $(REJECT_DIR)/eco_tree.log
+	@grep -q '^eco_tree 1.2.1: FAIL eco/1.2.1/rtl.patch no longer applies to this tree' $(REJECT_DIR)/eco_tree.log \
+		&& ! test -e $(REJECT_DIR)/eco_moved \
+		|| { echo "check-eco-rejects: failed for another reason, or left a copy"; exit 1; }
+	@rm -rf $(REJECT_DIR)/main_moved
+	@echo "check-eco-rejects: the patch that no longer applies stopped the copy, as it must"

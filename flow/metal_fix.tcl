@@ -118,7 +118,9 @@ foreach net [$block getNets] {
 }
 puts "metal_fix: $held nets held with $shapes shapes, [dict size $patch_nets] nets to route"
 
-# Route the patch nets on the signal layers of the fix
+# Route the patch nets on the signal layers of the fix, which the change's settings name
+set fix_bottom_layer $::env(FIX_BOTTOM_LAYER)
+set fix_top_layer $::env(FIX_TOP_LAYER)
 set_routing_layers -signal $fix_bottom_layer-$fix_top_layer
 global_route -congestion_report_file $build_dir/reports/metal_fix_congestion.rpt -verbose
 detailed_route -output_drc $build_dir/reports/metal_fix_drc.rpt -bottom_routing_layer $fix_bottom_layer \

@@ -204,8 +204,3 @@ proc read_kit_corners {{corners {ss ff}}} {
         }
     }
 }
-
-# Metal-only fix
-# A fix on a released layout routes only its own nets, on the layers between the first metal and the supply grid.
-set fix_bottom_layer M2
-set fix_top_layer M7

@@ -9,11 +9,11 @@ svh_top,die_area_um2,32401.9
 svh_top,excepted_endpoints,438
 svh_top,exceptions,22
 svh_top,first_pixel_cycles_spread,0
-svh_top,hold_slack_ns,0.005761
+svh_top,hold_slack_ns,0.005752
 svh_top,max_delays_ns,4.6734
 svh_top,period_ns,0.6734
-svh_top,power_mw,75.8991
-svh_top,setup_slack_ns,0.015061
-svh_top,synth_cells,78558
+svh_top,power_mw,75.8989
+svh_top,setup_slack_ns,0.014481
+svh_top,synth_cells,78123
 svh_top,timed_endpoints,117280
-svh_top,wire_length_um,519050
+svh_top,wire_length_um,518953

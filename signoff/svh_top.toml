@@ -10,17 +10,11 @@ synth = "build/svh_top/1_synth.v"
 def = "build/svh_top/final.def"
 gds = "build/svh_top/final.gds"
 
-# Release 1.2.1 is a metal-only fix on the layout of release 1.2, built from its own commit by make
-# release-layout RELEASE=1.2: every cell, the fill, the pins, the outline, the first metal and the supply grid on
-# M8 and M9 stay as they are.
+# Pins frozen at release 1.1: the start is that release's final layout, built from its own commit by
+# make release-layout RELEASE=1.1
 [frozen]
-start = "build/release_1.2/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
-except = ["_023391_", "_023473_", "_023475_", "_063636_", "_063714_", "_076072_", "revision_*",
-    "spare_g27_low_0"]
-reason = """The patch nets of flow/metal_fix.tcl: the check counts their new M1-to-M2 vias as M1 changes. The vias land
-inside the cells' M1 pins, so no M1 shape and no M1 wire of any net changes (make compare-wiring, compare-masks)."""
+start = "build/release_1.1/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]
@@ -116,12 +110,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.3367]
 output_ns = [0.0, 0.3367]
-
-# REVISION: a wrong decode or value must fail the bench's ring run
-[[fault]]
-patch = "tests/faults/revision_address.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/revision_value.patch"
-fails = "bench"

@@ -1,7 +1,7 @@
 deliberate test bug: REVISION decoded at word address 0x0B, where 0x02C must read zero
 
---- a/rtl/svh_regs.sv
-+++ b/rtl/svh_regs.sv
+--- a/build/eco_1.2.1/src/rtl/svh_regs.sv
++++ b/build/eco_1.2.1/src/rtl/svh_regs.sv
 @@ -54,7 +54,7 @@
      localparam logic [7:0] ADDRESS_CORRECTED = 8'h07;
      localparam logic [7:0] ADDRESS_UNCORRECT = 8'h08;

@@ -1,7 +1,7 @@
 deliberate test bug: REVISION reads 0x0000_0201, bit 12 lost
 
---- a/rtl/svh_regs.sv
-+++ b/rtl/svh_regs.sv
+--- a/build/eco_1.2.1/src/rtl/svh_regs.sv
++++ b/build/eco_1.2.1/src/rtl/svh_regs.sv
 @@ -41,7 +41,7 @@
      localparam logic [31:0] ID_VALUE = 32'h4B53_5648;
  

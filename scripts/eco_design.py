@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+"""Design description of a change made as an ECO, for its sign-off configuration
+
+Sign-off runs from the project's root, so the description that it reads for the ECO names the patched copy's files:
+every path of the copy's design.json gets the copy's folder in front, and every bench run gets +cases= with the
+copy's test cases, which the bench reads in place of tests/cases.
+"""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+
+def under(root, path):
+    return str(Path(root) / path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--copy", required=True, help="folder of the patched copy, relative to the project's root")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    copy = Path(args.copy)
+    design = json.loads((copy / "design.json").read_text())
+    design["files"] = [under(copy, name) for name in design["files"]]
+    design["inc"] = [under(copy, name) for name in design["inc"]]
+    bench = design["bench"]
+    for key in ("files", "inc", "data"):
+        bench[key] = [under(copy, name) for name in bench[key]]
+    cases = under(copy, "tests/cases")
+    if not Path(cases).is_dir():
+        sys.exit("eco_design: FAIL the copy has no %s" % cases)
+    bench["plusargs"] = ["%s +cases=%s" % (run, cases) for run in bench["plusargs"]]
+    for key in ("spec", "model"):
+        if design.get(key):
+            design[key] = under(copy, design[key])
+    for macro in design.get("macros") or []:
+        macro["model"] = [under(copy, name) for name in macro["model"]]
+    flow = design.get("flow") or {}
+    if flow.get("config"):
+        flow["config"] = under(copy, flow["config"])
+    flow["sdc"] = [under(copy, name) for name in flow.get("sdc", [])]
+    missing = [name for name in design["files"] + bench["files"] if not Path(name).is_file()]
+    if missing:
+        sys.exit("eco_design: FAIL missing %s" % ", ".join(missing))
+    Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+    print("eco_design: wrote %s, %d RTL files and %d bench runs from %s" % (args.out, len(design["files"]),
+                                                                           len(bench["plusargs"]), copy))
+
+
+if __name__ == "__main__":
+    main()
