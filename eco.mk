@@ -9,7 +9,13 @@ $(error ECO=$(ECO): there is no $(ECO_DIR)/eco.mk)
 endif
 include $(ECO_DIR)/eco.mk
 
+# The base: the main line's build, or for a fix on an earlier fix (ECO_BASE in the fix's settings) that fix's build.
+# The placement that the checks read is always the frozen design's.
+ifeq ($(ECO_BASE),)
 BASE_DIR := build/$(DESIGN)
+else
+BASE_DIR := build/eco_$(ECO_BASE)
+endif
 BUILD_DIR := build/eco_$(ECO)
 ECO_SRC := $(BUILD_DIR)/src
 SRC_ROOT := $(ECO_SRC)/
@@ -18,8 +24,8 @@ SIGNOFF_OUT := build/signoff/eco_$(ECO)
 SIGNOFF_FUNCTION_OUT := build/signoff/function_eco_$(ECO)
 SIGNOFF_INPUTS := $(BUILD_DIR)/design.json
 LIMITS := signoff/$(DESIGN)_eco.limits.toml
-PLACED_DIR = $(BASE_DIR)
-PLACED_DB = $(BASE_DIR)/final.def
+PLACED_DIR = build/$(DESIGN)
+PLACED_DB = build/$(DESIGN)/final.def
 FIX_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/metal_fix_slack.tcl flow/metal_fix.tcl flow/metal_fix_final.tcl \
 	scripts/metal_fix_patch.py scripts/splice_wiring.py
 # Files of the checkout that the copy takes, symbolic links aside (the copy keeps them as links)
@@ -28,11 +34,11 @@ ECO_TREE_FILES := $(filter-out $(ECO_TREE_LINKS),$(shell git ls-files 2>/dev/nul
 
 .PHONY: eco-tree base
 
-# The base: the main line's own build, brought up to date first (a stage is redone only on a change of content)
+# The base is brought up to date first (a stage is redone only on a change of content)
 base:
-	$(MAKE) ECO= gds
+	$(MAKE) ECO=$(ECO_BASE) gds
 
-$(BASE_DIR)/final.def $(BASE_DIR)/final.gds $(BASE_DIR)/3_place.def: base ;
+$(sort $(BASE_DIR)/final.def $(BASE_DIR)/final.gds $(PLACED_DB)): base ;
 
 # Copy of the tree with the patches applied, redone when a tracked file or a patch changes
 $(BUILD_DIR)/stamps/eco_tree: FORCE

@@ -1,6 +1,7 @@
 # Release 1.2.1: the read-only register REVISION, made as a metal-only fix on release 1.2
 # The patches are applied in this order to the copy of the tree; see eco.mk for the stage that uses the rest.
-ECO_BASE_RELEASE := 1.2
+# The base is the main line's build (release 1.2); a fix on this one would name it here (ECO_BASE := 1.2.1)
+ECO_BASE :=
 ECO_PATCHES := $(addprefix eco/1.2.1/,rtl.patch model.patch case_generator.patch ring_case.patch model_test.patch \
 	views_cases.patch)
 
