@@ -225,7 +225,7 @@ else
 FROZEN_START := $(BASE_DIR)/final.def
 endif
 
-check-frozen: $(BUILD_DIR)/final.def $(FROZEN_START)
+check-frozen: $(BUILD_DIR)/final.def $(FROZEN_START) $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)_frozen
 
 # Final DEF and GDS against the digests of the release that the build makes: 1.2 on the main line, the ECO's own

@@ -2,8 +2,8 @@
 """Design description of a change made as an ECO, for its sign-off configuration
 
 Sign-off runs from the project's root, so the description that it reads for the ECO names the patched copy's files:
-every path of the copy's design.json gets the copy's folder in front, and every bench run gets +cases= with the
-copy's test cases, which the bench reads in place of tests/cases.
+every path of the copy's design.json but the flow's gets the copy's folder in front, and every bench run gets
++cases= with the copy's test cases, which the bench reads in place of tests/cases.
 """
 
 import argparse
@@ -38,10 +38,8 @@ def main():
             design[key] = under(copy, design[key])
     for macro in design.get("macros") or []:
         macro["model"] = [under(copy, name) for name in macro["model"]]
-    flow = design.get("flow") or {}
-    if flow.get("config"):
-        flow["config"] = under(copy, flow["config"])
-    flow["sdc"] = [under(copy, name) for name in flow.get("sdc", [])]
+    # The flow entries stay the checkout's: the fix stage runs the main line's flow scripts with its constraints,
+    # which the sign-off configuration's modes name too.
     missing = [name for name in design["files"] + bench["files"] if not Path(name).is_file()]
     if missing:
         sys.exit("eco_design: FAIL missing %s" % ", ".join(missing))
