@@ -6,7 +6,8 @@ Integration notes
 composited pixels to the east and talks to the register ring on the west. Port behaviour and the register map are in
 the interface description, and the reasons behind the floorplan are in the specification (section Floorplan).
 
-This page describes release 1.2, the final layout that the flow of commit 841dbac builds. Its last stage is the
+This page describes release 1.2, the final layout that the main line builds (the flow of commit 841dbac), and in
+section Metal-only fixes release 1.2.1, the fix made on it as an ECO. Its last stage is the
 leakage recovery that follows the ECO stage (specification, section Leakage recovery). Release 1.2 keeps the RTL of
 release 1.1. It places every pin where 1.1 placed it, adds 48 groups of spare cells for metal-only fixes and times
 the scan capture mode. Run r17 built it with ``make signoff`` from a clean clone and signed it off (SIGNOFF PASS, 29
@@ -19,13 +20,14 @@ come from that run.
 
 The picture is drawn by ``make floorplan-picture`` from the final DEF. Standard cells that keep their hierarchical
 name take their unit from it, and the cells that synthesis flattened take the unit of the cells they are wired to.
-The picture shows the final layout of commit 841dbac from run r17.
+The picture shows the final layout of release 1.2.1 from run r21, whose cells and places are those of release 1.2.
 
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/svh_top/views`` from the final database. Each timing model is
-written in a session of its own mode and corner, so that it carries its own corner's delays.
+``make views`` writes the hand-off views of the main line's layout (release 1.2) into ``build/svh_top/views`` from
+the final database, and ``make ECO=1.2.1 views`` those of release 1.2.1 into ``build/eco_1.2.1/views``. Each timing
+model is written in a session of its own mode and corner, so that it carries its own corner's delays.
 
 ==================================  ====================================================================================
 file                                content
@@ -427,16 +429,44 @@ V7, M8, V8, M9              the power grid, unchanged
 Building a fix
 ~~~~~~~~~~~~~~
 
-Release 1.2.1 is the first fix. It adds the REVISION register on the layout of release 1.2, and the Makefile builds
-it by default (``LAYOUT_FLOW=metal_fix``). ``LAYOUT_FLOW=full`` runs every stage from the RTL instead, as the next
-base-layer release will. ``make final`` runs these steps:
+A fix is made as an ECO and leaves the frozen design as it is. The main line holds the RTL, model, test cases,
+constraints, flow scripts and sign-off configuration of release 1.2, so that ``make`` rebuilds release 1.2's
+database from the checkout itself; ``make check-digests`` holds its final DEF and GDS to ``releases/1.2.digests``.
+Each fix is a folder of its own under ``eco/``, named by its release:
+
+===============================  ===================================================================================
+file                             content
+===============================  ===================================================================================
+``eco/1.2.1/eco.mk``             the order of the patches, the base (the main line) and the fix's settings: the
+                                 address and value of ``REVISION``, the routing layers M2 to M7 and the masks
+                                 that may change
+``eco/1.2.1/*.patch``            the change to the main line's files, one patch each for the RTL, the model, the
+                                 case generator, the generated ring case, the model test, and the view cases of
+                                 ``check-views-rejects`` with used spares
+``eco/1.2.1/faults/``            the two deliberate faults of the change for sign-off's ``faults`` check, written
+                                 against the patched copy
+``signoff/svh_top_eco.toml``     the fix's sign-off configuration (see Sign-off of a fix)
+===============================  ===================================================================================
+
+``make ECO=1.2.1 final`` runs these steps, and every other target takes ``ECO=1.2.1`` in the same way (``views``,
+``check-views``, ``test-model``, ``verify``, ``check-equivalence``, ``compare-wiring``, ``compare-masks``,
+``check-frozen``, ``check-digests``):
 
 ====================================  ==============================================================================
 step                                  what it does
 ====================================  ==============================================================================
-``make release-layout RELEASE=1.2``   rebuilds release 1.2 from commit 841dbac at eight threads in
-                                      ``build/release_1.2``. Its DEF and GDS must match ``releases/1.2.digests``,
-                                      so that the fix starts from the released layout.
+``scripts/eco_tree.py``               copies every file that git tracks into ``build/eco_1.2.1/src`` and applies the
+                                      patches there in the order of ``eco.mk``, with ``patch -p1`` and no fuzz, so
+                                      that a patch whose context has changed on the main line is not applied at a
+                                      guessed place. A patch that no longer applies stops the build with its name and
+                                      the failing hunks, and no copy is left (``make check-eco-rejects``). The copy
+                                      is made again whenever a tracked file or a patch changes.
+``scripts/eco_design.py``             writes ``build/eco_1.2.1/design.json``, the copy's design description with the
+                                      copy's paths and its test cases on every bench run, for sign-off.
+synthesis in the copy                 the copy's own ``make synth`` synthesizes the patched RTL into
+                                      ``build/eco_1.2.1``, with the reference of the equivalence check.
+the base                              ``make gds`` brings the main line's build up to date; the fix starts from
+                                      ``build/svh_top/final.def``.
 ``flow/metal_fix_slack.tcl``          times the extracted base layout and writes the setup slack at SS and the hold
                                       slack at FF of every gate pin that the address registers reach
                                       (``reports/metal_fix_slack.tsv``).
@@ -449,6 +479,10 @@ step                                  what it does
 ``flow/metal_fix_final.tcl``          writes ``final.odb`` and ``final.v`` from the spliced DEF and times it at SS
                                       and FF, with the worst paths through the patch.
 ====================================  ==============================================================================
+
+The layout of release 1.2.1 is written to ``build/eco_1.2.1``, and its final DEF and GDS equal
+``releases/1.2.1.digests`` (``make ECO=1.2.1 check-digests``). ``make release-layout RELEASE=1.2.1`` still builds
+it from commit 18425aa, where the fix stage ran on the main line, and ends at the same digests.
 
 The patch script builds the fix from nets that the base already has. It gives every net that the eight address
 registers alone drive its truth table over the address, and takes the fewest of those product terms that together
@@ -523,9 +557,16 @@ as the table lists them.
 Sign-off of a fix
 ~~~~~~~~~~~~~~~~~
 
-The fixed layout is signed off against the revised RTL and its new synthesis. The ``[frozen]`` table of
-``signoff/svh_top.toml`` takes the layout of release 1.2 as its start and keeps the cells, fill, pins, pin order,
-outline, M1 and the supply grid, with the patch nets under ``except`` and a reason. These sign-off items judge a fix:
+A fix has a sign-off configuration of its own, ``signoff/svh_top_eco.toml`` (name ``svh_top_eco``), which
+includes the locked ``signoff/svh_top_eco.limits.toml`` with the same bars as the design's. Its design is the
+patched copy (``build/eco_1.2.1/design.json``), its bench reads the copy's test cases, and its files are the copy's
+synthesis and the fix's layout. The ``[frozen]`` table takes the main line's final layout, ``build/svh_top/final.def``,
+as its start and keeps the cells, fill, pins, pin order, outline, M1 and the supply grid, with the patch nets under
+``except`` and a reason. The fix's own targets are ``[[goal]]`` entries on the run's figures, each with its reason:
+no cell added, removed, moved or resized, at most the 15 patch nets rerouted, power within 0.5% of release 1.2's,
+setup and hold slack no worse than release 1.2's and the wire length at most 0.1% over it. The two deliberate faults
+of ``eco/1.2.1/faults`` must fail the bench. ``signoff/svh_top.toml`` stays the configuration of release 1.2, and
+``make signoff`` runs both. These sign-off items judge a fix:
 
 * ``frozen``: no cell was added, removed or moved, and the base layers are those of the release.
 * ``equiv`` and ``rtl``: the patched netlist against the newly synthesized netlist and the changed RTL.
@@ -535,9 +576,28 @@ outline, M1 and the supply grid, with the patch nets under ``except`` and a reas
 * ``routing``, ``antenna``, ``drc``, ``lvs``: the new wires, since rerouted nets can break antenna rules again.
 * ``gatesim``, ``power``, and the scan shift simulation of the patched netlist. A spare flop joins no scan chain.
 
-Two checks of the project compare the fix with its base. ``make compare-wiring`` lists the nets whose wiring differs
-from the base DEF, which must be the patch nets alone, and ``make compare-masks`` lists the GDS layers that change,
-which must be metal and via layers only.
+Two checks of the project compare the fix with its base. ``make ECO=1.2.1 compare-wiring`` lists the nets whose
+wiring differs from the base DEF, which must be the patch nets alone, and ``make ECO=1.2.1 compare-masks`` lists the
+GDS layers that change, which must be metal and via layers only.
+
+A second fix
+~~~~~~~~~~~~
+
+A second fix goes into a folder of its own, ``eco/1.2.2/`` for example, and is built with ``make ECO=1.2.2``. The
+silicon of 1.2.1 carries ``REVISION``, so a fix after it starts from the layout of 1.2.1 and from its RTL:
+
+* ``eco/1.2.2/eco.mk`` sets ``ECO_BASE := 1.2.1``, so that the fix stage takes ``build/eco_1.2.1/final.def`` as
+  its base and builds it first, and lists the patches of 1.2.1 ahead of its own in ``ECO_PATCHES``, so that its
+  copy holds both changes. Its own patches are written against the main line's files with those of 1.2.1 applied
+  (``git diff`` in a copy made by ``make ECO=1.2.1 eco-tree``), and they must bump ``REVISION`` to 0x0000_1202.
+* Its patch table comes from ``scripts/metal_fix_patch.py`` only if the change is a read value at one address, as
+  for 1.2.1. Any other logic needs a patch table of its own in the same columns, derived as the script derives its
+  own, from the base's nets and their slack.
+* The Makefile's ``ECOS`` names it, so that ``make signoff`` builds and signs it off. Its sign-off configuration is
+  ``signoff/svh_top_eco.toml`` with the paths of ``eco_1.2.2``, its ``[frozen]`` start ``build/eco_1.2.1/final.def``,
+  its own ``except`` list, goals and faults; release 1.2.1 keeps the configuration of its own commit.
+* The spare table of the views must then list the spares of both fixes as used: ``scripts/spare_table.py`` takes
+  one patch table, so it must be given both, which it does not do yet.
 
 Spares left for a second fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,8 +615,8 @@ buffer, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, flop, clock gate     1 each    
 
 A second fix on the read path would therefore find no NAND2, AND2, OR2 or AO22 in group 27. The patch script passes
 over a group that lacks a kind that the fix needs, so a fix that needs one of these would be taken whole from the
-next group, group 41, about 15 um from the gates of this patch. A second fix starts from the layout of 1.2.1, and its spare table shows
-the seven spares of this fix as used.
+next group, group 41, about 15 um from the gates of this patch. A second fix starts from the layout of 1.2.1 (A
+second fix, above), and its spare table shows the seven spares of this fix as used.
 
 Latency and block spacing
 -------------------------

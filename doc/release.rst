@@ -89,12 +89,14 @@ arcs (the largest port arc moved by 0.06 ps at SS), and the scan description and
 Building
 ~~~~~~~~
 
-``make final`` builds 1.2.1 by default: ``make release-layout RELEASE=1.2`` rebuilds the base, and the fix stage
-patches it (``LAYOUT_FLOW=metal_fix``, see ``doc/integration.rst``, Metal-only fixes). ``make release-layout
-RELEASE=1.2.1`` builds release 1.2.1 from its own commit 18425aa, which in turn rebuilds 1.2 from 841dbac, and
-checks both against their digests in ``releases/``. Built so in the working folder after r22, both matched. The flow from the RTL
-(``LAYOUT_FLOW=full``) stays for the next base-layer release, which takes the revised RTL as it is. It was not run
-on the revised RTL.
+Release 1.2.1 is made as an ECO on the frozen design. The main line holds release 1.2 and ``make`` builds it from
+the RTL to the digests of ``releases/1.2.digests``; the ``REVISION`` change is a set of patches in ``eco/1.2.1/``,
+and ``make ECO=1.2.1 final`` applies them to a copy of the tree under ``build/eco_1.2.1/src``, synthesizes the
+patched RTL there and runs the fix stage on the main line's final database (``doc/integration.rst``, Metal-only
+fixes). Its final DEF and GDS equal ``releases/1.2.1.digests``. ``signoff/svh_top_eco.toml`` signs off release 1.2.1
+and ``signoff/svh_top.toml`` release 1.2. ``make release-layout RELEASE=1.2.1`` still builds release 1.2.1 from its
+own commit 18425aa, which in turn rebuilds 1.2 from 841dbac, and checks both against their digests in
+``releases/``. The next base-layer release takes the main line's RTL with the patches of ``eco/`` merged into it.
 
 Open
 ~~~~

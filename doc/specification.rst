@@ -731,8 +731,14 @@ e47ff7f  Each memory clock is gated with its access: a tile    Release 1.0 drew 
                                                                the macro is accessed or not.
 1.2.1    The read-only register ``REVISION`` at 0x028, an      The chip's software must tell metal revisions
          address that read zero before. A write to it is       of one base layer apart, and ``ID`` is the
-         still ignored.                                        same in all of them.
+         still ignored. Made as an ECO: ``eco/1.2.1/``.        same in all of them.
 =======  ====================================================  ==============================================
+
+The main line holds the RTL of release 1.2, which is the frozen design: ``rtl/`` has no ``REVISION``, and 0x028
+reads zero there. A change made after the freeze of the base layers is an ECO, a set of patches on the main line's
+files in a folder of its own. ``REVISION`` is in ``eco/1.2.1/rtl.patch``, with the model, the case generator, the
+generated ring case and the model test in the same folder, and the build of release 1.2.1 applies them to a copy
+of the tree (integration notes, section Metal-only fixes).
 
 The first two changes are not visible at the ports, since the indexes cannot reach past their arrays in operation.
 The equivalence job now takes an x of the RTL as a free value that the netlist must match for every value, and

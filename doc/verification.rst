@@ -413,9 +413,10 @@ place                             change                                        
                                                                                   00000201
 ================================  ==============================================  ============================
 
-Both stay in the project as deliberate faults (``tests/faults/revision_address.patch`` and ``revision_value.patch``),
-listed under ``[[fault]]`` in the sign-off configuration, so every whole sign-off plants each in a copy of the
-project and requires the bench to fail. Runs r21 and r22 caught both.
+Both stay in the project as deliberate faults (``eco/1.2.1/faults/revision_address.patch`` and
+``revision_value.patch``, written against the patched copy of the tree that the build of 1.2.1 makes), listed under
+``[[fault]]`` in the ECO's sign-off configuration ``signoff/svh_top_eco.toml``, so every whole sign-off of 1.2.1
+plants each in a copy of the project and requires the bench to fail. Runs r21 and r22 caught both.
 
 The fault runs catch the three mutants that survived the port-level runs before:
 

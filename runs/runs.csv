@@ -23,4 +23,5 @@ r19,841dbac,DRC draws,,,,,0,,,9 draws on the layout of r17 (its own and --seed 2
 r20,2d11ed8 and 18425aa,metal-only fix of release 1.2.1,10.3,0.0,5.6,0,0,14817,91020,make release-layout RELEASE=1.2 equal to 1.2's digests (DEF; GDS without header dates); 7 spares of group 27 and 15 patch nets routed with every other net held; 0 router violations; wiring: only the 15 nets changed; masks M2-M7 and V1-V6; flow timing with parasitics extracted by the router
 r21,18425aa,whole sign-off,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS: 30 passed; release 1.2.1 from a clean checkout (make signoff --record): release 1.2 rebuilt to its digests and the metal-only fix on it; frozen 11 of 11 against 1.2 (14 patch nets under frozen.except for their new M1-M2 vias); faults 2 of 2; rtl 123 random points; every own check passed
 r23,18425aa,DRC draws,,,,,0,,,3 draws (--seed 2 3 9) and r21's own on the 1.2.1 layout: all clean; 184 of 345 windows judged (64.9% of the signal wire); all 6 windows with changed wiring judged
-r22,18425aa,release sign-off,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS with --release: 31 passed on the build of r21 (frozen, faults 2 of 2, record 20 of 20); design bench alone 27/30 and 19/20 mutants; coverage 99.7/99.1%
+r22,18425aa,release sign-off,15.1,0.0,5.8,0,0,14817,91020,"SIGNOFF PASS with --release: 31 passed on the build of r21 (frozen, faults 2 of 2, record 20 of 20); design bench alone 27/30 and 19/20 mutants; coverage 99.7/99.1%"
+r24,7356e9a,whole sign-off of both configurations,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS on both from a clean checkout (make signoff --record): svh_top (1.2) 29 passed; svh_top_eco (1.2.1) 30 passed with goals 13 of 13 and frozen 11 of 11 and faults 2 of 2; main line built to the 1.2 digests and the ECO to the 1.2.1 digests; 118 figures each equal to r17 and r21 but the RTL simulation time; every own check passed on both builds; figures here are the ECO's

@@ -17,3 +17,21 @@ svh_top,setup_slack_ns,0.014481
 svh_top,synth_cells,78123
 svh_top,timed_endpoints,117280
 svh_top,wire_length_um,518953
+svh_top_eco,bench_cycles,13100
+svh_top_eco,bench_first_pixel_cycles_max,22
+svh_top_eco,bench_first_pixel_cycles_min,22
+svh_top_eco,bench_gpixels_per_s,2.3323
+svh_top_eco,cell_area_um2,14817.1
+svh_top_eco,core_area_um2,31607.7
+svh_top_eco,die_area_um2,32401.9
+svh_top_eco,excepted_endpoints,438
+svh_top_eco,exceptions,22
+svh_top_eco,first_pixel_cycles_spread,0
+svh_top_eco,hold_slack_ns,0.005761
+svh_top_eco,max_delays_ns,4.6734
+svh_top_eco,period_ns,0.6734
+svh_top_eco,power_mw,75.8991
+svh_top_eco,setup_slack_ns,0.015061
+svh_top_eco,synth_cells,78558
+svh_top_eco,timed_endpoints,117280
+svh_top_eco,wire_length_um,519050
