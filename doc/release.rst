@@ -57,8 +57,19 @@ Sign-off
 run           command, on a clean checkout                                            verdict
 ============  ======================================================================  ===================
 r21           ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 18425aa    SIGNOFF PASS
-r22           ``signoff run signoff/svh_top.toml --release`` on the build of r21      SIGNOFF PASS       
+r22           ``signoff run signoff/svh_top.toml --release`` on the build of r21      SIGNOFF PASS
+r24           ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` at commit 7356e9a,   SIGNOFF PASS on
+              in the ECO form: ``signoff/svh_top.toml`` (1.2) and                     both
+              ``signoff/svh_top_eco.toml`` (1.2.1)
+r25           ``signoff run ... --release`` on the build of r24, both                 SIGNOFF PASS on
+              configurations                                                          both
 ============  ======================================================================  ===================
+
+Runs r21 and r22 signed 1.2.1 off when the main line held it. Runs r24 and r25 sign it off as the ECO
+``eco/1.2.1`` on the main line's release 1.2, with its own configuration; every figure of r24 equals r21's but the
+RTL simulation time (``runs/r24_eco_form.rst``). In r25 the release bars gave 31 checks passed for 1.2.1, among
+them ``frozen`` (11 of 11), ``goals`` (13 of 13), ``faults`` (2 of 2) and ``record`` (20 of 20 figures of r24), and
+30 for 1.2 (``runs/r25_release_eco_form.rst``).
 
 ``make signoff`` rebuilt release 1.2 from commit 841dbac, which matched the digests of 1.2's final DEF and GDS,
 made the fix, and ran sign-off with the ``frozen`` check against 1.2 (11 of 11 items). Run r22 applied the release
