@@ -472,7 +472,8 @@ signoff-all:
 # Continuous integration
 # The function checks of the main line and of the ECO run beside the layout: the main line through detailed
 # routing to its final layout, then the ECO stage on it with its checks and their reject cases. The ECO's frozen
-# check then runs beside the checks that read the function runs' reports or their bench builds.
+# check then runs beside the main line's checks that read the function run's report or its bench builds, without
+# stamping the base's stages again (BASE_READY=1), and the ECO's own checks follow.
 CI_ECO := $(firstword $(ECOS))
 CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
 CI_ECO_CHECKS := eco-tree route check-route check-digests views check-views check-equivalence compare-wiring \
@@ -485,17 +486,18 @@ ci:
 		> build/ci_function_eco.log 2>&1; echo "exit $$?" >> build/ci_function_eco.log; } & function_eco=$$!; \
 	$(MAKE) $(CI_LAYOUT_CHECKS) && $(MAKE) ECO=$(CI_ECO) $(CI_ECO_CHECKS); status=$$?; \
 	[ $$status -eq 0 ] || { wait; exit $$status; }; \
-	{ $(MAKE) ECO=$(CI_ECO) check-frozen > build/ci_frozen.log 2>&1; echo "exit $$?" >> build/ci_frozen.log; } & \
+	{ $(MAKE) ECO=$(CI_ECO) check-frozen BASE_READY=1 > build/ci_frozen.log 2>&1; \
+		echo "exit $$?" >> build/ci_frozen.log; } & \
 	frozen=$$!; \
 	wait $$function $$function_eco; \
 	for log in build/ci_function.log build/ci_function_eco.log; do echo "ci: function checks ($$log):"; \
 		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|exit)' $$log; \
 		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; wait; exit 1; }; done; \
-	$(MAKE) verify verify-rejects && \
-	$(MAKE) ECO=$(CI_ECO) verify LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json; status=$$?; \
+	$(MAKE) verify verify-rejects; status=$$?; \
 	wait $$frozen; echo "ci: frozen check of the ECO:"; grep -E '^(PASS|FAIL|SIGNOFF|exit)' build/ci_frozen.log; \
 	tail -1 build/ci_frozen.log | grep -qx 'exit 0' || { tail -20 build/ci_frozen.log; exit 1; }; \
-	exit $$status
+	[ $$status -eq 0 ] || exit $$status
+	$(MAKE) ECO=$(CI_ECO) verify LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json
 
 # Verification scripts outside sign-off
 -include verify.mk

@@ -34,9 +34,13 @@ ECO_TREE_FILES := $(filter-out $(ECO_TREE_LINKS),$(shell git ls-files 2>/dev/nul
 
 .PHONY: eco-tree base
 
-# The base is brought up to date first (a stage is redone only on a change of content)
+# The base is brought up to date first (a stage is redone only on a change of content), unless BASE_READY=1 says that
+# it has just been built: a make that runs beside another on the base's folder must not stamp its stages too.
+BASE_READY ?=
 base:
+ifneq ($(BASE_READY),1)
 	$(MAKE) ECO=$(ECO_BASE) gds
+endif
 
 $(sort $(BASE_DIR)/final.def $(BASE_DIR)/final.gds $(PLACED_DB)): base ;
 
