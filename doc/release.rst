@@ -120,6 +120,10 @@ The open items of release 1.2 stay open, and the README keeps them up to date. F
 * The flow's patch took the tap of address bit 1 from an inverter with 35.3 ps of slack, which lowers the flow's
   estimate of that read path by 25 ps. Sign-off times it above its worst path, but a later fix on the read path
   has less room there.
+* ``make signoff`` signs off the two configurations one after the other: two whole sign-offs side by side took
+  44 of the machine's 47 GB within seven minutes and were stopped (``runs/r24_eco_form.rst``).
+* A fix on 1.2.1 would name it as its base (``ECO_BASE``), but none was built, and the spare table takes one patch
+  table, so it would not yet list the spares of both fixes as used.
 
 Release 1.2
 -----------
