@@ -1,5 +1,5 @@
-# Synthesis of svh_top
-lassign $argv file_list sdc_file netlist report_dir lanes threads equivalence_dir
+# Synthesis of svh_top and its derivative
+lassign $argv file_list sdc_file netlist report_dir lanes threads equivalence_dir top
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $threads
 
@@ -33,8 +33,8 @@ foreach line [split [read [open $file_list]] \n] {
     if {[file pathtype $line] ne "absolute"} { set line [file join $list_dir $line] }
     lappend sources $line
 }
-read_slang -top svh_top -G LANES=$lanes {*}$sources
-link_design svh_top
+read_slang -top $top -G LANES=$lanes {*}$sources
+link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 

@@ -24,7 +24,7 @@ write_reference = $(SYNTHESIS) ref --top $(DESIGN) -G LANES=$(LANES) --unit-per-
 
 # Run synthesis and write the reference: file list, SDC, netlist, report folder
 synthesize = bash -c 'rm -rf $(EQUIVALENCE_INPUTS) && mkdir -p $(EQUIVALENCE_INPUTS) && \
-	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(4) $(LANES) $(NUM_CORES) $(EQUIVALENCE_INPUTS) && \
+	$(SYNTHESIS) $(SYNTHESIS_SCRIPT) $(1) $(2) $(3) $(4) $(LANES) $(NUM_CORES) $(EQUIVALENCE_INPUTS) $(DESIGN) && \
 	$(call write_reference,$(1))'
 
 # Run a layout script, with the repair settings of the router's optimizer for the scripts that read them

@@ -1,0 +1,48 @@
+# Build of another level of the design (make LEVEL=NAME)
+# levels/NAME/level.mk names the level's patches and settings. Make copies the tree under build/NAME/src, applies
+# the patches of the releases that the level carries and then its own, synthesizes the copy's RTL with the level's
+# top, and runs the main line's layout flow on that netlist with the level's flow settings, in build/NAME.
+
+LEVEL_DIR := levels/$(LEVEL)
+ifeq ($(wildcard $(LEVEL_DIR)/level.mk),)
+$(error LEVEL=$(LEVEL): there is no $(LEVEL_DIR)/level.mk)
+endif
+include $(LEVEL_DIR)/level.mk
+
+DESIGN := $(LEVEL)
+BUILD_DIR := build/$(LEVEL)
+LEVEL_SRC := $(BUILD_DIR)/src
+SRC_ROOT := $(LEVEL_SRC)/
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT := build/signoff/$(LEVEL)
+SIGNOFF_FUNCTION_OUT := build/signoff/function_$(LEVEL)
+SIGNOFF_INPUTS := $(BUILD_DIR)/design.json
+LIMITS := signoff/$(LEVEL).limits.toml
+VERIFY_DIR := build/verify_$(LEVEL)
+export LEVEL_SETTINGS
+
+# Files of the checkout that the copy takes, symbolic links aside (the copy keeps them as links)
+LEVEL_TREE_LINKS := $(shell git ls-files -s 2>/dev/null | awk '$$1 == 120000 {print $$4}')
+LEVEL_TREE_FILES := $(filter-out $(LEVEL_TREE_LINKS),$(shell git ls-files 2>/dev/null))
+
+.PHONY: level-tree
+
+# Copy of the tree with the patches applied, redone when a tracked file or a patch changes
+$(BUILD_DIR)/stamps/level_tree: FORCE
+	$(call stamp,$(LEVEL_TREE_FILES) $(LEVEL_PATCHES),LEVEL=$(LEVEL))
+
+$(LEVEL_SRC)/eco_tree.txt: $(BUILD_DIR)/stamps/level_tree
+	$(PYTHON) scripts/eco_tree.py --out $(LEVEL_SRC) --name $(LEVEL) $(addprefix --patch ,$(LEVEL_PATCHES))
+
+# Design description for the level's sign-off configuration, naming the copy's files
+$(BUILD_DIR)/design.json: $(LEVEL_SRC)/eco_tree.txt scripts/eco_design.py
+	$(PYTHON) scripts/eco_design.py --copy $(LEVEL_SRC) --design $(LEVEL_DESIGN) --out $@
+
+level-tree: $(BUILD_DIR)/design.json
+
+# Synthesis of the copy's RTL with the level's top, run by the copy's own make into this build folder
+$(BUILD_DIR)/1_synth.v: $(LEVEL_SRC)/eco_tree.txt FORCE
+	$(MAKE) -C $(LEVEL_SRC) synth ECO= LEVEL= DESIGN=$(LEVEL) LANES=$(LANES) RTL_LIST=$(LEVEL_RTL_LIST) BUILD_DIR=.. \
+		NUM_CORES=$(NUM_CORES)
+
+synth: $(BUILD_DIR)/1_synth.v
