@@ -31,6 +31,15 @@ ifneq ($(ECO),)
 include eco.mk
 endif
 
+# LEVEL=NAME builds another level of the design from levels/NAME/ (level.mk): a patched copy of the tree, its
+# synthesis with the level's top, and the main line's flow with the level's settings, in build/NAME.
+LEVEL ?=
+LEVELS := svh_one_lane
+LEVEL_SETTINGS :=
+ifneq ($(LEVEL),)
+include level.mk
+endif
+
 .DEFAULT_GOAL := final
 
 # Frozen outline: 520 rows by 4,169 sites, a core of 225.126 x 140.400 um
@@ -50,14 +59,14 @@ SHELL := /bin/bash
 	test-model signoff-function signoff-early signoff ci
 
 RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
-FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl \
+FLOORPLAN_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl \
 	flow/pin_table.csv
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/duplicate.tcl flow/spares.tcl
-CTS_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
-ROUTE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/route.tcl
-ECO_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/clock_skew.tcl flow/eco.tcl $(REPAIR_HOOK)
-LEAKAGE_SCRIPTS := flow/settings.tcl flow/metrics.tcl flow/leakage.tcl
-VIEW_SCRIPTS := flow/settings.tcl flow/views.tcl
+PLACE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl flow/duplicate.tcl flow/spares.tcl
+CTS_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
+ROUTE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/route.tcl
+ECO_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/clock_skew.tcl flow/eco.tcl $(REPAIR_HOOK)
+LEAKAGE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/leakage.tcl
+VIEW_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/views.tcl
 VIEW_CORNERS := SS TT FF
 KLAYOUT ?= klayout
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -80,6 +89,7 @@ define timed
 endef
 
 ifeq ($(ECO),)
+ifeq ($(LEVEL),)
 # Synthesis
 $(BUILD_DIR)/stamps/synth: FORCE
 	$(call stamp,$(RTL_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC),LANES=$(LANES))
@@ -90,6 +100,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/stamps/synth
 	@$(call synthesis_summary,$(BUILD_DIR)/logs/1_synth.log)
 
 synth: $(BUILD_DIR)/1_synth.v
+endif
 
 # Floorplan, power grid and scan flops
 $(BUILD_DIR)/stamps/floorplan: $(BUILD_DIR)/1_synth.v FORCE

@@ -19,11 +19,13 @@ def under(root, path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--copy", required=True, help="folder of the patched copy, relative to the project's root")
+    parser.add_argument("--design", default="design.json",
+                        help="description inside the copy to take (default: design.json)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     copy = Path(args.copy)
-    design = json.loads((copy / "design.json").read_text())
+    design = json.loads((copy / args.design).read_text())
     design["files"] = [under(copy, name) for name in design["files"]]
     design["inc"] = [under(copy, name) for name in design["inc"]]
     bench = design["bench"]
