@@ -5,6 +5,9 @@ VERIFY_THREADS = 4
 # Four-state RTL simulation: top, file lists, sources and plusargs
 simulate_rtl = $(SIMULATOR) --top $(1) --threads $(VERIFY_THREADS) $(addprefix -F ,$(2)) $(3)
 
+# Macro definition for a simulation: NAME=VALUE, or nothing
+simulate_define = $(if $(1),+define+$(1))
+
 # Netlist simulation from X with the cells' specify blocks off: top, sources and plusargs
 simulate_netlist = $(SIMULATOR) --top $(1) --threads $(VERIFY_THREADS) -nospecify $(2)
 
