@@ -36,6 +36,7 @@ endif
 LEVEL ?=
 LEVELS := svh_one_lane
 LEVEL_SETTINGS :=
+PIN_TABLE := flow/pin_table.csv
 ifneq ($(LEVEL),)
 include level.mk
 endif
@@ -60,7 +61,7 @@ SHELL := /bin/bash
 
 RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\s*(#|//|$$)' $(RTL_LIST) 2>/dev/null))
 FLOORPLAN_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl \
-	flow/pin_table.csv
+	$(wildcard $(PIN_TABLE))
 PLACE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl flow/duplicate.tcl flow/spares.tcl
 CTS_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
 ROUTE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/route.tcl
@@ -188,9 +189,11 @@ $(MEMORY_CLOCK_REPORT): $(BUILD_DIR)/final.odb flow/memory_clock.tcl
 memory-clock: $(MEMORY_CLOCK_REPORT)
 
 # Layout of a released commit, built from a clean worktree of that commit in a build folder of its own
-# Each release is named with the commit whose flow built it. A later release takes the layout of an earlier one
-# as the start of sign-off's frozen check, and a fix on a release takes its base from here.
+# Each release is named with the commit whose flow built it, and with its level where that is not svh_top. Release
+# numbers count for the repository as a whole, so no two levels share one. A later release takes the layout of an
+# earlier one as the start of sign-off's frozen check, and a fix on a release takes its base from here.
 RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa
+RELEASE_LEVELS :=
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
@@ -204,15 +207,17 @@ release-layout: $(RELEASE_DIR)/final.def
 
 build/release_%/final.def:
 	@commit=$(patsubst $*=%,%,$(filter $*=%,$(RELEASES))); \
+	level=$(patsubst $*=%,%,$(filter $*=%,$(RELEASE_LEVELS))); \
 	if [ -z "$$commit" ]; then echo "release-layout: no release $* in RELEASES"; exit 1; fi; \
 	if ! git cat-file -e "$$commit^{commit}" 2>/dev/null; then \
 		echo "release-layout: commit $$commit of release $* is not in this clone, so its layout can't be built"; \
 		exit 2; fi; \
 	rm -rf $(@D) && mkdir -p $(@D) && git worktree prune && \
 	git worktree add --detach $(@D)/src $$commit && \
-	$(MAKE) -C $(@D)/src synth gds NUM_CORES=$(RELEASE_CORES) && \
-	for file in final.odb final.def final.v final.gds 1_synth.v; do cp $(@D)/src/build/$(DESIGN)/$$file $(@D)/; done && \
-	echo "release-layout: release $* built from commit $$(git -C $(@D)/src rev-parse HEAD)," \
+	$(MAKE) -C $(@D)/src synth gds NUM_CORES=$(RELEASE_CORES) $${level:+LEVEL=$$level} && \
+	for file in final.odb final.def final.v final.gds 1_synth.v; do \
+		cp $(@D)/src/build/$${level:-svh_top}/$$file $(@D)/; done && \
+	echo "release-layout: release $* of $${level:-svh_top} built from commit $$(git -C $(@D)/src rev-parse HEAD)," \
 		"$(RELEASE_CORES) threads" | tee $(@D)/commit.txt && \
 	if [ -f releases/$*.digests ]; then \
 		$(PYTHON) scripts/release_digests.py --dir $(@D) --check releases/$*.digests | sed 's/^/release-layout: /' && \
@@ -225,9 +230,11 @@ PIN_RELEASE := 1.1
 PIN_COMMIT := $(patsubst $(PIN_RELEASE)=%,%,$(filter $(PIN_RELEASE)=%,$(RELEASES)))
 .PHONY: pin-table check-frozen
 
+ifeq ($(LEVEL),)
 pin-table: build/release_$(PIN_RELEASE)/final.def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $< --release $(PIN_RELEASE) \
 		--commit $(PIN_COMMIT) --out flow/pin_table.csv
+endif
 
 # Sign-off's frozen check alone: the main line against the release that froze the pins, an ECO against its base
 ifeq ($(ECO),)
@@ -240,7 +247,7 @@ check-frozen: $(BUILD_DIR)/final.def $(FROZEN_START) $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)_frozen
 
 # Final DEF and GDS against the digests of the release that the build makes: 1.2 on the main line, the ECO's own
-RELEASE_DIGESTS := releases/$(if $(ECO),$(ECO),$(MAIN_RELEASE)).digests
+RELEASE_DIGESTS := releases/$(if $(ECO),$(ECO),$(if $(LEVEL),$(LEVEL_RELEASE),$(MAIN_RELEASE))).digests
 .PHONY: check-digests
 check-digests: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(PYTHON) scripts/release_digests.py --dir $(BUILD_DIR) --check $(RELEASE_DIGESTS)
@@ -304,11 +311,11 @@ $(VIEWS_DIR)/$(DESIGN)_capture.sdc: $(VIEWS_DIR)/$(DESIGN)_capture_SS.lib
 
 # Abstract with the supply straps as pins
 $(BUILD_DIR)/stamps/abstract: FORCE
-	$(call stamp,scripts/abstract_lef.py flow/settings.tcl,ABSTRACT_EDGE=$(ABSTRACT_EDGE))
+	$(call stamp,scripts/abstract_lef.py flow/settings.tcl $(LEVEL_SETTINGS),ABSTRACT_EDGE=$(ABSTRACT_EDGE))
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SCRATCH)/abstract.lef $(BUILD_DIR)/final.def $(BUILD_DIR)/stamps/abstract
 	$(call timed,8_views_lef,$(PYTHON) scripts/abstract_lef.py --abstract $< --def $(BUILD_DIR)/final.def \
-		--settings flow/settings.tcl --edge $(ABSTRACT_EDGE) --out $@)
+		$(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) --edge $(ABSTRACT_EDGE) --out $@)
 	@grep '^abstract: wrote' $(BUILD_DIR)/logs/8_views_lef.log
 
 # Scan chains, shift clocks and held controls
@@ -362,7 +369,7 @@ views: $(VIEWS_DIR)/manifest.txt
 # Ports, edges, layers, clocks and port budgets across the views
 check-views: $(VIEWS_DIR)/manifest.txt
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) \
-		--settings flow/settings.tcl --config $(SIGNOFF_CONFIG) $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS)) \
+		$(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) --config $(SIGNOFF_CONFIG) $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS)) \
 		--def $(BUILD_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS))
 
 # Placed timing at the slow corner
@@ -396,11 +403,12 @@ clock-gate-report: $(BUILD_DIR)/1_synth.v $(POWER_RUN)/activity/activity.tcl
 
 # Floorplan and scan targets
 check-floorplan: $(PLACED_DB)
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PLACED_DIR)/2_floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) \
+		--floorplan $(PLACED_DIR)/2_floorplan.def \
 		--placed $(PLACED_DIR)/3_place.def $(addprefix --lef ,$(KIT_LEFS))
 
 check-floorplan-rejects:
-	@if $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan tests/cases/floorplan_bad.def \
+	@if $(PYTHON) scripts/check_floorplan.py $(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) --floorplan tests/cases/floorplan_bad.def \
 		--placed tests/cases/floorplan_bad.def $(addprefix --lef ,$(KIT_LEFS)); then \
 		echo "check-floorplan-rejects: the bad floorplan passed"; exit 1; \
 	else echo "check-floorplan-rejects: the bad floorplan was rejected, as it must be"; fi

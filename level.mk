@@ -20,6 +20,8 @@ SIGNOFF_INPUTS := $(BUILD_DIR)/design.json
 LIMITS := signoff/$(LEVEL).limits.toml
 VERIFY_DIR := build/verify_$(LEVEL)
 export LEVEL_SETTINGS
+DUT_RTL_LIST := $(LEVEL_RTL_LIST)
+DUT_DEFINE := DUT_TOP=$(LEVEL)
 
 # Files of the checkout that the copy takes, symbolic links aside (the copy keeps them as links)
 LEVEL_TREE_LINKS := $(shell git ls-files -s 2>/dev/null | awk '$$1 == 120000 {print $$4}')
@@ -46,3 +48,11 @@ $(BUILD_DIR)/1_synth.v: $(LEVEL_SRC)/eco_tree.txt FORCE
 		NUM_CORES=$(NUM_CORES)
 
 synth: $(BUILD_DIR)/1_synth.v
+
+# Pin table of the level, written once from its first complete layout and frozen at the level's first release
+PIN_TABLE := flow/$(LEVEL)_pins.csv
+.PHONY: pin-table
+pin-table: $(BUILD_DIR)/final.def scripts/pin_table.py
+	$(PYTHON) scripts/pin_table.py $< --design $(LEVEL) --release $(LEVEL_RELEASE) \
+		--commit $$(git rev-parse --short HEAD) --source "its first complete layout (make LEVEL=$(LEVEL) pin-table)" \
+		--out $(PIN_TABLE)

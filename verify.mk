@@ -1,11 +1,14 @@
 # Verification scripts outside sign-off
 
-VERIFY_DIR := build/verify$(if $(ECO),_eco_$(ECO))
+VERIFY_DIR := build/verify$(if $(ECO),_eco_$(ECO))$(if $(LEVEL),_$(LEVEL))
 REJECT_DIR := $(VERIFY_DIR)/rejects
 SCAN_SEED ?= 1
 KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 OWN_MODELS := rtl/sim/ICGx1_ASAP7_75t_R.v rtl/sim/fakeram_256x128.v rtl/sim/fakeregfile_128x64.v
 VT_SHARE_INPUT = $(BUILD_DIR)/final.def
+# RTL file list of the block under test, and the macro that names its top in the own benches (a level's wrapper)
+DUT_RTL_LIST ?= rtl/files.f
+DUT_DEFINE ?=
 
 .PHONY: check-reset-x check-reset-x-rejects check-scan check-scan-rejects check-slvt check-slvt-rejects \
 	verify verify-rejects
@@ -13,7 +16,8 @@ VT_SHARE_INPUT = $(BUILD_DIR)/final.def
 # Reset in four states on the RTL
 check-reset-x: $(SIGNOFF_INPUTS)
 	@mkdir -p $(VERIFY_DIR)
-	$(call simulate_rtl,svh_reset_tb,$(SRC_ROOT)rtl/files.f $(SRC_ROOT)rtl/sim.f,$(SRC_ROOT)tb/svh_reset_tb.sv) \
+	$(call simulate_rtl,svh_reset_tb,$(SRC_ROOT)$(DUT_RTL_LIST) $(SRC_ROOT)rtl/sim.f,$(SRC_ROOT)tb/svh_reset_tb.sv \
+		$(call simulate_define,$(DUT_DEFINE))) \
 		> $(VERIFY_DIR)/reset_x.log 2>&1 \
 		|| { tail -20 $(VERIFY_DIR)/reset_x.log; exit 1; }
 	@grep '^reset_tb:' $(VERIFY_DIR)/reset_x.log
@@ -35,7 +39,7 @@ $(PYTHON) scripts/scan_chains.py $(1) --table $(2).chains && \
 $(PYTHON) scripts/cell_models.py --netlist $(1) --kit $(KIT_CELL_MODELS) \
 	$(addprefix --own ,$(basename $(notdir $(OWN_MODELS)))) --out $(2)_cells.v && \
 { $(call simulate_netlist,svh_scan_tb,tb/svh_scan_tb.sv $(1) $(2)_cells.v $(OWN_MODELS) \
-	+chains=$(2).chains +seed=$(SCAN_SEED)) > $(2)_shift.log 2>&1; status=$$?; grep '^scan_tb:' $(2)_shift.log; \
+	+chains=$(2).chains +seed=$(SCAN_SEED) $(call simulate_define,$(3))) > $(2)_shift.log 2>&1; status=$$?; grep '^scan_tb:' $(2)_shift.log; \
 	[ $$status -eq 0 ] && grep -q '^scan_tb: all 16 chains PASS' $(2)_shift.log || { tail -3 $(2)_shift.log; exit 1; }; }
 endef
 
@@ -45,7 +49,7 @@ $(VERIFY_DIR)/final.v: $(BUILD_DIR)/final.odb scripts/write_netlist.tcl
 	@grep '^write_netlist:' $(VERIFY_DIR)/write_netlist.log
 
 check-scan: $(VERIFY_DIR)/final.v
-	@$(call scan_shift,$<,$(VERIFY_DIR)/final)
+	@$(call scan_shift,$<,$(VERIFY_DIR)/final,$(DUT_DEFINE))
 
 # Two bad netlists: a scan enable tied low in chain 5, which only the shift shows, and an open scan input in chain 9
 check-scan-rejects:

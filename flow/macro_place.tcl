@@ -1,4 +1,4 @@
-# Macro placement of svh_top
+# Macro placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,23 +28,28 @@ foreach inst [$block getInsts] {
         lappend statistics [list $index $inst]
     }
 }
-if {[llength $banks] != 16 || [llength $statistics] != 2} {
+if {[llength $banks] != 8 * $lanes || [llength $statistics] != 2} {
     error "macro_place: found [llength $banks] tile banks and [llength $statistics] statistics memories"
 }
 
 # Place the tile banks in one row under the north edge
-# The row has eight columns, lane 0 in the west half and lane 1 in the east half, two per slot. A column holds
-# one bank row (bank bit 1) as a mirrored pair, pins facing the channel between them, and neighbouring
-# columns stand back to back so that no thin row is left between them.
+# The row has four columns a lane, lane 0 in its west half and lane 1 in its east half, two per slot. A column
+# holds one bank row (bank bit 1) as a mirrored pair, pins facing the channel between them, and neighbouring
+# columns stand back to back so that no thin row is left between them. The row spans the core from the west
+# offset of the level's settings to the east edge.
 set bank_master [[ord::get_db] findMaster fakeregfile_128x64]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set pin_box [lindex [[lindex [[$bank_master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
 set bank_pin_width [expr {double([$pin_box getDX]) / $dbu}]
-set column_pitch [expr {$core_width / 8.0}]
+set columns [expr {4 * $lanes}]
+set row_x [expr {$core_x + $bank_row_west}]
+set row_width [expr {$core_width - $bank_row_west}]
+set column_pitch [expr {$row_width / double($columns)}]
 set channel_width [expr {$column_pitch - 2 * $bank_width}]
 set bank_y [snap [expr {$core_y + $core_height - $bank_top_gap - $bank_height}] $row_height]
-set middle [expr {$core_x + $core_width / 2.0}]
+set middle [expr {$row_x + $row_width / 2.0}]
+set half_columns [expr {$columns / 2}]
 
 # Round column edges away from the lane boundary, so that each lane's banks stay in its own half
 proc column_edge {value lane} {
@@ -56,10 +61,10 @@ foreach entry $banks {
     lassign $entry lane slot bank inst
     set column [expr {($lane * 2 + $slot) * 2 + ($bank >> 1)}]
     if {($bank & 1) == 0} {
-        set x [column_edge [expr {$middle + ($column - 4) * $column_pitch}] $lane]
+        set x [column_edge [expr {$middle + ($column - $half_columns) * $column_pitch}] $lane]
         set orientation MY
     } else {
-        set x [expr {[column_edge [expr {$middle + ($column - 3) * $column_pitch}] $lane] - $bank_width}]
+        set x [expr {[column_edge [expr {$middle + ($column + 1 - $half_columns) * $column_pitch}] $lane] - $bank_width}]
         set orientation R0
     }
 
@@ -89,11 +94,13 @@ foreach west [lrange $placed 0 end-1] east [lrange $placed 1 end] {
 }
 puts [format "macro_place: bank columns %.3f um apart, channels %.3f um" $column_pitch $channel_width]
 
-# Place the statistics memories upright on the lane boundary at the south edge
-# They face each other across a gap that holds the statistics unit and the solver. They stand a little above
-# the core's edge, so that their M4 pins lie on the M4 tracks and the router can reach them.
+# Place the statistics memories upright at the south edge
+# They face each other across a gap that holds the statistics unit and the solver, centred on the lane boundary
+# or where the level's settings put them. They stand a little above the core's edge, so that their M4 pins lie
+# on the M4 tracks and the router can reach them.
 set memory_master [[ord::get_db] findMaster fakeram_256x128]
 set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
+if {$statistics_centre ne ""} { set middle [expr {$core_x + $statistics_centre}] }
 foreach entry $statistics {
     lassign $entry index inst
     if {$index == 0} {

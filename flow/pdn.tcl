@@ -1,4 +1,4 @@
-# Power grid of svh_top
+# Power grid
 
 # Connect supply pins
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -12,10 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+# The columns repeat from the bank row's west edge across the whole core.
 set strap_pair [expr {2 * $strap_width + $strap_spacing}]
+set strap_origin [expr {fmod($row_x - $core_x, $column_pitch)}]
 foreach centre [list [expr {$bank_width / 2.0}] [expr {$column_pitch / 2.0}] [expr {$column_pitch - $bank_width / 2.0}]] {
     add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $column_pitch \
-        -offset [expr {$centre - $strap_pair / 2.0}]
+        -offset [expr {$strap_origin + $centre - $strap_pair / 2.0}]
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $via_cut_pitch -max_columns $via_max_cuts

@@ -1,4 +1,24 @@
-# Pin placement of svh_top
+# Pin placement
+
+# Place the pins of a level whose pins are not frozen yet by interface and edge
+# The north streams stay above the bank row, between its outer banks. The level's pin table is then written
+# from its first complete layout.
+if {$pin_table eq ""} {
+    set bank_left [expr {$row_x + $bank_width}]
+    set bank_right [expr {$core_x + $core_width - $bank_width}]
+    foreach {prefix edge} $pin_edges {
+        set ports [get_ports $prefix*]
+        if {[llength $ports] == 0} continue
+        if {$edge eq "top"} {
+            set_io_pin_constraint -pin_names $ports -region top:$bank_left-$bank_right
+        } else {
+            set_io_pin_constraint -pin_names $ports -region $edge:*
+        }
+    }
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+    puts "pin_place: [llength [get_ports *]] pins placed by edge, no pin table"
+    return
+}
 
 # Pins are frozen from release 1.1 on. Each one is placed from the committed pin table, with the centre, layer and
 # size that it has in that release's layout, so a chip that has placed its connections never places them again.

@@ -29,12 +29,20 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use_cells {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Lanes of the block, and the instance of the block inside a level's wrapper
+set lanes 2
+set wrapper_instance ""
+
 # Floorplan
 set core_utilization 0.66
 set core_aspect 1.6
 set core_margin 1.08
 set bank_top_gap 4.32
 set bank_pin_halo 1.0
+# The bank row spans the core from this offset to the east edge, and the statistics memories stand on the lane
+# boundary unless a centre is given, both in um from the core's west edge.
+set bank_row_west 0.0
+set statistics_centre ""
 set statistics_gap 20.0
 set statistics_lift 0.024
 # Every bank is moved by less than 144 nm so that its pins stand at the same place against the M3 and M5
@@ -203,4 +211,9 @@ proc read_kit_corners {{corners {ss ff}}} {
             read_liberty -corner $corner $lib
         }
     }
+}
+
+# Settings of the level being built, over these
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    source $::env(LEVEL_SETTINGS)
 }

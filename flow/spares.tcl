@@ -1,4 +1,4 @@
-# Spare cells of svh_top
+# Spare cells
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -9,9 +9,13 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set columns [expr {int(ceil(([$core xMax] - [$core xMin]) / ($spare_bin * $dbu)))}]
 set rows [expr {int(ceil(([$core yMax] - [$core yMin]) / ($spare_bin * $dbu)))}]
 
-# Unit of an instance: the first level of its name, or two where the first is a generate block
+# Unit of an instance: the first level of its name below the level's wrapper, or two where the first is a
+# generate block
 proc spare_unit {name} {
     set name [string map {\\ {}} $name]
+    if {$::wrapper_instance ne "" && [string first $::wrapper_instance. $name] == 0} {
+        set name [string range $name [string length $::wrapper_instance.] end]
+    }
     if {[regexp {^(g_[^.]+\.[^.]+)\.} $name -> unit] || [regexp {^([^.]+)\.} $name -> unit]} {
         return $unit
     }

@@ -2,3 +2,21 @@
 
 set design svh_one_lane
 set lanes 1
+set wrapper_instance u_block
+
+# Floorplan
+# The bank row's four columns keep the block's pitch of 28.141 um in the east part of the core. The statistics
+# memories stand upright in the west part, facing each other across the statistics unit and the solver.
+set bank_row_west 66.771
+# Each M9 strap pair must lie either well inside a statistics memory or at least 3 um clear of it. One that stood
+# 0.7 um east of a memory drew the memory's M8 straps out to it, and their vias clashed with the rails' via stacks
+# under the pair (160 cut spacing and short violations on V8). The west memory stands 1 um from the core's edge,
+# the width of its keep-out, so that no sliver of row is left beside it.
+set statistics_centre 28.72
+set statistics_gap 22.0
+
+# Pins placed by edge until the first complete layout
+set pin_table ""
+
+# Spare cells at the block's density of groups: 48 groups on 31,608 um2 of core give 31 on 20,143 um2
+set spare_groups 31

@@ -135,13 +135,16 @@ def main():
         description="Write the hand-off abstract from the layout tool's abstract and the final DEF.")
     parser.add_argument("--abstract", required=True, type=pathlib.Path, help="the layout tool's abstract of the block")
     parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
-    parser.add_argument("--settings", required=True, type=pathlib.Path)
+    parser.add_argument("--settings", required=True, type=pathlib.Path, action="append",
+                        help="flow settings, and a level's settings over them, in order")
     parser.add_argument("--edge", required=True, type=float, help="depth of the open edge of the pin layers, um")
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
     units = 1000
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     top = int(settings["max_routing_layer"][1:])
     signal_layers = [f"M{number}" for number in range(1, top + 1)]
     pin_layers = [settings["pin_layer_horizontal"], settings["pin_layer_vertical"]]

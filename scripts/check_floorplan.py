@@ -17,6 +17,8 @@ def read_settings(path):
         name, value = match.groups()
         if value.startswith("{"):
             settings[name] = value[1:-1].split()
+        elif value == '""':
+            settings[name] = ""
         elif not value.startswith(("[", "$")):
             settings[name] = value
     return settings
@@ -186,8 +188,9 @@ def check_macros(report, design, masters, settings):
     counts = {}
     for name in macros:
         counts[design["components"][name]["master"]] = counts.get(design["components"][name]["master"], 0) + 1
-    report.check(counts.get("fakeregfile_128x64") == 16 and counts.get("fakeram_256x128") == 2,
-                 f"macro count {counts}, 16 tile banks and 2 statistics memories expected")
+    banks = 8 * int(settings.get("lanes", 2))
+    report.check(counts.get("fakeregfile_128x64") == banks and counts.get("fakeram_256x128") == 2,
+                 f"macro count {counts}, {banks} tile banks and 2 statistics memories expected")
 
     keepouts = []
     for name in macros:
@@ -207,7 +210,8 @@ def check_macros(report, design, masters, settings):
 
 
 def check_macro_plan(report, design, masters, settings):
-    """Hold the banks to one row under the north edge, by lane, and the statistics memories to the middle."""
+    """Hold the banks to one row under the north edge east of the row's offset, by lane, and the statistics
+    memories to the south edge on either side of their centre."""
     banks = {}
     memories = []
     for name, entry in design["components"].items():
@@ -220,18 +224,25 @@ def check_macro_plan(report, design, masters, settings):
         report.check(False, "tile banks and statistics memories found by name")
         return
     left, bottom, right, top = core_box(design) if design["rows"] else (0, 0, 0, 0)
-    middle = (left + right) / 2
+    row_left = left + float(settings.get("bank_row_west", 0.0))
+    middle = (row_left + right) / 2
     rows = {box[1] for box in banks.values()}
-    report.check(len(rows) == 1 and top - max(box[3] for box in banks.values()) < 10.0,
-                 "tile banks in one row under the north edge")
-    west = all(box[2] <= middle + 1e-6 for (lane, _, _), box in banks.items() if lane == 0)
-    east = all(box[0] >= middle - 1e-6 for (lane, _, _), box in banks.items() if lane == 1)
-    report.check(west and east, "lane 0 banks in the west half, lane 1 banks in the east half")
+    report.check(len(rows) == 1 and top - max(box[3] for box in banks.values()) < 10.0
+                 and min(box[0] for box in banks.values()) >= row_left - 1e-6,
+                 f"tile banks in one row under the north edge, east of {row_left:.3f} um")
+    lanes = int(settings.get("lanes", 2))
+    share = (right - row_left) / lanes
+    inside = all(row_left + lane * share - 1e-6 <= box[0] and box[2] <= row_left + (lane + 1) * share + 1e-6
+                 for (lane, _, _), box in banks.items())
+    report.check(inside and {lane for lane, _, _ in banks} == set(range(lanes)),
+                 f"the banks of each of {lanes} lanes in the lane's own {share:.3f} um of the row, west to east")
     memories.sort()
+    if settings.get("statistics_centre", ""):
+        middle = left + float(settings["statistics_centre"])
     lift = float(settings.get("statistics_lift", 0.0))
     report.check(all(abs(box[1] - bottom - lift) < 1e-3 for box in memories)
                  and memories[0][2] <= middle <= memories[1][0],
-                 "statistics memories at the south edge, one on each side of the lane boundary")
+                 f"statistics memories at the south edge, one on each side of x {middle:.3f} um")
 
 
 def check_pins(report, design, masters, settings):
@@ -422,13 +433,16 @@ def check_scan(report, design, masters, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings, and a level's settings over them, in order")
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--lef", action="append", default=[])
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     masters = read_lefs(arguments.lef)
     report = Report()
 

@@ -756,7 +756,8 @@ def main():
     parser.add_argument("--views", required=True, type=pathlib.Path)
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--settings", required=True, type=pathlib.Path)
+    parser.add_argument("--settings", required=True, type=pathlib.Path, action="append",
+                        help="flow settings, and a level's settings over them, in order")
     parser.add_argument("--config", required=True, type=pathlib.Path,
                         help="sign-off configuration with the port budgets")
     parser.add_argument("--driver-lib", action="append", default=[], metavar="CORNER=LIB",
@@ -766,7 +767,9 @@ def main():
     args = parser.parse_args()
     checks = Checks()
     views, design = args.views, args.design
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     config = read_config(args.config)
     check_manifest(checks, views)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Floorplan picture of svh_top
+# Floorplan picture of svh_top and its derivative
 
 import argparse
 import collections
@@ -74,13 +74,16 @@ class Def:
         self.pins = {}
         self.nets = []
         self.rows = []
+        self.name = ""
         section = None
         net_text = None
         pin_name = None
         with open(path) as lines:
             for line in lines:
                 if section is None:
-                    if line.startswith("UNITS DISTANCE MICRONS"):
+                    if line.startswith("DESIGN "):
+                        self.name = line.split()[1]
+                    elif line.startswith("UNITS DISTANCE MICRONS"):
                         self.dbu = float(line.split()[3])
                     elif line.startswith("DIEAREA"):
                         numbers = [float(value) for value in re.findall(r"-?\d+", line)]
@@ -143,7 +146,7 @@ class Def:
         ]
 
 
-def assign_units(design, sizes):
+def assign_units(design, sizes, wrapper=""):
     prefixes = {}
     for index, (_, _, tops) in enumerate(UNITS):
         for top in tops:
@@ -156,7 +159,10 @@ def assign_units(design, sizes):
     for name, (master, _, _, _) in design.components.items():
         if master.startswith(("FILLER", "TAPCELL")) or sizes.get(master) is None:
             continue
-        top = name.split(".")[0]
+        parts = name.split(".")
+        if wrapper and parts[0] == wrapper and len(parts) > 1:
+            parts = parts[1:]
+        top = parts[0]
         if top in prefixes:
             unit[name] = prefixes[top]
         elif name.startswith("clkbuf_"):
@@ -205,6 +211,8 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("doc/floorplan.png"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--def", dest="def_file", type=pathlib.Path, help="DEF to draw in place of the final one")
+    parser.add_argument("--wrapper", default="", help="instance of the block inside a level's wrapper")
     args = parser.parse_args()
 
     # Read the cell sizes and the layout
@@ -212,12 +220,12 @@ def main():
     lefs = [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavor) for flavor in ("R", "L", "SL")]
     lefs += [os.path.join(lef_dir, name) for name in ("fakeregfile_128x64.lef", "fakeram_256x128.lef")]
     sizes = read_lef_sizes(lefs)
-    def_file = args.build / "final.def"
+    def_file = args.def_file or args.build / "final.def"
     print("floorplan_picture: reading %s" % def_file)
     design = Def(def_file)
     print("floorplan_picture: %d components, %d pins, %d nets" %
           (len(design.components), len(design.pins), len(design.nets)))
-    unit = assign_units(design, sizes)
+    unit = assign_units(design, sizes, args.wrapper)
 
     # Start a layout in microns with one layer per colour
     layout = db.Layout()
@@ -320,7 +328,7 @@ def main():
     text_height = 3.2
     step = 5.0
     legend_x = die.right + 10.0
-    entries = [("svh_top, %.3f x %.3f um" % (die.width(), die.height()), None), ("", None)]
+    entries = [("%s, %.3f x %.3f um" % (design.name, die.width(), die.height()), None), ("", None)]
     entries.append(("standard cells by unit", None))
     entries += [(label, unit_layers[index]) for index, (label, _, _) in enumerate(UNITS) if counts[label]]
     if counts[UNASSIGNED[0]]:

@@ -1,6 +1,11 @@
 // Four-state reset testbench of svh_top
 `timescale 1ns/1ps
 
+// Block under test: svh_top, or a level with its ports
+`ifndef DUT_TOP
+`define DUT_TOP svh_top
+`endif
+
 module svh_reset_tb;
 
   localparam realtime CORE_HALF_PERIOD = 0.3367;
@@ -28,7 +33,7 @@ module svh_reset_tb;
   wire [15:0] scan_out;
 
   // Idle inputs throughout
-  svh_top dut (
+  `DUT_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .cmd_tdata('0),

@@ -1,6 +1,11 @@
 // Scan shift testbench of the svh_top netlist
 `timescale 1ns/1ps
 
+// Block under test: svh_top, or a level with its ports
+`ifndef DUT_TOP
+`define DUT_TOP svh_top
+`endif
+
 module svh_scan_tb;
 
   localparam int CHAINS = 16;
@@ -24,7 +29,7 @@ module svh_scan_tb;
   wire ring_out_valid;
   wire [31:0] ring_out_data;
 
-  svh_top dut (
+  `DUT_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(1'b1),
     .cmd_tdata('0),

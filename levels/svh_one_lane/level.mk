@@ -2,12 +2,14 @@
 # The derivative is a new set of masks and carries release 1.2.1's changes: its patches are applied first, in
 # their own order, and the derivative's own after them.
 LANES := 1
+LEVEL_RELEASE := 1.3
 LEVEL_PATCHES := $(addprefix eco/1.2.1/,rtl.patch model.patch case_generator.patch ring_case.patch model_test.patch \
 	views_cases.patch) $(addprefix levels/svh_one_lane/,rtl.patch)
 LEVEL_RTL_LIST := rtl/svh_one_lane.f
 LEVEL_DESIGN := levels/svh_one_lane/design.json
 LEVEL_SETTINGS := flow/svh_one_lane.tcl
 
-# Outline from the first synthesis, not yet fixed
-CORE_ROWS :=
-CORE_SITES :=
+# Outline fixed from the first synthesis: 8,236.5 um2 of cells with every flop as its scan flop and 5,056.1 um2 of
+# macros at 66%, 416 rows by 3,321 sites, a core of 179.334 x 112.320 um
+CORE_ROWS := 416
+CORE_SITES := 3321
