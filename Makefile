@@ -457,23 +457,34 @@ SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),-j 7)
 ECO_BUILD_TARGETS := eco-tree synth gds check-digests views check-views check-route memory-clock
 ECO_CHECKS := test-model verify check-equivalence compare-wiring compare-masks
+LEVEL_BUILD_TARGETS := level-tree synth gds views check-views check-route memory-clock
+LEVEL_CHECKS := test-model verify check-floorplan check-duplication check-equivalence
 .PHONY: signoff signoff-all
 
+# The other levels are built beside the ECOs, each in its own folder at its own thread count.
 signoff:
-	rm -rf build/$(DESIGN) $(addprefix build/eco_,$(ECOS)) build/signoff/full $(addprefix build/signoff/eco_,$(ECOS))
+	rm -rf build/$(DESIGN) $(addprefix build/eco_,$(ECOS)) $(addprefix build/,$(LEVELS)) build/signoff/full \
+		$(addprefix build/signoff/eco_,$(ECOS)) $(addprefix build/signoff/,$(LEVELS))
 	@mkdir -p build
 	$(MAKE) release-layout RELEASE=$(PIN_RELEASE) > build/release_$(PIN_RELEASE).log 2>&1 & release=$$!; \
 	$(MAKE) synth gds check-digests views check-views check-route memory-clock; status=$$?; \
 	wait $$release || { tail -20 build/release_$(PIN_RELEASE).log; exit 1; }; \
 	grep '^release-layout:' build/release_$(PIN_RELEASE).log; exit $$status
-	for eco in $(ECOS); do $(MAKE) ECO=$$eco $(ECO_BUILD_TARGETS) || exit 1; done
+	pids=; for level in $(LEVELS); do \
+		$(MAKE) LEVEL=$$level $(LEVEL_BUILD_TARGETS) > build/build_$$level.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; for eco in $(ECOS); do $(MAKE) ECO=$$eco $(ECO_BUILD_TARGETS) || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "signoff: build of $$level"; tail -3 build/build_$$level.log; done; exit $$status
 	$(MAKE) signoff-all; status=$$?; \
 	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
 	&& for eco in $(ECOS); do $(MAKE) ECO=$$eco $(ECO_CHECKS) LATENCY_REPORT=build/signoff/eco_$$eco/report.json \
-		|| exit 1; done && exit $$status
+		|| exit 1; done \
+	&& for level in $(LEVELS); do $(MAKE) LEVEL=$$level $(LEVEL_CHECKS) \
+		LATENCY_REPORT=build/signoff/$$level/report.json || exit 1; done && exit $$status
 
-# Sign-off of the main line and of each ECO on the builds that are there
-SIGNOFF_RUNS := svh_top:build/signoff/full $(foreach eco,$(ECOS),svh_top_eco:build/signoff/eco_$(eco))
+# Sign-off of the main line, of each ECO and of each other level on the builds that are there
+SIGNOFF_RUNS := svh_top:build/signoff/full $(foreach eco,$(ECOS),svh_top_eco:build/signoff/eco_$(eco)) \
+	$(foreach level,$(LEVELS),$(level):build/signoff/$(level))
 signoff-all:
 	@status=0; pids=; \
 	for run in $(SIGNOFF_RUNS); do \
@@ -489,20 +500,30 @@ signoff-all:
 	exit $$status
 
 # Continuous integration
-# The function checks of the main line and of the ECO run beside the layout: the main line through detailed
-# routing to its final layout, then the ECO stage on it with its checks and their reject cases. The ECO's frozen
-# check then runs beside the main line's checks that read the function run's report or its bench builds, without
-# stamping the base's stages again (BASE_READY=1), and the ECO's own checks follow.
+# The function checks of the main line, of the ECO and of the other level run beside the layout: the main line
+# through detailed routing to its final layout, then the ECO stage on it with its checks and their reject cases.
+# The other level's flow runs through detailed routing beside them, with its early run and the equivalence of its
+# last netlist. The ECO's frozen check then runs beside the main line's checks that read the function run's report
+# or its bench builds, without stamping the base's stages again (BASE_READY=1), and the own checks of the ECO and
+# of the other level follow.
 CI_ECO := $(firstword $(ECOS))
+CI_LEVEL := $(firstword $(LEVELS))
 CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
 CI_ECO_CHECKS := eco-tree route check-route check-digests views check-views check-equivalence compare-wiring \
 	compare-masks check-views-rejects check-wiring-rejects check-masks-rejects check-eco-rejects
+CI_LEVEL_CHECKS := level-tree flow-place signoff-early route check-route check-equivalence
+CI_LEVEL_OWN_CHECKS := verify check-level-rejects
 ci:
 	@mkdir -p build
 	{ $(MAKE) test-model signoff-function > build/ci_function.log 2>&1; echo "exit $$?" >> build/ci_function.log; } & \
 	function=$$!; \
 	{ $(MAKE) ECO=$(CI_ECO) test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench \
 		> build/ci_function_eco.log 2>&1; echo "exit $$?" >> build/ci_function_eco.log; } & function_eco=$$!; \
+	{ $(MAKE) LEVEL=$(CI_LEVEL) level-tree && $(MAKE) LEVEL=$(CI_LEVEL) test-model signoff-function \
+		SIGNOFF_FUNCTION_CHECKS=lock,design,bench; echo "exit $$?"; } > build/ci_function_$(CI_LEVEL).log 2>&1 & \
+	function_level=$$!; \
+	{ $(MAKE) LEVEL=$(CI_LEVEL) $(CI_LEVEL_CHECKS); echo "exit $$?"; } > build/ci_layout_$(CI_LEVEL).log 2>&1 & \
+	layout_level=$$!; \
 	$(MAKE) $(CI_LAYOUT_CHECKS) && $(MAKE) ECO=$(CI_ECO) $(CI_ECO_CHECKS); status=$$?; \
 	[ $$status -eq 0 ] || { wait; exit $$status; }; \
 	{ $(MAKE) ECO=$(CI_ECO) check-frozen BASE_READY=1 > build/ci_frozen.log 2>&1; \
@@ -514,9 +535,14 @@ ci:
 		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; wait; exit 1; }; done; \
 	$(MAKE) verify verify-rejects; status=$$?; \
 	wait $$frozen; echo "ci: frozen check of the ECO:"; grep -E '^(PASS|FAIL|SIGNOFF|exit)' build/ci_frozen.log; \
-	tail -1 build/ci_frozen.log | grep -qx 'exit 0' || { tail -20 build/ci_frozen.log; exit 1; }; \
-	[ $$status -eq 0 ] || exit $$status
+	tail -1 build/ci_frozen.log | grep -qx 'exit 0' || { tail -20 build/ci_frozen.log; wait; exit 1; }; \
+	[ $$status -eq 0 ] || { wait; exit $$status; }; \
+	wait $$function_level $$layout_level; \
+	for log in build/ci_function_$(CI_LEVEL).log build/ci_layout_$(CI_LEVEL).log; do echo "ci: $(CI_LEVEL) ($$log):"; \
+		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|route:|final:|check_route|exit)' $$log; \
+		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; exit 1; }; done
 	$(MAKE) ECO=$(CI_ECO) verify LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json
+	$(MAKE) LEVEL=$(CI_LEVEL) $(CI_LEVEL_OWN_CHECKS)
 
 # Verification scripts outside sign-off
 -include verify.mk

@@ -56,3 +56,23 @@ pin-table: $(BUILD_DIR)/final.def scripts/pin_table.py
 	$(PYTHON) scripts/pin_table.py $< --design $(LEVEL) --release $(LEVEL_RELEASE) \
 		--commit $$(git rev-parse --short HEAD) --source "its first complete layout (make LEVEL=$(LEVEL) pin-table)" \
 		--out $(PIN_TABLE)
+
+# A patch of the level that no longer applies: a copy of the main line's tree in which the lane mask's reset value,
+# context of the level's register patch, has changed, as a later change on the main line might change it. Release
+# 1.2.1's patches still apply there; the level's own must stop the copy with its name and leave no folder behind.
+.PHONY: check-level-rejects
+check-level-rejects:
+	@mkdir -p $(REJECT_DIR)
+	@$(PYTHON) scripts/eco_tree.py --out $(REJECT_DIR)/main_moved > $(REJECT_DIR)/level_tree_main.log
+	@sed -i "s/lane_enable <= 2'b11;/lane_enable <= 2'b01;/" $(REJECT_DIR)/main_moved/rtl/svh_regs.sv
+	@grep -q "lane_enable <= 2'b01;" $(REJECT_DIR)/main_moved/rtl/svh_regs.sv \
+		|| { echo "check-level-rejects: the main line's copy was not changed"; exit 1; }
+	@if $(PYTHON) scripts/eco_tree.py --tree $(REJECT_DIR)/main_moved --all-files --out $(REJECT_DIR)/level_moved \
+		--name $(LEVEL) $(addprefix --patch ,$(LEVEL_PATCHES)) > $(REJECT_DIR)/level_tree.log 2>&1; then \
+		echo "check-level-rejects: the patches applied to a changed main line"; exit 1; fi
+	@cat $(REJECT_DIR)/level_tree.log
+	@grep -q '^eco_tree $(LEVEL): FAIL $(LEVEL_DIR)/rtl.patch no longer applies to this tree' $(REJECT_DIR)/level_tree.log \
+		&& ! test -e $(REJECT_DIR)/level_moved \
+		|| { echo "check-level-rejects: failed for another reason, or left a copy"; exit 1; }
+	@rm -rf $(REJECT_DIR)/main_moved
+	@echo "check-level-rejects: the level's patch that no longer applies stopped the copy, as it must"

@@ -15,8 +15,8 @@ set bank_row_west 66.771
 set statistics_centre 28.72
 set statistics_gap 22.0
 
-# Pins placed by edge until the first complete layout
-set pin_table ""
+# Pins frozen at release 1.3, from the derivative's first complete layout
+set pin_table flow/svh_one_lane_pins.csv
 
 # Spare cells at the block's density of groups: 48 groups on 31,608 um2 of core give 31 on 20,143 um2
 set spare_groups 31
