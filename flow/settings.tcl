@@ -178,6 +178,7 @@ set eco_rounds 3
 set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_delay 20
 set hold_margin 5
+set shift_hold_margin 5
 set shift_sdc constraints/shift.sdc
 set capture_sdc constraints/capture.sdc
 set repair_max_fanout 32

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 report_corners shift
 
 # Repair hold only, and legalize the new buffers
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $shift_hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

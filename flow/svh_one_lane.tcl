@@ -20,3 +20,9 @@ set pin_table flow/svh_one_lane_pins.csv
 
 # Spare cells at the block's density of groups: 48 groups on 31,608 um2 of core give 31 on 20,143 um2
 set spare_groups 31
+
+# Timing repair
+# The views time a port from the registers' mean clock arrival with the early and late derates on it, which left
+# the reset pin 1.1 ps short of its hold budget at FF in shift and capture after a repair to 5 ps in the flow's
+# own timing. Shift-mode repair therefore aims at 12 ps.
+set shift_hold_margin 12

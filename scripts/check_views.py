@@ -320,8 +320,9 @@ def read_config(path):
         routing.update(inner["routing"])
     for key in entries:
         entries[key] += config.get("timing", {}).get(key, [])
+    # Unread inputs and constant outputs have no timing arc in a model
     for entry in config.get("allow", []):
-        if entry.get("what") == "unread_input":
+        if entry.get("what") in ("unread_input", "constant_output"):
             allowed |= set(entry.get("names", []))
     return {"port": entries["port"], "clock": entries["clock"], "allowed": allowed, "routing": routing}
 
