@@ -22,6 +22,8 @@ VERIFY_DIR := build/verify_$(LEVEL)
 export LEVEL_SETTINGS
 DUT_RTL_LIST := $(LEVEL_RTL_LIST)
 DUT_DEFINE := DUT_TOP=$(LEVEL)
+DUT_CASES := $(LEVEL_CASES)
+DUT_DESIGN := $(LEVEL_DESIGN)
 
 # Files of the checkout that the copy takes, symbolic links aside (the copy keeps them as links)
 LEVEL_TREE_LINKS := $(shell git ls-files -s 2>/dev/null | awk '$$1 == 120000 {print $$4}')

@@ -9,6 +9,9 @@ VT_SHARE_INPUT = $(BUILD_DIR)/final.def
 # RTL file list of the block under test, and the macro that names its top in the own benches (a level's wrapper)
 DUT_RTL_LIST ?= rtl/files.f
 DUT_DEFINE ?=
+# Test cases and design description of the block under test, in the checkout or a copy
+DUT_CASES ?= tests/cases
+DUT_DESIGN ?= design.json
 
 .PHONY: check-reset-x check-reset-x-rejects check-scan check-scan-rejects check-slvt check-slvt-rejects \
 	verify verify-rejects
@@ -252,7 +255,7 @@ BENCH_BINARY ?= build/signoff/function/bench/obj/bench
 FAULT_BENCH_BINARY ?= build/signoff/function/mutants/bench1/obj/bench
 GATE_BENCH := tb/svh_tb.sv bench/svh_gate_checks.sv
 # The bench of an ECO reads the copy's test cases
-BENCH_CASES := $(if $(SRC_ROOT),+cases=$(SRC_ROOT)tests/cases)
+BENCH_CASES := $(if $(SRC_ROOT),+cases=$(SRC_ROOT)$(DUT_CASES))
 .PHONY: check-bench-rejects
 check-bench-rejects:
 	@mkdir -p $(REJECT_DIR)
@@ -288,10 +291,10 @@ MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x
 .PHONY: macro-duty
 macro-duty: $(SIGNOFF_INPUTS)
 	@mkdir -p $(VERIFY_DIR)
-	$(call simulate_rtl,svh_tb,$(SRC_ROOT)rtl/files.f $(SRC_ROOT)rtl/sim.f,$(addprefix $(SRC_ROOT),$(GATE_BENCH)) \
+	$(call simulate_rtl,svh_tb,$(SRC_ROOT)$(DUT_RTL_LIST) $(SRC_ROOT)rtl/sim.f,$(addprefix $(SRC_ROOT),$(GATE_BENCH)) \
 		+test=workload $(BENCH_CASES)) > $(VERIFY_DIR)/macro_duty.log 2>&1 || { tail -20 $(VERIFY_DIR)/macro_duty.log; exit 1; }
 	$(PYTHON) scripts/macro_duty.py $(VERIFY_DIR)/macro_duty.log --csv $(VERIFY_DIR)/macro_duty.csv \
-		--limits $(LIMITS) --design $(SRC_ROOT)design.json $(addprefix --liberty ,$(MACRO_VIEWS)) \
+		--limits $(LIMITS) --design $(SRC_ROOT)$(DUT_DESIGN) $(addprefix --liberty ,$(MACRO_VIEWS)) \
 		$(if $(wildcard $(POWER_ACTIVITY_LOG)),--activity-log $(POWER_ACTIVITY_LOG))
 
 # A power simulation whose window starts after the 512 clearing cycles, which the duty run counts

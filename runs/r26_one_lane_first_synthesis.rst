@@ -24,15 +24,17 @@ The core is 179.334 x 112.320 um (1.597:1) and the die, with the 1.08 um margin,
 (20,777.4 um2). The outline was fixed there (``CORE_ROWS`` and ``CORE_SITES`` in ``levels/svh_one_lane/level.mk``)
 and entered as the ``die_area_um2`` goal of ``signoff/svh_one_lane.toml`` with a maximum of 20,778 um2.
 
-=====================  ==============  ==============
-figure                 svh_top         svh_one_lane
-=====================  ==============  ==============
-cells                  78,141          47,852
-registers              17,292          10,942
-clock gates            2,797           1,720
-cell area, scan flops  13,557.5 um2    8,236.5 um2
-macros                 7,303.3 um2     5,056.1 um2
-core                   225.126 x 140.4 179.334 x 112.32
-=====================  ==============  ==============
+==============================  ====================  ====================
+figure                          svh_top               svh_one_lane
+==============================  ====================  ====================
+cells                           78,141                47,852
+registers                       17,292                10,942
+clock gates                     2,797                 1,720
+cell area, flops as scan flops  13,557.5 um2          8,236.5 um2
+macros                          7,303.3 um2           5,056.1 um2
+core                            225.126 x 140.400 um  179.334 x 112.320 um
+==============================  ====================  ====================
 
-The block's figures are those of the same synthesis script on release 1.2's RTL.
+The block's figures are those of the same synthesis script on release 1.2's RTL. A later patch of the derivative
+ties lane 1's half of the output beat (36 registers fewer, 46,758 cells); the outline stays as derived here, and
+the floorplan's utilization is then 65.5%, within the floorplan check's point of the target.

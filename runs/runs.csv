@@ -26,3 +26,6 @@ r23,18425aa,DRC draws,,,,,0,,,3 draws (--seed 2 3 9) and r21's own on the 1.2.1 
 r22,18425aa,release sign-off,15.1,0.0,5.8,0,0,14817,91020,"SIGNOFF PASS with --release: 31 passed on the build of r21 (frozen, faults 2 of 2, record 20 of 20); design bench alone 27/30 and 19/20 mutants; coverage 99.7/99.1%"
 r24,7356e9a,whole sign-off of both configurations,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS on both from a clean checkout (make signoff --record): svh_top (1.2) 29 passed; svh_top_eco (1.2.1) 30 passed with goals 13 of 13 and frozen 11 of 11 and faults 2 of 2; main line built to the 1.2 digests and the ECO to the 1.2.1 digests; 118 figures each equal to r17 and r21 but the RTL simulation time; every own check passed on both builds; figures here are the ECO's
 r25,7356e9a,release sign-off of both configurations,15.1,0.0,5.8,0,0,14817,91020,SIGNOFF PASS with --release on the build of r24: svh_top (1.2) 30 passed; svh_top_eco (1.2.1) 31 passed with frozen 11 of 11 and goals 13 of 13 and faults 2 of 2 and record 20 of 20; design bench alone 27/30 and 19/20 mutants and 99.7/99.1% coverage on both; figures here are the ECO's
+r26,0e1ea2e,synthesis and floorplan (svh_one_lane),,,,,,8237,47852,first synthesis of the one-lane derivative; outline derived at 66% and fixed: core 179.334 x 112.320 um; cell area is that of the flops as scan flops
+r27,4ba6c19,global placement (svh_one_lane),-27.5,-462.7,,25,,8402,,first placement and the balance of the parts: west 55.8% and east 61.4% first; 56.5% and 60.1% kept; overflow is global route's tracks over the adjusted capacity with free tracks left; figures here of the kept placement on the final RTL
+r28,54c0360,detailed route and GDS (svh_one_lane),15.0,0.0,7.5,0,0,,55258,first full passes: 160 V8 violations beside a statistics memory in the first; none after the memories moved; pins frozen from the second; shift hold repair at 12 ps for the reset pin's model budget
