@@ -3,7 +3,7 @@
 
 Sign-off runs from the project's root, so the description that it reads for the ECO names the patched copy's files:
 every path of the copy's design.json but the flow's gets the copy's folder in front, and every bench run gets
-+cases= with the copy's test cases, which the bench reads in place of tests/cases.
++cases= with the copy's test cases (the bench's first data folder), which the bench reads in place of tests/cases.
 """
 
 import argparse
@@ -31,7 +31,8 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [under(copy, name) for name in bench[key]]
-    cases = under(copy, "tests/cases")
+    # The bench reads its cases from the first data folder, tests/cases or a level's folder of its own
+    cases = bench["data"][0] if bench["data"] else under(copy, "tests/cases")
     if not Path(cases).is_dir():
         sys.exit("eco_design: FAIL the copy has no %s" % cases)
     bench["plusargs"] = ["%s +cases=%s" % (run, cases) for run in bench["plusargs"]]

@@ -4,9 +4,11 @@
 LANES := 1
 LEVEL_RELEASE := 1.3
 LEVEL_PATCHES := $(addprefix eco/1.2.1/,rtl.patch model.patch case_generator.patch ring_case.patch model_test.patch \
-	views_cases.patch) $(addprefix levels/svh_one_lane/,rtl.patch)
+	views_cases.patch) $(addprefix levels/svh_one_lane/,rtl.patch out_merge.patch model.patch \
+	case_generator.patch model_test.patch bench.patch)
 LEVEL_RTL_LIST := rtl/svh_one_lane.f
 LEVEL_DESIGN := levels/svh_one_lane/design.json
+LEVEL_CASES := tests/cases/one_lane
 LEVEL_SETTINGS := flow/svh_one_lane.tcl
 
 # Outline fixed from the first synthesis: 8,236.5 um2 of cells with every flop as its scan flop and 5,056.1 um2 of
