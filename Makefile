@@ -192,8 +192,8 @@ memory-clock: $(MEMORY_CLOCK_REPORT)
 # Each release is named with the commit whose flow built it, and with its level where that is not svh_top. Release
 # numbers count for the repository as a whole, so no two levels share one. A later release takes the layout of an
 # earlier one as the start of sign-off's frozen check, and a fix on a release takes its base from here.
-RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa
-RELEASE_LEVELS :=
+RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa 1.3=50e879c
+RELEASE_LEVELS := 1.3=svh_one_lane
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
@@ -457,7 +457,7 @@ SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),-j 7)
 ECO_BUILD_TARGETS := eco-tree synth gds check-digests views check-views check-route memory-clock
 ECO_CHECKS := test-model verify check-equivalence compare-wiring compare-masks
-LEVEL_BUILD_TARGETS := level-tree synth gds views check-views check-route memory-clock
+LEVEL_BUILD_TARGETS := level-tree synth gds check-digests views check-views check-route memory-clock
 LEVEL_CHECKS := test-model verify check-floorplan check-duplication check-equivalence
 .PHONY: signoff signoff-all
 
@@ -511,7 +511,7 @@ CI_LEVEL := $(firstword $(LEVELS))
 CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
 CI_ECO_CHECKS := eco-tree route check-route check-digests views check-views check-equivalence compare-wiring \
 	compare-masks check-views-rejects check-wiring-rejects check-masks-rejects check-eco-rejects
-CI_LEVEL_CHECKS := level-tree flow-place signoff-early route check-route check-equivalence
+CI_LEVEL_CHECKS := level-tree flow-place signoff-early route check-route check-digests check-equivalence
 CI_LEVEL_OWN_CHECKS := verify check-level-rejects
 ci:
 	@mkdir -p build
