@@ -296,3 +296,52 @@ was reviewed before the work, and each row gives the case, its severity, the fix
        with its function and nets, and any other driven spare output still fails.
      - sign-off ``bench``, ``gatesim``, ``mutants`` and ``faults`` (two deliberate decode faults) in run r21, ``make
        check-views`` and ``check-views-rejects``
+
+Release 1.3
+-----------
+
+Release 1.3 is the one-lane derivative ``svh_one_lane``, a second hard macro of the same design at ``LANES = 1``
+(see the specification, One-lane derivative). Its plan was reviewed before the work in the same way, and each row
+gives the case, its severity, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The main line holds release 1.2, so on the derivative a ring read of 0x028 would return zero, and ``CONTROL``
+       would reset to 0x6 with a writable lane 1 bit. Editing ``svh_regs.sv`` on the main line would move the
+       context of ``eco/1.2.1/rtl.patch``, which applies with no fuzz, and change the input of the 1.2 synthesis,
+       on which the 1.2 digests and the frozen check of 1.2.1 depend.
+     - serious
+     - Every change of the derivative to a file that ``svh_top``'s build reads is a patch in ``levels/svh_one_lane``
+       (registers, output merge, model, case generator, model tests, testbench), applied after the patches of
+       release 1.2.1 to a copy under ``build/svh_one_lane``. ``REVISION`` reads 0x0000_1300 and the lane mask has
+       lane 0's bit alone (``CONTROL`` reads 0x2 after reset). A patch that no longer applies stops the copy with
+       its name. Only files that ``svh_top``'s build never reads were added on the main line.
+     - ``ring`` and ``missing_lane`` of the derivative (``REVISION`` and ``CONTROL`` after reset and after a write
+       of 0x6) and its faults ``lane_mask`` and ``revision_value`` in run r29, ``make LEVEL=svh_one_lane
+       check-level-rejects``, ``check-digests`` of 1.2 and 1.2.1 in CI, sign-off of ``svh_top_eco`` in ``make
+       signoff`` (run r30)
+   * - D2
+     - ``REVISION``'s base-layer field 0x13 would repeat if the two-lane block's next base-layer release were also
+       called 1.3, and ``ID`` is the same on both macros. ``make release-layout RELEASE=1.3`` built ``svh_top``, so
+       the derivative's base could not be rebuilt for a metal-only fix.
+     - minor
+     - Release numbers count for the repository, so a later base of ``svh_top`` is 1.4 or later. ``CONTROL`` bit 2
+       tells the macros apart. ``RELEASE_LEVELS`` names the level of a release beside its commit, ``make
+       release-layout`` builds that level, and ``releases/1.3.digests`` names it.
+     - ``make release-layout RELEASE=1.3`` rebuilt the derivative from commit 50e879c to its digests (run r29)
+   * - D3
+     - ``make ci`` took 1,684 s, 116 s under the 30-minute aim, with the block's build pinned at eight threads. The
+       derivative's flow, early run, checks, equivalence and a second bench job had no schedule.
+     - minor
+     - The derivative's flow with its early run and equivalence, and its function checks, run as two jobs beside
+       the block's from the start of ``make ci``; its own checks follow. ``make ci`` is timed on a clean clone
+       before landing, and past 30 minutes the ECO's frozen check moves to ``make signoff``.
+     - the measured time of ``make ci`` in the README

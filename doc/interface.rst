@@ -202,3 +202,41 @@ two ring requests in a row                        served in order through the th
 fill packet tail against a command waiting        the tail is written after the running block's last read, then
 for it                                            the command waits no longer
 ================================================  ==========================================================
+
+One-lane derivative
+-------------------
+
+``svh_one_lane`` is ``svh_top`` built with one lane. It has exactly the ports of ``svh_top``, with the same widths,
+clocks and timing, so the chip connects either block the same way. Everything in this document holds for it, except
+what the tables below state. Views 0 and 1 are the derivative's views. Views 2 and 3 belong to lane 1, which the
+derivative does not have.
+
+=============================  ===============================================================================
+port or beat                   on the derivative
+=============================  ===============================================================================
+``out_tdata[63:32]``           always zero, also while the core is in reset (tied, not registered)
+``out_tkeep[7:4]``             always zero, also while the core is in reset (tied, not registered)
+``out_tvalid``                 the same as ``out_tkeep[0]``
+command with header bit 1 set  accepted at the port as usual, discarded and counted in ``FRAMING``
+(views 2 and 3)                (lane does not exist). No pixel and no statistics update follow.
+fill beat with bit 240 set     accepted at the port as usual and dropped. Lane 0's windows keep their contents,
+                               a tail flag on it holds nothing, and it takes no parity injection.
+=============================  ===============================================================================
+
+========  ==========  =====  ========  =======================================================================
+address   name        bits   reset     description on the derivative
+========  ==========  =====  ========  =======================================================================
+0x004     CONTROL     0      0         manual gains, as on ``svh_top``
+                      1      1         lane 0 enable
+                      2      0         reads zero, and a write to it is ignored
+0x028     REVISION    7:0    0x00      metal revision on the base layers (read-only)
+                      15:8   0x13      base-layer release, 1.3
+                      31:16  0
+========  ==========  =====  ========  =======================================================================
+
+``CONTROL`` therefore reads 0x2 after a core reset, and 0x2 again after a write of 0x6. On ``svh_top`` it reads 0x6
+after reset. Software can tell the two blocks apart by this bit, since ``ID`` is the same on both. ``REVISION``
+reads 0x0000_1300 whatever is written to it.
+
+With lane 0 disabled (``CONTROL`` bit 1 low), every command is discarded and counted, and no memory can be opened.
+You enable lane 0 again with a write of 0x2 (or 0x3 for manual gains).

@@ -27,7 +27,19 @@ Lanes
 -----
 
 The parameter ``LANES`` (1 or 2, default 2) sets the number of lanes. Views 0 and 1 go to lane 0, views 2 and 3 to
-lane 1 (the lane is view bit 1). With ``LANES = 1`` a command for lane 1 is a framing error.
+lane 1 (the lane is view bit 1). With ``LANES = 1`` the block is the derivative ``svh_one_lane`` (a wrapper with the
+ports of ``svh_top``, see `One-lane derivative`_). It has lane 0 with its two camera slots and eight tile banks, and
+the command, fill, output, statistics, solver and ring units of ``svh_top``. A command for lane 1 is discarded as a
+framing error, and a fill beat for lane 1 is dropped. The output merge registers lane 0's half of the beat alone, and
+lane 1's half (``out_tdata[63:32]`` and ``out_tkeep[7:4]``) is tied to zero. The lane-enable field of ``CONTROL``
+holds lane 0's bit alone, so bit 2 reads zero and ignores writes. The frame rules are unchanged: a memory is solved
+when lane 0 has moved to the other parity, no block of the memory's parity is in the pipeline and no update for it
+is queued.
+
+The derivative shows two 4K60 views, which need 2 x 3840 x 2160 x 60 = 0.995 Gpixel/s. Its one lane gives at most
+1.485 Gpixel/s, and with the same idle issue cycles between blocks the two-view ``workload`` run sustains 1.445
+Gpixel/s against the goal of 1.0 (sign-off run r29). The first pixel still comes exactly 22 cycles after the
+command's acceptance.
 
 Each lane has two camera slots. Slot 0 holds the window of the command's camera A and slot 1 that of camera B. A slot
 is four two-port tile banks of 128 words of 64 bits. It holds a rolling 32x32 window of one camera: source pixel
@@ -745,3 +757,86 @@ The equivalence job now takes an x of the RTL as a free value that the netlist m
 passes. The gating is not visible at the ports either, because a gated cycle is one in which the macro's enable is
 low and no register takes its read data. ``REVISION`` is seen only in a read of 0x028. Every other register and
 port keeps its behaviour, cycle for cycle.
+
+One-lane derivative
+-------------------
+
+``svh_one_lane`` is the block at ``LANES = 1``, hardened as a second macro for a chip that shows two of the four
+views. It has one lane with its two camera slots and eight tile banks, the command, fill and output units, the
+statistics unit with both statistics memories, the gain solver and the ring node. Its top is a wrapper in
+``rtl/svh_one_lane.sv`` with exactly the ports of ``svh_top``, so a chip connects either macro the same way. It
+carries every RTL change of release 1.2.1 and is release 1.3. What it does at its ports and registers is in the
+interface description (One-lane derivative).
+
+The derivative's changes to files that both macros share are patches in ``levels/svh_one_lane/``, which
+``make LEVEL=svh_one_lane`` applies after release 1.2.1's patches to a copy of the tree under
+``build/svh_one_lane/src``. The main line keeps release 1.2 exactly and still builds it to its digests. A patch that
+no longer applies stops the copy with its name (``make LEVEL=svh_one_lane check-level-rejects``).
+
+Outline
+~~~~~~~
+
+The outline was derived from the derivative's first synthesis in the same way as the block's and fixed there
+(run r26):
+
+===================================  ===================================================================
+item                                 value
+===================================  ===================================================================
+standard cells, flops as scan flops  8,236.5 um2 (47,852 cells, 10,942 registers)
+macros                               5,056.2 um2 (8 x 8.36 x 33.6 um and 2 x 16.72 x 84.0 um)
+core at 66%                          20,140 um2, 416 rows of 0.27 um by 3,321 sites of 0.054 um
+core                                 179.334 x 112.320 um (1.597:1)
+die                                  181.494 x 114.480 um (20,777.4 um2), a margin of 1.08 um
+===================================  ===================================================================
+
+The rows are the even number nearest the height of a 1.6:1 core of that area, and the sites fill the area on those
+rows. A later patch ties lane 1's half of the output beat, and the floorplan's utilization of the final RTL is
+65.5%.
+
+Floorplan
+~~~~~~~~~
+
+At 112 um the core is too low for the block's plan: the bank row takes 38 um under the north edge and an upright
+statistics memory 84 um, and macros stay R0 or MY, so the memories can't lie down. The core is split at
+x = 66.771 um from its west edge instead.
+
+=================  ===============================================================================================
+item               placement
+=================  ===============================================================================================
+tile banks         one row under the north edge in the east part, 4.32 um below the core's top, in four columns
+                   of 28.14 um (the block's pitch) from x = 66.771 um to the east edge, two per slot. Each column
+                   holds one bank row as a mirrored pair facing its 11.42 um channel.
+lane               south of the banks, down to the output registers by the ``out_`` pins on the east edge.
+statistics SRAMs   upright at the south edge in the west part, 22 um apart, centred at x = 28.72 um, the west one
+                   1 um from the core's edge. The statistics unit and the solver sit between and above them.
+ring node          above the statistics memories, by the ``ring_`` pins on the west edge.
+pins               ``cmd_`` and ``fill_`` on the north edge above the bank row, ``out_`` on the east edge,
+                   ``ring_`` on the west edge, clocks, resets and scan on the south edge.
+power grid         as the block's: M1 and M2 rails; on M9, three strap pairs per bank column, repeated at the
+                   column pitch across the whole core; M5 and M8 straps over the macros. Signals route on M2 to M7.
+=================  ===============================================================================================
+
+The statistics unit takes one update per block and the solver sends gains once a frame, so putting them in the west
+part costs no per-pixel wiring. At the first placement the west part's cells filled 55.8% of its free area and the
+east part's 61.4%; with the memories at their final place 57.4% and 60.6% (run r27). Global routing left 17 to 25
+gcell edges over the adjusted capacity, all with free tracks, in the bank channels below the bank pins, and the
+detailed router cleared them, so the channels have no placement blockage.
+
+Each M9 strap pair lies either at least 0.85 um inside a statistics memory or at least 3.07 um clear of it. A pair
+that stood 0.7 um east of a memory in the first floorplan drew the memory's M8 straps out to it, and their vias
+clashed with the rails' via stacks under the pair (160 V8 violations, run r28).
+
+The flow scripts serve both levels. The lane count, the bank row's offset, the statistics memories' centre and gap,
+the block's instance in the wrapper, the pin table and the spare groups come from the level's settings
+(``flow/svh_one_lane.tcl``, read over ``flow/settings.tcl``), and the scripts find banks and memories by name.
+
+Pins, spares, scan and clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first complete layout placed the pins by edge, and its pins are frozen in ``flow/svh_one_lane_pins.csv`` from
+release 1.3 on, in the same way as the block's: 390 on the north edge (M5), 74 on the east (M4), 36 on the south (M5)
+and 68 on the west (M4). The derivative holds 31 spare groups of the block's 18 cells, the block's 48 groups on
+31,608 um2 of core scaled to 20,143 um2, and every standard cell lies within 22 um of a group. It has the block's 16
+scan chains (15 in ``core_clk``, one in ``ring_clk``), capture mode and clock structure, with the memory clock pins
+on the register tree. Its shift-mode hold repair aims at 12 ps rather than 5, so that the reset pin meets its hold
+budget in the timing models at FF (run r28).

@@ -345,6 +345,135 @@ cycles.
 A ring header one edge earlier, at the third ring edge after the release, was also tried in a copy of the bench. The
 node dropped it and read the data word as a header, and the run failed on the answers that did not come back.
 
+One-lane derivative
+-------------------
+
+The derivative's testbench is ``tb/svh_tb.sv`` as the derivative's patch ``levels/svh_one_lane/bench.patch``
+changes it in the copy under ``build/svh_one_lane/src``. It drives ``svh_one_lane``, takes ``CONTROL``'s lane mask
+as one lane's, and checks at every core edge, in reset too, that lane 1's half of the output beat is zero. Every
+other check of the bench is unchanged. The main line's ``tb/svh_tb.sv``, its cases and ``svh_top``'s runs stay as
+they are, because the 1.2 and 1.2.1 builds must stay equal to their releases.
+
+The model and the case generator learn the lane count in the same way, through ``levels/svh_one_lane/model.patch``
+and ``case_generator.patch``. At one lane the generator moves lane 1's blocks to lane 0 where a run needs them, and
+at two lanes it writes the cases of release 1.2.1 byte for byte. The derivative's cases stand in a folder of their
+own, ``tests/cases/one_lane``, so that ``svh_top``'s cases keep their files. Each file's first line names the
+generator and its patches. You regenerate them with:
+
+.. code-block:: sh
+
+   make LEVEL=svh_one_lane level-tree
+   (cd build/svh_one_lane/src && python3 model/gen_cases.py)
+   rm -rf tests/cases/one_lane && cp -r build/svh_one_lane/src/tests/cases/one_lane tests/cases/
+   make LEVEL=svh_one_lane level-tree test-model
+
+``make LEVEL=svh_one_lane test-model`` fails when a committed case differs from what the patched generator gives.
+You run the derivative's function checks with:
+
+.. code-block:: sh
+
+   signoff run signoff/svh_one_lane.toml --only lock,design,bench --out build/signoff/fn_one_lane_bench
+   signoff run signoff/svh_one_lane.toml --only coverage -j 4 --out build/signoff/fn_one_lane_coverage
+   signoff run signoff/svh_one_lane.toml --only mutants -j 4 --out build/signoff/fn_one_lane_mutants
+
+=============================  ===================================================================================
+run                            what it shows on the derivative
+=============================  ===================================================================================
+``test=workload``              The two-view workload: 16 blocks on lane 0 over two frames, views 0 and 1, with
+                               manual gains and a change of them between frames, ending with the rounding-edge
+                               blocks of all four cameras. It prints the throughput (1.4448 Gpixel/s) and the
+                               first-pixel latency (22 cycles for all 16 blocks). Its activity is the power workload.
+``test=backpressure,seed=7``   Random ``out_tready`` stalls, with the blocks of both lanes of ``svh_top``'s run on
+                               lane 0 (16 blocks), among them the near-tie blocks and blocks whose outputs clamp.
+``test=reset_core,seed=3``     A core reset with lane 0 in mid-block, a ring read refused during it, the release in
+                               scan mode with the ring script restarting in it, then reset values and new traffic
+                               with a solve.
+``test=reset_ring,seed=5``     A ring reset in mid-traffic. Writes at the second and third ring edges after the
+                               release are dropped, and the first request at the fourth edge is served.
+``test=errors``                Parity injection, single and double errors in a statistics word, the four kinds of
+                               discarded command (one of them a lane 1 command), and 65,538 one-beat commands that
+                               saturate ``FRAMING``.
+``test=frames``                Four frames with three solves, lane 0 visiting all four seams. One block updates cell
+                               191, so the last two words that the solver reads differ.
+``test=missing_lane``          Three frames on lane 0, with bright blocks that saturate a cell and dark blocks. Before
+                               the first block of each frame reads its window, lane 1 sends a packet of another
+                               camera into every patch that the block reads, and two lane 1 commands. The packets
+                               are dropped, the block's output is unchanged, and the commands are counted. Lane 0 is
+                               then disabled, its command discarded, and enabled again. ``CONTROL`` reads 0x2 after
+                               reset and after a write of 0x6, and ``FRAMING`` ends at 7.
+``test=ring``                  ``REVISION`` reads 0x0000_1300 after reset, and ``CONTROL`` reads 0x2 after reset and
+                               after a write of 0x6. Then every register as on ``svh_top``, with lane 0 alone opening
+                               and closing the memories, and ``REVISION`` written with all ones and all zeros.
+``test=tail_alias``            Tail packets that alias the running footprint, some sent early and held, with lane 1's
+                               one-camera blocks of ``svh_top``'s run moved to lane 0.
+``test=seam_swap``             Statistics blocks with swapped cameras on seams 0 and 3, all on lane 0.
+``test=stall_latency``         An output stall in the cycle before each command's acceptance. Every block starts 22
+                               cycles after its acceptance.
+``test=reset_edges``           Nine short core resets met by a ring read of ``ID``, then the shortest reset followed
+                               by a fill beat and a lane 1 command valid from the first core edge. Both are taken at
+                               E517, and the command is discarded.
+=============================  ===================================================================================
+
+The fault runs (``secded`` and ``tile_parity``) and the memory clock gate checks (``workload``, ``tail_alias``,
+``seam_swap``, ``reset_core`` and ``frames``) run on the derivative as on ``svh_top``, with the copy's bench and the
+derivative's cases. ``bench/svh_gate_checks.sv`` needs no change, because it finds the macros by instance.
+
+=========================  ==================================================================  ============
+run                        what it shows on the derivative                                      count
+=========================  ==================================================================  ============
+``test=secded``            single and double errors in both memories, all on lane 0              ``CORRECTED``
+                                                                                                 153,
+                                                                                                 ``UNCORRECT``
+                                                                                                 24
+``test=tile_parity``       faults in all eight banks of lane 0                                   125 flagged
+                                                                                                 pixels
+``test=workload``          reads after an idle bank, and switches between one and two cameras    4,288 and 5
+``test=tail_alias``        a fill write and a read of one bank in one cycle                      1,170
+``test=seam_swap``         a write of the old memory at the frame swap                           1
+``test=reset_core``        a macro clock edge as the reset reaches the logic                     4
+``test=frames``            an edge with ``scan_en`` at which all 18 clock pins rose              8
+=========================  ==================================================================  ============
+
+The counts are from the derivative's coverage run in the working folder, before run r29. The gate checks judged every clock
+pin edge of the 10 macros in each run, with no failure.
+
+Together the twelve runs and the two extra builds reach 99.5% of the RTL's lines and 99.0% of its branches
+(run r29). The branches left are the ring node's and solver's unreachable case
+defaults, the queue index clamp, and the drop of a disabled lane from the frame being solved, which one lane cannot
+reach, because its lane always leaves a frame before that frame's memory is solved. The mutant check
+(run r29) caught 28 of 30 mutants over all modules and 18 of 20 in control logic.
+
+=================================================  ================================================================
+survivor                                           reason
+=================================================  ================================================================
+bit 0 of ``part_c_13`` in a blend stuck at 0       moves a blend sum by 32 units of 2^-36, which changes an output
+                                                   only at an exact rounding tie with an odd gained sample. No run
+                                                   has such a tie.
+bit 11 of reciprocal table entry 93 inverted       entry 93 is read only by the solve before the reset in
+                                                   ``reset_core``, whose gain reads the reset cuts off
+first gain of the solver's start loop left as it   camera 0 is the first camera that a sweep updates, and its old
+was                                                value is never read, so no output changes
+reset of the fill input's first-beat flag lost     after a reset in mid-packet, ``fill_tready`` stays high one cycle
+                                                   longer behind a tail packet's first beat. No block runs after a
+                                                   reset, so no data changes, and the interface leaves that cycle
+                                                   free.
+=================================================  ================================================================
+
+Three deliberate faults stand in ``levels/svh_one_lane/faults`` and are listed under ``[[fault]]`` in
+``signoff/svh_one_lane.toml``. Each was applied to a copy of the derivative's tree and failed the bench with the
+line shown, and sign-off's ``faults`` check saw all three fail the bench (run r29).
+
+========================  =====================================================  ======================================
+fault                     change                                                 failing run and line
+========================  =====================================================  ======================================
+``lane_mask.patch``       CONTROL keeps lane 1's bit (reads 0x6 after reset)     ``ring``, ``missing_lane``: ring read
+                                                                                 004: got 00000006, expected 00000002
+``revision_value.patch``  REVISION reads 0x0000_1201                             ``ring``: ring read 028: got 00001201,
+                                                                                 expected 00001300
+``lane_half.patch``       lane 1's half of ``out_tdata`` repeats lane 0's word   ``workload``: lane 1's half of the
+                                                                                 output beat is not zero
+========================  =====================================================  ======================================
+
 Mutants
 -------
 
