@@ -252,20 +252,22 @@ RELEASE_DIGESTS := releases/$(if $(ECO),$(ECO),$(if $(LEVEL),$(LEVEL_RELEASE),$(
 check-digests: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 	$(PYTHON) scripts/release_digests.py --dir $(BUILD_DIR) --check $(RELEASE_DIGESTS)
 
-# Layout picture for the README
-doc/layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
+# Layout picture for the README; another level's pictures carry its name
+PICTURE_PREFIX := $(if $(LEVEL),$(LEVEL)_)
+doc/$(PICTURE_PREFIX)layout.png: $(BUILD_DIR)/final.def scripts/layout_picture.py
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd png_file=$@ \
 		-rd platform=$(FLOW_HOME)/platforms/asap7
 
-picture: doc/layout.png
+picture: doc/$(PICTURE_PREFIX)layout.png
 
 # Floorplan picture for the README, from the final DEF of a build folder
 FLOORPLAN_BUILD ?= $(BUILD_DIR)
 PYTHON_EXE ?= $(PYTHON)
-doc/floorplan.png: $(FLOORPLAN_BUILD)/final.def scripts/floorplan_picture.py
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_BUILD) --out $@ --platform $(FLOW_HOME)/platforms/asap7
+doc/$(PICTURE_PREFIX)floorplan.png: $(FLOORPLAN_BUILD)/final.def scripts/floorplan_picture.py
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FLOORPLAN_BUILD) --out $@ --platform $(FLOW_HOME)/platforms/asap7 \
+		$(if $(WRAPPER_INSTANCE),--wrapper $(WRAPPER_INSTANCE))
 
-floorplan-picture: doc/floorplan.png
+floorplan-picture: doc/$(PICTURE_PREFIX)floorplan.png
 
 .PHONY: floorplan-picture
 
@@ -511,7 +513,7 @@ CI_LEVEL := $(firstword $(LEVELS))
 CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
 CI_ECO_CHECKS := eco-tree route check-route check-digests views check-views check-equivalence compare-wiring \
 	compare-masks check-views-rejects check-wiring-rejects check-masks-rejects check-eco-rejects
-CI_LEVEL_CHECKS := level-tree flow-place signoff-early route check-route check-digests check-equivalence
+CI_LEVEL_CHECKS := flow-place signoff-early route check-route check-digests check-equivalence
 CI_LEVEL_OWN_CHECKS := verify check-level-rejects
 ci:
 	@mkdir -p build
@@ -519,10 +521,13 @@ ci:
 	function=$$!; \
 	{ $(MAKE) ECO=$(CI_ECO) test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench \
 		> build/ci_function_eco.log 2>&1; echo "exit $$?" >> build/ci_function_eco.log; } & function_eco=$$!; \
-	{ $(MAKE) LEVEL=$(CI_LEVEL) level-tree && $(MAKE) LEVEL=$(CI_LEVEL) test-model signoff-function \
-		SIGNOFF_FUNCTION_CHECKS=lock,design,bench; echo "exit $$?"; } > build/ci_function_$(CI_LEVEL).log 2>&1 & \
+	$(MAKE) LEVEL=$(CI_LEVEL) level-tree > build/ci_tree_$(CI_LEVEL).log 2>&1 || { cat build/ci_tree_$(CI_LEVEL).log; \
+		wait; exit 1; }; \
+	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench; \
+		echo "exit $$?"; } > build/ci_function_$(CI_LEVEL).log 2>&1 & \
 	function_level=$$!; \
-	{ $(MAKE) LEVEL=$(CI_LEVEL) $(CI_LEVEL_CHECKS); echo "exit $$?"; } > build/ci_layout_$(CI_LEVEL).log 2>&1 & \
+	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 $(CI_LEVEL_CHECKS); echo "exit $$?"; } \
+		> build/ci_layout_$(CI_LEVEL).log 2>&1 & \
 	layout_level=$$!; \
 	$(MAKE) $(CI_LAYOUT_CHECKS) && $(MAKE) ECO=$(CI_ECO) $(CI_ECO_CHECKS); status=$$?; \
 	[ $$status -eq 0 ] || { wait; exit $$status; }; \

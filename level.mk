@@ -32,11 +32,18 @@ LEVEL_TREE_FILES := $(filter-out $(LEVEL_TREE_LINKS),$(shell git ls-files 2>/dev
 .PHONY: level-tree
 
 # Copy of the tree with the patches applied, redone when a tracked file or a patch changes
+# LEVEL_TREE_READY=1 says that the copy has just been made: makes that run side by side on the level's folder must
+# not stamp it too.
+LEVEL_TREE_READY ?=
+ifeq ($(LEVEL_TREE_READY),1)
+$(LEVEL_SRC)/eco_tree.txt: ;
+else
 $(BUILD_DIR)/stamps/level_tree: FORCE
 	$(call stamp,$(LEVEL_TREE_FILES) $(LEVEL_PATCHES),LEVEL=$(LEVEL))
 
 $(LEVEL_SRC)/eco_tree.txt: $(BUILD_DIR)/stamps/level_tree
 	$(PYTHON) scripts/eco_tree.py --out $(LEVEL_SRC) --name $(LEVEL) $(addprefix --patch ,$(LEVEL_PATCHES))
+endif
 
 # Design description for the level's sign-off configuration, naming the copy's files
 $(BUILD_DIR)/design.json: $(LEVEL_SRC)/eco_tree.txt scripts/eco_design.py

@@ -10,6 +10,8 @@ LEVEL_RTL_LIST := rtl/svh_one_lane.f
 LEVEL_DESIGN := levels/svh_one_lane/design.json
 LEVEL_CASES := tests/cases/one_lane
 LEVEL_SETTINGS := flow/svh_one_lane.tcl
+# Instance of the block inside the wrapper, for the pictures
+WRAPPER_INSTANCE := u_block
 
 # Outline fixed from the first synthesis: 8,236.5 um2 of cells with every flop as its scan flop and 5,056.1 um2 of
 # macros at 66%, 416 rows by 3,321 sites, a core of 179.334 x 112.320 um
