@@ -22,6 +22,46 @@ The picture is drawn by ``make floorplan-picture`` from the final DEF. Standard 
 name take their unit from it, and the cells that synthesis flattened take the unit of the cells they are wired to.
 The picture shows the final layout of release 1.2.1 from run r21, whose cells and places are those of release 1.2.
 
+Choosing a macro
+----------------
+
+The design comes as two hard macros with the same ports, clocks, port budgets and register map, so the chip connects
+either in the same way and the same software drives both:
+
+=====================  ======================================  ======================================
+item                   ``svh_top``                             ``svh_one_lane``
+=====================  ======================================  ======================================
+lanes and views        two lanes, views 0 to 3                 one lane, views 0 and 1
+throughput             2.33 Gpixel/s on the workload, four     1.445 Gpixel/s on the workload, two
+                       4K60 views need 2.0                     4K60 views need 1.0
+die                    227.286 x 142.560 um                    181.494 x 114.480 um
+SRAM macros            18                                      10
+power on the workload  75.90 mW (estimate)                     45.53 mW (estimate)
+release                1.2, and 1.2.1 with ``REVISION``        1.3
+``REVISION``           0x0000_1201 at 1.2.1, zero at 1.2       0x0000_1300
+``CONTROL`` at reset   0x6                                     0x2
+views                  ``build/svh_top/views``                 ``build/svh_one_lane/views``
+=====================  ======================================  ======================================
+
+Take ``svh_one_lane`` when the chip shows at most two of the four views. Its figures are those of run r29, the
+block's those of r24. The other sections of this page describe ``svh_top``; the derivative is hardened in the same
+way, and the specification's section One-lane derivative gives its outline and floorplan. The derivative's
+views carry its name (``svh_one_lane.lef``, ``svh_one_lane_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views``
+builds them.
+
+On the derivative, lane 1's half of the output beat (``out_tdata[63:32]`` and ``out_tkeep[7:4]``) is tied to zero,
+so ``out_tvalid`` follows lane 0 alone; you may leave those outputs unconnected or connect them as for ``svh_top``.
+A command for views 2 or 3 is taken at the port, discarded and counted in ``FRAMING``, and a fill beat for lane 1
+is dropped. ``CONTROL`` bit 2 reads zero and ignores writes, so software tells the macros apart by reading
+``CONTROL`` after reset (0x2 on the derivative, 0x6 on ``svh_top``), since ``ID`` is the same on both. ``REVISION``
+gives the base-layer release in bits 15:8, and release numbers count for both macros together, so the value never
+repeats between them. The interface description has the details (One-lane derivative).
+
+The derivative's pins keep the block's edges and layers but not its coordinates: they are frozen at release 1.3 in
+``flow/svh_one_lane_pins.csv``. Its supply pins are the M9 strap pairs of its four bank columns, repeated at the
+column pitch across the die, and its IR drop within the block was 1.13% in r29. Its timing views were written as
+the block's, each in a session of its own mode and corner.
+
 Views
 -----
 
