@@ -504,10 +504,11 @@ signoff-all:
 # Continuous integration
 # The function checks of the main line, of the ECO and of the other level run beside the layout: the main line
 # through detailed routing to its final layout, then the ECO stage on it with its checks and their reject cases.
-# The other level's flow runs through detailed routing beside them, with its early run and the equivalence of its
-# last netlist. The ECO's frozen check then runs beside the main line's checks that read the function run's report
-# or its bench builds, without stamping the base's stages again (BASE_READY=1), and the own checks of the ECO and
-# of the other level follow.
+# The other level's flow runs through detailed routing beside them, with its early run, its digests and the
+# equivalence of its last netlist, and then its own checks, once its function run has written the report that they
+# read. The own checks of the main line and of the ECO then run side by side, the ECO's without stamping the base's
+# stages again (BASE_READY=1). The ECO's frozen check is left to make signoff, whose sign-off of the ECO holds it,
+# since CI took 2,018 s with it.
 CI_ECO := $(firstword $(ECOS))
 CI_LEVEL := $(firstword $(LEVELS))
 CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
@@ -523,31 +524,34 @@ ci:
 		> build/ci_function_eco.log 2>&1; echo "exit $$?" >> build/ci_function_eco.log; } & function_eco=$$!; \
 	$(MAKE) LEVEL=$(CI_LEVEL) level-tree > build/ci_tree_$(CI_LEVEL).log 2>&1 || { cat build/ci_tree_$(CI_LEVEL).log; \
 		wait; exit 1; }; \
+	level_function_log=build/ci_function_$(CI_LEVEL).log; \
 	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench; \
-		echo "exit $$?"; } > build/ci_function_$(CI_LEVEL).log 2>&1 & \
+		echo "exit $$?"; } > $$level_function_log 2>&1 & \
 	function_level=$$!; \
-	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 $(CI_LEVEL_CHECKS); echo "exit $$?"; } \
+	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 $(CI_LEVEL_CHECKS) \
+		&& until tail -1 $$level_function_log | grep -q '^exit'; do sleep 10; done \
+		&& tail -1 $$level_function_log | grep -qx 'exit 0' \
+		&& $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 $(CI_LEVEL_OWN_CHECKS); echo "exit $$?"; } \
 		> build/ci_layout_$(CI_LEVEL).log 2>&1 & \
 	layout_level=$$!; \
 	$(MAKE) $(CI_LAYOUT_CHECKS) && $(MAKE) ECO=$(CI_ECO) $(CI_ECO_CHECKS); status=$$?; \
 	[ $$status -eq 0 ] || { wait; exit $$status; }; \
-	{ $(MAKE) ECO=$(CI_ECO) check-frozen BASE_READY=1 > build/ci_frozen.log 2>&1; \
-		echo "exit $$?" >> build/ci_frozen.log; } & \
-	frozen=$$!; \
 	wait $$function $$function_eco; \
 	for log in build/ci_function.log build/ci_function_eco.log; do echo "ci: function checks ($$log):"; \
 		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|exit)' $$log; \
 		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; wait; exit 1; }; done; \
+	{ $(MAKE) ECO=$(CI_ECO) verify BASE_READY=1 LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json \
+		> build/ci_verify_eco.log 2>&1; echo "exit $$?" >> build/ci_verify_eco.log; } & verify_eco=$$!; \
 	$(MAKE) verify verify-rejects; status=$$?; \
-	wait $$frozen; echo "ci: frozen check of the ECO:"; grep -E '^(PASS|FAIL|SIGNOFF|exit)' build/ci_frozen.log; \
-	tail -1 build/ci_frozen.log | grep -qx 'exit 0' || { tail -20 build/ci_frozen.log; wait; exit 1; }; \
+	wait $$verify_eco; echo "ci: own checks of the ECO:"; \
+	grep -E '^(reset_tb: PASS|scan_tb: all|check_port_clock|check_latency|connectivity|macro_duty: clock|.*FAIL|exit)' \
+		build/ci_verify_eco.log; \
+	tail -1 build/ci_verify_eco.log | grep -qx 'exit 0' || { tail -20 build/ci_verify_eco.log; wait; exit 1; }; \
 	[ $$status -eq 0 ] || { wait; exit $$status; }; \
 	wait $$function_level $$layout_level; \
-	for log in build/ci_function_$(CI_LEVEL).log build/ci_layout_$(CI_LEVEL).log; do echo "ci: $(CI_LEVEL) ($$log):"; \
-		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|route:|final:|check_route|exit)' $$log; \
+	for log in $$level_function_log build/ci_layout_$(CI_LEVEL).log; do echo "ci: $(CI_LEVEL) ($$log):"; \
+		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|route:|final:|check_route|reset_tb: PASS|scan_tb: all|check_latency|check-level-rejects|exit)' $$log; \
 		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; exit 1; }; done
-	$(MAKE) ECO=$(CI_ECO) verify LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json
-	$(MAKE) LEVEL=$(CI_LEVEL) $(CI_LEVEL_OWN_CHECKS)
 
 # Verification scripts outside sign-off
 -include verify.mk

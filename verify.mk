@@ -157,7 +157,7 @@ $(SIGNOFF_FUNCTION_OUT)/report.json: $(SIGNOFF_INPUTS)
 
 # Command to first pixel: within the limit, and the same for every block
 check-latency: $(LATENCY_REPORT)
-	@$(PYTHON) scripts/check_latency.py $<
+	@$(PYTHON) scripts/check_latency.py $< --limits $(LIMITS)
 
 # Two reports: every block a cycle late, and one block a cycle early
 check-latency-rejects:
