@@ -293,3 +293,32 @@ runs, these 128 flops already drive buffer trees of up to 64 sinks, and each kee
 one coordinate bit that is copied is the fraction bit ``position[89]``, for the spread of its sinks and not for the
 banks. It was chosen in two of the three seeds. Its copy helped its own launch path in seed 3 (24.5 ps without the
 step, 92.2 ps with it) but not in seed 1.
+
+One-lane derivative
+-------------------
+
+The derivative runs the same step with the same settings after its first global placement (run r28's fourth pass,
+the layout of release 1.3). It chose 13 registers and kept 12 copies; the one taken back (``sample_9[13]`` of
+``u_bilinear_a.g_channel[2]``) would have left a path through it at -82.9 ps.
+``duplication.csv`` of the derivative's views lists them, and ``make LEVEL=svh_one_lane check-duplication`` holds
+each to no worse slack after the step. The slacks are those of the placed design at SS, through the register:
+
+=====================================================  ======  =============  =======  ============  ===========
+register (in ``u_block.g_lane[0].u_lane``)             reason  fan-out after  span     slack before  slack after
+=====================================================  ======  =============  =======  ============  ===========
+``sums[39]``                                           span    1 and 2        54.4 um  6.0 ps        110.2 ps
+``u_datapath.stage_gains_b[188]``                      fanout  9 and 13       12.9 um  8.6 ps        55.0 ps
+``u_datapath.u_bilinear_a.g_channel[0].sample_9[7]``   fanout  9 and 9        16.0 um  20.4 ps       51.5 ps
+``u_datapath.stage_gains_a[164]``                      fanout  11 and 11      12.3 um  25.0 ps       64.1 ps
+``u_datapath.u_bilinear_b.g_channel[2].sample_9[3]``   fanout  9 and 8        6.1 um   25.1 ps       62.7 ps
+``u_datapath.stage_gains_a[182]``                      fanout  14 and 13      10.9 um  25.2 ps       40.6 ps
+``u_datapath.stage_gains_b[168]``                      fanout  9 and 13       8.1 um   25.9 ps       72.5 ps
+``u_datapath.u_bilinear_a.g_channel[2].sample_9[11]``  fanout  8 and 9        12.4 um  26.9 ps       57.1 ps
+``u_datapath.u_bilinear_a.g_channel[0].sample_9[16]``  fanout  17 and 1       54.2 um  27.1 ps       51.8 ps
+``u_datapath.u_bilinear_a.g_channel[2].sample_9[16]``  fanout  17 and 1       48.1 um  27.5 ps       60.2 ps
+``u_datapath.stage_gains_b[160]``                      fanout  10 and 12      7.0 um   29.6 ps       78.2 ps
+``u_datapath.u_bilinear_b.g_channel[2].sample_9[2]``   fanout  10 and 8       6.9 um   29.7 ps       56.9 ps
+=====================================================  ======  =============  =======  ============  ===========
+
+As in the block, every copy is in the lane's datapath: the products' sample registers and the stage gains that
+feed the gain multipliers, and one statistics sum whose sinks span 54 um.

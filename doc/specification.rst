@@ -744,6 +744,11 @@ e47ff7f  Each memory clock is gated with its access: a tile    Release 1.0 drew 
 1.2.1    The read-only register ``REVISION`` at 0x028, an      The chip's software must tell metal revisions
          address that read zero before. A write to it is       of one base layer apart, and ``ID`` is the
          still ignored. Made as an ECO: ``eco/1.2.1/``.        same in all of them.
+1.3      On the derivative only, as patches in                 A new set of masks: the base-layer field of
+         ``levels/svh_one_lane/``: ``REVISION`` reads          ``REVISION`` names it, software tells the
+         0x0000_1300, ``CONTROL``'s lane mask holds the bits   macros apart by ``CONTROL``, and at one lane
+         of the lanes that exist, and lane 1's half of the     the 36 registers of lane 1's half held zero
+         output beat is tied to zero at one lane.              in every cycle.
 =======  ====================================================  ==============================================
 
 The main line holds the RTL of release 1.2, which is the frozen design: ``rtl/`` has no ``REVISION``, and 0x028

@@ -29,3 +29,4 @@ r25,7356e9a,release sign-off of both configurations,15.1,0.0,5.8,0,0,14817,91020
 r26,0e1ea2e,synthesis and floorplan (svh_one_lane),,,,,,8237,47852,first synthesis of the one-lane derivative; outline derived at 66% and fixed: core 179.334 x 112.320 um; cell area is that of the flops as scan flops
 r27,4ba6c19,global placement (svh_one_lane),-27.5,-462.7,,25,,8402,,first placement and the balance of the parts: west 55.8% and east 61.4% first; 56.5% and 60.1% kept; overflow is global route's tracks over the adjusted capacity with free tracks left; figures here of the kept placement on the final RTL
 r28,54c0360,detailed route and GDS (svh_one_lane),15.0,0.0,7.5,0,0,,55258,first full passes: 160 V8 violations beside a statistics memory in the first; none after the memories moved; pins frozen from the second; shift hold repair at 12 ps for the reset pin's model budget
+r29,50e879c,whole sign-off (svh_one_lane),16.2,0.0,6.9,0,0,8914,54649,first whole sign-off of the derivative in the working folder: 29 passed and record failed (no rows yet); release-layout 1.3 rebuilt commit 50e879c to its digests; every own check passed
