@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is ``svh_one_lane``, the one-lane derivative: a second hard macro of the design at ``LANES = 1``, with
+one lane (two camera slots, eight tile banks), the command, fill and output units, the statistics unit with both
+statistics memories, the gain solver and the ring node, for a chip that shows two of the four views. It has exactly
+the ports of ``svh_top``, carries every RTL change of release 1.2.1, and is a new set of masks on an outline of its
+own. Its layout is the one that commit 50e879c builds with ``make LEVEL=svh_one_lane final`` at eight threads, to
+the digests of ``releases/1.3.digests``; ``make release-layout RELEASE=1.3`` rebuilds it from that commit (run r29).
+``svh_top`` is unchanged: the main line still builds release 1.2, and ``eco/1.2.1`` release 1.2.1, to their digests.
+
+What differs from svh_top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - Top ``svh_one_lane``, a wrapper with the ports of ``svh_top`` at one lane (``rtl/svh_one_lane.sv``).
+     - The chip connects either macro the same way, and the RTL is already written for one or two lanes.
+   * - ``REVISION`` reads 0x0000_1300.
+     - Base-layer release 1.3, metal revision 0. Release numbers count for both macros, so the field never
+       repeats between them.
+   * - ``CONTROL``'s lane mask holds lane 0's bit alone: bit 2 reads zero and ignores writes.
+     - Software tells the macros apart by it (0x2 after reset against 0x6), since ``ID`` is the same on
+       both.
+   * - Lane 1's half of the output beat is tied to zero.
+     - At one lane those 36 output registers held zero in every cycle.
+   * - Outline 181.494 x 114.480 um, from the first synthesis at 66%.
+     - The die follows the derivative's own cells at the specification's 66% (run r26).
+   * - Bank row in the east part under the north edge, statistics memories upright in the west part.
+     - The block's plan does not fit a core 112 um tall (runs r27 and r28).
+   * - 31 spare groups, pins frozen from the first complete layout, capture mode timed.
+     - As for release 1.2, the derivative is ready for metal-only fixes.
+
+Every change to a file that ``svh_top``'s build reads is a patch in ``levels/svh_one_lane/``, applied after release
+1.2.1's patches to a copy of the tree (specification, One-lane derivative).
+
+Sign-off
+~~~~~~~~
+
+Run r29 (``signoff run signoff/svh_one_lane.toml`` in the working folder on the build of commit 50e879c) passed 29
+checks; only ``record`` failed, because no run had yet written the derivative's rows in ``runs/signoff.csv``.
+Run r30 (``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 2d62dc3) gave SIGNOFF PASS on all three configurations (``svh_one_lane`` 29 passed) and wrote the derivative's rows in ``runs/signoff.csv``. Run r31, ``signoff run signoff/svh_one_lane.toml --release`` on a rebuild of the layout at its digests, gave SIGNOFF PASS, 30 passed, with ``record`` 20 of 20, goals 4 of 4, faults 3 of 3, mutants 26 of 30 and 18 of 20 in control, and coverage 99.5% and 99.0%; its figures equal r29's below.
+
+=======================================  ==================================================
+figure                                   r29
+=======================================  ==================================================
+setup slack, func, SS                    +16.2 ps
+hold slack, func, FF                     +10.5 ps
+setup and hold, shift and capture        +389.5 ps, +6.9 ps
+power on the workload                    45.53 mW, 29.76 mW in the SRAMs (estimate)
+static IR drop                           1.13%
+synthesized and placed cells             46,748 and 54,649
+sustained throughput, two views          1.445 Gpixel/s (goal 1.0)
+first pixel                              22 and 22 cycles
+mutants, all / control                   28/30, 18/20 (26/30 and 17/20 by the design's own
+                                         bench)
+coverage, lines / branches               99.5% / 99.0% (99.3% / 98.8% by the design's own
+                                         bench)
+rtl compare points on random             82 of 34,378
+=======================================  ==================================================
+
+Views
+~~~~~
+
+``make LEVEL=svh_one_lane views check-views`` writes the views to ``build/svh_one_lane/views`` under the
+derivative's name: GDS, LEF, Liberty at SS, TT and FF in each mode, netlist with SPEF, the SDC of each mode, the
+duplication list, the scan description, the spare table and the manifest. On the build of r29 they passed 37,082
+checks.
+
+Open
+~~~~
+
+* the DRC deck judged its draw of 46 of the derivative's 228 windows in r29 and r31, clean; the draws of seeds 2 to 6 were clean too, and draws 1 to 4 judged 118 windows (69.5% of the signal wire); the other windows are not judged
+* the ``rtl`` check leaves 82 of 34,378 compare points to random cycles
+* four mutants survive in all and two in control at release (r31), with the unreachable branch; the reasons are in ``doc/verification.rst``
+* the utilization at the floorplan is 65.5%, below the 66% of the outline's derivation, since lane 1's half of the output beat is tied to zero
+* the SRAM views are typical only, so the derivative's SRAM paths, power and IR drop are estimates
+* ``make ci`` took 1,810 s, 10 s over its 30-minute aim
+
 Release 1.2.1
 -------------
 

@@ -30,3 +30,5 @@ r26,0e1ea2e,synthesis and floorplan (svh_one_lane),,,,,,8237,47852,first synthes
 r27,4ba6c19,global placement (svh_one_lane),-27.5,-462.7,,25,,8402,,first placement and the balance of the parts: west 55.8% and east 61.4% first; 56.5% and 60.1% kept; overflow is global route's tracks over the adjusted capacity with free tracks left; figures here of the kept placement on the final RTL
 r28,54c0360,detailed route and GDS (svh_one_lane),15.0,0.0,7.5,0,0,,55258,first full passes: 160 V8 violations beside a statistics memory in the first; none after the memories moved; pins frozen from the second; shift hold repair at 12 ps for the reset pin's model budget
 r29,50e879c,whole sign-off (svh_one_lane),16.2,0.0,6.9,0,0,8914,54649,first whole sign-off of the derivative in the working folder: 29 passed and record failed (no rows yet); release-layout 1.3 rebuilt commit 50e879c to its digests; every own check passed
+r30,2d62dc3,make signoff of three configurations,16.2,0.0,6.9,0,0,8914,54649,clean clone and empty build: all three builds at their digests; SIGNOFF PASS svh_top 29 passed and svh_top_eco 30 passed and svh_one_lane 29 passed; --record wrote the derivative's rows; own checks passed; figures here are the derivative's
+r31,0279153,release sign-off (svh_one_lane),16.2,0.0,6.9,0,0,8914,54649,rebuild at the digests of 1.3 then --release: SIGNOFF PASS 30 passed with record 20 of 20; mutants 26/30 and 18/20; coverage 99.5/99.0%
