@@ -82,3 +82,8 @@ max = 22
 figure = "first_pixel_cycles_spread"
 value = "bench_first_pixel_cycles_max - bench_first_pixel_cycles_min"
 max = 0
+
+# Outline fixed at the first synthesis: 181.494 x 114.480 um, from the 66% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20778

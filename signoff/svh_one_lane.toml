@@ -10,12 +10,6 @@ synth = "build/svh_one_lane/1_synth.v"
 def = "build/svh_one_lane/final.def"
 gds = "build/svh_one_lane/final.gds"
 
-# Outline of the derivative, derived from its first synthesis at the 66% starting utilization and fixed there:
-# 181.494 x 114.480 um (a core of 179.334 x 112.320 um with a 1.08 um margin)
-[[goal]]
-figure = "die_area_um2"
-max = 20778
-
 # Modes
 [[mode]]
 name = "func"
