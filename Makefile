@@ -5,6 +5,9 @@ LANES ?= 2
 NUM_CORES ?= 8
 BUILD_DIR := build/$(DESIGN)
 FLOW_SDC := constraints/func.sdc
+# The scan modes' constraints stand beside the functional ones, which for a level may be those of its copy
+SHIFT_SDC = $(dir $(FLOW_SDC))shift.sdc
+CAPTURE_SDC = $(dir $(FLOW_SDC))capture.sdc
 RTL_LIST := rtl/files.f
 PYTHON ?= python3
 
@@ -63,7 +66,7 @@ RTL_SOURCES := $(RTL_LIST) $(addprefix $(dir $(RTL_LIST)),$(shell grep -v -E '^\
 FLOORPLAN_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/floorplan.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pdn.tcl flow/scan.tcl \
 	$(wildcard $(PIN_TABLE))
 PLACE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/place.tcl flow/scan.tcl flow/duplicate.tcl flow/spares.tcl
-CTS_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl constraints/shift.sdc
+CTS_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/cts.tcl flow/shift_hold.tcl $(SHIFT_SDC)
 ROUTE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/route.tcl
 ECO_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/clock_skew.tcl flow/eco.tcl $(REPAIR_HOOK)
 LEAKAGE_SCRIPTS := flow/settings.tcl $(LEVEL_SETTINGS) flow/metrics.tcl flow/leakage.tcl
@@ -289,7 +292,7 @@ VIEW_DRIVER_LIBS := $(foreach corner,$(VIEW_CORNERS),$(corner)=$(firstword $(sor
 .PHONY: check-views
 
 $(BUILD_DIR)/stamps/views: $(BUILD_DIR)/final.odb FORCE
-	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC) constraints/shift.sdc constraints/capture.sdc,)
+	$(call stamp,$< $(VIEW_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC) $(CAPTURE_SDC),)
 
 $(VIEWS_DIR)/$(DESIGN)_shift_%.lib: $(BUILD_DIR)/stamps/views
 	@mkdir -p $(@D)
@@ -322,10 +325,10 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_SCRATCH)/abstract.lef $(BUILD_DIR)/final.def 
 
 # Scan chains, shift clocks and held controls
 $(VIEWS_DIR)/$(DESIGN)_scan.json: $(BUILD_DIR)/final.v scripts/scan_description.py scripts/scan_chains.py \
-		constraints/shift.sdc constraints/capture.sdc $(FLOW_SDC)
+		$(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW_SDC)
 	@mkdir -p $(@D)
 	$(call timed,8_views_scan,$(PYTHON) scripts/scan_description.py $< --design $(DESIGN) \
-		--shift-sdc constraints/shift.sdc --capture-sdc constraints/capture.sdc --func-sdc $(FLOW_SDC) --out $@)
+		--shift-sdc $(SHIFT_SDC) --capture-sdc $(CAPTURE_SDC) --func-sdc $(FLOW_SDC) --out $@)
 	@tail -1 $(BUILD_DIR)/logs/8_views_scan.log
 
 # Layout, netlist and duplication list as the flow wrote them

@@ -24,6 +24,11 @@ DUT_RTL_LIST := $(LEVEL_RTL_LIST)
 DUT_DEFINE := DUT_TOP=$(LEVEL)
 DUT_CASES := $(LEVEL_CASES)
 DUT_DESIGN := $(LEVEL_DESIGN)
+# A level with a period of its own reads the constraints of its copy, where the period is written
+CORE_PERIOD ?=
+ifneq ($(CORE_PERIOD),)
+FLOW_SDC := $(LEVEL_SRC)/constraints/func.sdc
+endif
 
 # Files of the checkout that the copy takes, symbolic links aside (the copy keeps them as links)
 LEVEL_TREE_LINKS := $(shell git ls-files -s 2>/dev/null | awk '$$1 == 120000 {print $$4}')
@@ -39,10 +44,12 @@ ifeq ($(LEVEL_TREE_READY),1)
 $(LEVEL_SRC)/eco_tree.txt: ;
 else
 $(BUILD_DIR)/stamps/level_tree: FORCE
-	$(call stamp,$(LEVEL_TREE_FILES) $(LEVEL_PATCHES),LEVEL=$(LEVEL))
+	$(call stamp,$(LEVEL_TREE_FILES) $(LEVEL_PATCHES),LEVEL=$(LEVEL) CORE_PERIOD=$(CORE_PERIOD))
 
 $(LEVEL_SRC)/eco_tree.txt: $(BUILD_DIR)/stamps/level_tree
 	$(PYTHON) scripts/eco_tree.py --out $(LEVEL_SRC) --name $(LEVEL) $(addprefix --patch ,$(LEVEL_PATCHES))
+	$(if $(CORE_PERIOD),$(PYTHON) scripts/level_period.py --period $(CORE_PERIOD) \
+		$(addprefix $(LEVEL_SRC)/constraints/,func.sdc shift.sdc capture.sdc))
 endif
 
 # Design description for the level's sign-off configuration, naming the copy's files

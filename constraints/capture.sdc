@@ -6,6 +6,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Functional period of core_clk, for the skew bound of the crossings: svh_top's 673.4 ps. A level with another
+# period sets it on this one line of its copy of this file (CORE_PERIOD in its level.mk).
+set core_period 673.4
+
 # Hold the scan controls in capture mode
 # The clock gates then pass the clock on their functional enables, and the reset pins drive the resets
 # through the synchronizer bypass.
@@ -53,7 +57,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # The tester pulses one clock in each capture cycle, so a path between ring and core never launches and
 # captures at one edge. Its data was set by the last shift edge, so only the skew bound of functional mode is
 # kept, and hold does not apply.
-set_max_delay 673.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 673.4 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -6,6 +6,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Functional period of core_clk, for the skew bound of the crossings: svh_top's 673.4 ps. A level with another
+# period sets it on this one line of its copy of this file (CORE_PERIOD in its level.mk).
+set core_period 673.4
+
 # Hold the scan controls in shift mode
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
@@ -48,7 +52,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Ring and core stay asynchronous in shift, and no chain crosses between them. Requests and acknowledges
 # keep the skew bound of functional mode, and hold does not apply.
-set_max_delay 673.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 673.4 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

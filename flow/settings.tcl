@@ -179,8 +179,9 @@ set hold_pad_buffer BUFx2_ASAP7_75t_R
 set hold_pad_delay 20
 set hold_margin 5
 set shift_hold_margin 5
-set shift_sdc constraints/shift.sdc
-set capture_sdc constraints/capture.sdc
+# The scan modes' constraints stand beside the functional ones, which for a level may be those of its copy
+set shift_sdc [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+set capture_sdc [file join [file dirname $::env(FLOW_SDC)] capture.sdc]
 set repair_max_fanout 32
 set slvt_pattern *_ASAP7_75t_SL
 set slvt_limit 0.35

@@ -14,6 +14,9 @@ from scan_chains import SCAN_FLOP, Netlist, trace  # noqa: E402
 def read_mode(path):
     """Return the clock periods (ps) and the held port values of a mode's constraints."""
     text = path.read_text()
+    # A period may be given by a variable set to a number in the same file, as core_period is
+    values = dict(re.findall(r"^set\s+(\w+)\s+([0-9.]+)\s*$", text, re.M))
+    text = re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), text)
     periods = {name: float(period) for period, name in
                re.findall(r"create_clock\s+-name\s+\S+\s+-period\s+(\S+)\s+\[get_ports\s+\{?(\w+)\}?\]", text)}
     held = {name: int(value) for value, name in
