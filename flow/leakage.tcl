@@ -208,6 +208,36 @@ for {set level 1} {$level < [llength $leakage_flavours]} {incr level} {
 }
 puts "leakage: swaps settled in [expr {[clock seconds] - $start}] s"
 
+# Swap back the drivers of nets that now break a slew limit
+# A slower flavour drives its net with a longer edge. Where that breaks the limit at a load, the net's driver goes
+# back one flavour, round by round, until no more limits are broken than before the swaps.
+proc slew_violators {} {
+    sta::with_output_to_variable text { report_check_types -max_slew -violators }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+for {set round 1} {$round <= $leakage_rounds} {incr round} {
+    if {[sta::max_slew_violation_count] <= [lindex $limits_before 0]} break
+    set back {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 0} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [get_full_name [get_property $driver instance]]
+            if {[dict exists $candidates $inst] && [lindex [dict get $candidates $inst] 3] > 0} { lappend back $inst }
+        }
+    }
+    set back [lsort -unique $back]
+    if {[llength $back] == 0} break
+    foreach name $back { set_level $name [expr {[lindex [dict get $candidates $name] 3] - 1}] }
+    puts "leakage: slew round $round, [llength $back] drivers swapped back, [sta::max_slew_violation_count] slew violations"
+}
+
 # Count the flavours and compare the slack with the start
 set moved {}
 dict for {name entry} $candidates {
