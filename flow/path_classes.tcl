@@ -3,6 +3,11 @@
 source [file dirname [info script]]/settings.tcl
 read_kit
 read_db $::env(STAGE_DB)
+
+# Time the built clock trees from the clock tree stage on, and ideal clocks before it
+if {![regexp {^[23]_} [file tail $::env(STAGE_DB)]]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 if {[info exists ::env(STAGE_SPEF)]} {
