@@ -54,7 +54,8 @@ endif
 
 # Design description for the level's sign-off configuration, naming the copy's files
 $(BUILD_DIR)/design.json: $(LEVEL_SRC)/eco_tree.txt scripts/eco_design.py
-	$(PYTHON) scripts/eco_design.py --copy $(LEVEL_SRC) --design $(LEVEL_DESIGN) --out $@
+	$(PYTHON) scripts/eco_design.py --copy $(LEVEL_SRC) --design $(LEVEL_DESIGN) $(if $(CORE_PERIOD),--copy-constraints) \
+		--out $@
 
 level-tree: $(BUILD_DIR)/design.json
 
@@ -73,19 +74,26 @@ pin-table: $(BUILD_DIR)/final.def scripts/pin_table.py
 		--commit $$(git rev-parse --short HEAD) --source "its first complete layout (make LEVEL=$(LEVEL) pin-table)" \
 		--out $(PIN_TABLE)
 
-# A patch of the level that no longer applies: a copy of the main line's tree in which the lane mask's reset value,
-# context of the level's register patch, has changed, as a later change on the main line might change it. Release
-# 1.2.1's patches still apply there; the level's own must stop the copy with its name and leave no folder behind.
+# A patch of the level that no longer applies: a copy of the tree in which the context of the level's register
+# patch has changed, as a later change might change it. Each level names that edit in its level.mk: the file
+# (LEVEL_STALE_FILE), the text before and after (LEVEL_STALE_FROM, LEVEL_STALE_TO), and the patches that the copy
+# takes before the edit (LEVEL_STALE_AFTER, none for a context on the main line). The patches after the edit
+# must stop the copy at the level's own, with its name, and leave no folder behind.
+LEVEL_STALE_AFTER ?=
 .PHONY: check-level-rejects
 check-level-rejects:
+	$(if $(and $(LEVEL_STALE_FILE),$(LEVEL_STALE_FROM),$(LEVEL_STALE_TO)),,\
+		$(error check-level-rejects: $(LEVEL_DIR)/level.mk names no edit that makes its rtl.patch stale))
 	@mkdir -p $(REJECT_DIR)
-	@$(PYTHON) scripts/eco_tree.py --out $(REJECT_DIR)/main_moved > $(REJECT_DIR)/level_tree_main.log
-	@sed -i "s/lane_enable <= 2'b11;/lane_enable <= 2'b01;/" $(REJECT_DIR)/main_moved/rtl/svh_regs.sv
-	@grep -q "lane_enable <= 2'b01;" $(REJECT_DIR)/main_moved/rtl/svh_regs.sv \
-		|| { echo "check-level-rejects: the main line's copy was not changed"; exit 1; }
+	@$(PYTHON) scripts/eco_tree.py --out $(REJECT_DIR)/main_moved $(addprefix --patch ,$(LEVEL_STALE_AFTER)) \
+		> $(REJECT_DIR)/level_tree_main.log
+	@sed -i "s/$(LEVEL_STALE_FROM)/$(LEVEL_STALE_TO)/" $(REJECT_DIR)/main_moved/$(LEVEL_STALE_FILE)
+	@grep -q "$(LEVEL_STALE_TO)" $(REJECT_DIR)/main_moved/$(LEVEL_STALE_FILE) \
+		|| { echo "check-level-rejects: $(LEVEL_STALE_FILE) was not changed in the copy"; exit 1; }
 	@if $(PYTHON) scripts/eco_tree.py --tree $(REJECT_DIR)/main_moved --all-files --out $(REJECT_DIR)/level_moved \
-		--name $(LEVEL) $(addprefix --patch ,$(LEVEL_PATCHES)) > $(REJECT_DIR)/level_tree.log 2>&1; then \
-		echo "check-level-rejects: the patches applied to a changed main line"; exit 1; fi
+		--name $(LEVEL) $(addprefix --patch ,$(filter-out $(LEVEL_STALE_AFTER),$(LEVEL_PATCHES))) \
+		> $(REJECT_DIR)/level_tree.log 2>&1; then \
+		echo "check-level-rejects: the patches applied to a changed tree"; exit 1; fi
 	@cat $(REJECT_DIR)/level_tree.log
 	@grep -q '^eco_tree $(LEVEL): FAIL $(LEVEL_DIR)/rtl.patch no longer applies to this tree' $(REJECT_DIR)/level_tree.log \
 		&& ! test -e $(REJECT_DIR)/level_moved \

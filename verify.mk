@@ -12,6 +12,9 @@ DUT_DEFINE ?=
 # Test cases and design description of the block under test, in the checkout or a copy
 DUT_CASES ?= tests/cases
 DUT_DESIGN ?= design.json
+# Core period of the testbench runs: the first clock of the block's design description, a level's own period
+BENCH_PERIOD_NS = $(or $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	$(DUT_DESIGN)),$(error no core period in $(DUT_DESIGN)))
 
 .PHONY: check-reset-x check-reset-x-rejects check-scan check-scan-rejects check-slvt check-slvt-rejects \
 	verify verify-rejects
@@ -274,7 +277,7 @@ check-bench-rejects:
 			test -x $$binary || { echo "check-bench-rejects: $$binary not built, run make signoff-function"; exit 1; }; \
 			run() { $$binary "$$@"; }; \
 		fi; \
-		if run $$(cat $$case) +period_ns=0.6734 > $(REJECT_DIR)/$$name.log 2>&1 \
+		if run $$(cat $$case) +period_ns=$(BENCH_PERIOD_NS) > $(REJECT_DIR)/$$name.log 2>&1 \
 			&& ! grep -q 'BENCH FAIL' $(REJECT_DIR)/$$name.log; then \
 			echo "check-bench-rejects: $$name passed"; exit 1; fi; \
 		grep -q 'BENCH FAIL' $(REJECT_DIR)/$$name.log && grep -qF "$$(cat tests/cases/bench_rejects/$$name.expect)" \
@@ -292,7 +295,7 @@ MACRO_VIEWS := $(KIT_LIB_DIR)/fakeregfile_128x64.lib $(KIT_LIB_DIR)/fakeram_256x
 macro-duty: $(SIGNOFF_INPUTS)
 	@mkdir -p $(VERIFY_DIR)
 	$(call simulate_rtl,svh_tb,$(SRC_ROOT)$(DUT_RTL_LIST) $(SRC_ROOT)rtl/sim.f,$(addprefix $(SRC_ROOT),$(GATE_BENCH)) \
-		+test=workload $(BENCH_CASES)) > $(VERIFY_DIR)/macro_duty.log 2>&1 || { tail -20 $(VERIFY_DIR)/macro_duty.log; exit 1; }
+		+test=workload $(BENCH_CASES) +period_ns=$(BENCH_PERIOD_NS)) > $(VERIFY_DIR)/macro_duty.log 2>&1 || { tail -20 $(VERIFY_DIR)/macro_duty.log; exit 1; }
 	$(PYTHON) scripts/macro_duty.py $(VERIFY_DIR)/macro_duty.log --csv $(VERIFY_DIR)/macro_duty.csv \
 		--limits $(LIMITS) --design $(SRC_ROOT)$(DUT_DESIGN) $(addprefix --liberty ,$(MACRO_VIEWS)) \
 		$(if $(wildcard $(POWER_ACTIVITY_LOG)),--activity-log $(POWER_ACTIVITY_LOG))

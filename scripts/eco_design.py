@@ -4,6 +4,7 @@
 Sign-off runs from the project's root, so the description that it reads for the ECO names the patched copy's files:
 every path of the copy's design.json but the flow's gets the copy's folder in front, and every bench run gets
 +cases= with the copy's test cases (the bench's first data folder), which the bench reads in place of tests/cases.
+A level with a period of its own (--copy-constraints) names the copy's constraints too, where the period is written.
 """
 
 import argparse
@@ -21,6 +22,8 @@ def main():
     parser.add_argument("--copy", required=True, help="folder of the patched copy, relative to the project's root")
     parser.add_argument("--design", default="design.json",
                         help="description inside the copy to take (default: design.json)")
+    parser.add_argument("--copy-constraints", action="store_true",
+                        help="name the copy's constraints in flow.sdc, for a level that writes its period there")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -42,8 +45,11 @@ def main():
     for macro in design.get("macros") or []:
         macro["model"] = [under(copy, name) for name in macro["model"]]
     # The flow entries stay the checkout's: the fix stage runs the main line's flow scripts with its constraints,
-    # which the sign-off configuration's modes name too.
-    missing = [name for name in design["files"] + bench["files"] if not Path(name).is_file()]
+    # which the sign-off configuration's modes name too. A level with its own period runs the same scripts on the
+    # copy's constraints, whose period is the design's.
+    if args.copy_constraints:
+        design["flow"]["sdc"] = [under(copy, name) for name in design["flow"]["sdc"]]
+    missing = [name for name in design["files"] + bench["files"] + design["flow"]["sdc"] if not Path(name).is_file()]
     if missing:
         sys.exit("eco_design: FAIL missing %s" % ", ".join(missing))
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")

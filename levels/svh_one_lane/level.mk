@@ -17,3 +17,9 @@ WRAPPER_INSTANCE := u_block
 # macros at 66%, 416 rows by 3,321 sites, a core of 179.334 x 112.320 um
 CORE_ROWS := 416
 CORE_SITES := 3321
+
+# Context of the derivative's register patch on the main line, which make check-level-rejects changes: the lane
+# mask's reset value
+LEVEL_STALE_FILE := rtl/svh_regs.sv
+LEVEL_STALE_FROM := lane_enable <= 2'b11;
+LEVEL_STALE_TO := lane_enable <= 2'b01;

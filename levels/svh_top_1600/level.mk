@@ -21,3 +21,11 @@ CORE_PERIOD := 625.0
 # The outline of svh_top, frozen with its pins: 520 rows by 4,169 sites, a core of 225.126 x 140.400 um
 CORE_ROWS := 520
 CORE_SITES := 4169
+
+# Context of the speed grade's register patch, which make check-level-rejects changes: release 1.2.1's REVISION
+# value, as a later metal revision of release 1.2 would change it. The edit is made after release 1.2.1's patches,
+# which write those lines.
+LEVEL_STALE_AFTER := $(filter eco/1.2.1/%,$(LEVEL_PATCHES))
+LEVEL_STALE_FILE := rtl/svh_regs.sv
+LEVEL_STALE_FROM := REVISION_VALUE = 32'h0000_1201;
+LEVEL_STALE_TO := REVISION_VALUE = 32'h0000_1202;
