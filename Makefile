@@ -21,6 +21,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FUNCTION_OUT := build/signoff/function
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+# Cores of a function or early run of the sign-off command: all of the machine's unless set
+SIGNOFF_CORES ?=
 # Files that sign-off reads besides the checkout's, which make writes first
 SIGNOFF_INPUTS :=
 LIMITS := signoff/$(DESIGN).limits.toml
@@ -37,7 +39,7 @@ endif
 # LEVEL=NAME builds another level of the design from levels/NAME/ (level.mk): a patched copy of the tree, its
 # synthesis with the level's top, and the main line's flow with the level's settings, in build/NAME.
 LEVEL ?=
-LEVELS := svh_one_lane
+LEVELS := svh_one_lane svh_top_1600
 LEVEL_SETTINGS :=
 PIN_TABLE := flow/pin_table.csv
 ifneq ($(LEVEL),)
@@ -426,11 +428,13 @@ test-model: $(SIGNOFF_INPUTS)
 	cd $(if $(SRC_ROOT),$(SRC_ROOT),.) && $(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 signoff-function: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_FUNCTION_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) \
+		--out $(SIGNOFF_FUNCTION_OUT)
 
 # Constraints and taps on the placed design
 signoff-early: $(PLACED_DB) $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DIR)/3_place.def --out $(SIGNOFF_OUT)_early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DIR)/3_place.def $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) \
+		--out $(SIGNOFF_OUT)_early
 
 # Router violations and negative slack of the routed design, unless pending
 ifeq ($(ECO),)
@@ -450,23 +454,29 @@ check-route-rejects:
 	else echo "check-route-rejects: the failing route was rejected, as it must be"; fi
 
 # Whole sign-off from a clean build, then the project's own checks
-# make signoff builds release 1.1, whose layout starts the main line's frozen check, the main line (release 1.2)
-# and every ECO on it, each final layout checked against its release's digests. Sign-off then runs on the main
-# line's configuration and on each ECO's, each with its own --out, one after the other: two runs side by side at
-# seven cores each took 44 of the machine's 47 GB within seven minutes and had to be stopped, so
-# SIGNOFF_SIDE_BY_SIDE=1 is only for a machine with more memory. SIGNOFF_ARGS=--record renews runs/signoff.csv
-# after a change that moves the figures; each configuration writes its own rows. The project's own checks follow
-# on each build.
+# make signoff builds release 1.1, whose layout starts the main line's frozen check, the main line (release 1.2),
+# every ECO on it and the other levels, each final layout checked against its release's digests. The main line comes
+# first, because its final layout also starts the frozen checks of the ECOs and of the speed grade. Sign-off then
+# runs on the configuration of the main line, of each ECO and of each other level, each with its own --out, one
+# after the other: two runs side by side at seven cores each took 44 of the machine's 47 GB within seven minutes
+# and had to be stopped, so SIGNOFF_SIDE_BY_SIDE=1 is only for a machine with more memory. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures; each configuration writes its own rows. The
+# project's own checks follow on each build, with the ECO's views, wiring and mask checks and their reject cases,
+# which CI leaves to this target.
 SIGNOFF_ARGS ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),-j 7)
+# A level's build is held to its digests once RELEASE_LEVELS names its release
+level_digests = $(if $(filter %=$(1),$(RELEASE_LEVELS)),check-digests)
 ECO_BUILD_TARGETS := eco-tree synth gds check-digests views check-views check-route memory-clock
-ECO_CHECKS := test-model verify check-equivalence compare-wiring compare-masks
-LEVEL_BUILD_TARGETS := level-tree synth gds check-digests views check-views check-route memory-clock
+ECO_CHECKS := test-model verify check-equivalence compare-wiring compare-masks check-views-rejects \
+	check-wiring-rejects check-masks-rejects
+LEVEL_BUILD_TARGETS = level-tree synth gds $(call level_digests,$(1)) views check-views check-route memory-clock
 LEVEL_CHECKS := test-model verify check-floorplan check-duplication check-equivalence
 .PHONY: signoff signoff-all
 
-# The other levels are built beside the ECOs, each in its own folder at its own thread count.
+# The other levels are built one after the other beside the ECOs, so that at most two layouts of eight threads run
+# at once.
 signoff:
 	rm -rf build/$(DESIGN) $(addprefix build/eco_,$(ECOS)) $(addprefix build/,$(LEVELS)) build/signoff/full \
 		$(addprefix build/signoff/eco_,$(ECOS)) $(addprefix build/signoff/,$(LEVELS))
@@ -475,10 +485,10 @@ signoff:
 	$(MAKE) synth gds check-digests views check-views check-route memory-clock; status=$$?; \
 	wait $$release || { tail -20 build/release_$(PIN_RELEASE).log; exit 1; }; \
 	grep '^release-layout:' build/release_$(PIN_RELEASE).log; exit $$status
-	pids=; for level in $(LEVELS); do \
-		$(MAKE) LEVEL=$$level $(LEVEL_BUILD_TARGETS) > build/build_$$level.log 2>&1 & pids="$$pids $$!"; done; \
+	{ status=0; $(foreach level,$(LEVELS),$(MAKE) LEVEL=$(level) $(call LEVEL_BUILD_TARGETS,$(level)) \
+		> build/build_$(level).log 2>&1 || status=1;) exit $$status; } & levels=$$!; \
 	status=0; for eco in $(ECOS); do $(MAKE) ECO=$$eco $(ECO_BUILD_TARGETS) || status=1; done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$levels || status=1; \
 	for level in $(LEVELS); do echo "signoff: build of $$level"; tail -3 build/build_$$level.log; done; exit $$status
 	$(MAKE) signoff-all; status=$$?; \
 	$(MAKE) verify check-floorplan check-duplication check-equivalence LATENCY_REPORT=build/signoff/full/report.json \
@@ -505,56 +515,82 @@ signoff-all:
 	exit $$status
 
 # Continuous integration
-# The function checks of the main line, of the ECO and of the other level run beside the layout: the main line
-# through detailed routing to its final layout, then the ECO stage on it with its checks and their reject cases.
-# The other level's flow runs through detailed routing beside them, with its early run, its digests and the
-# equivalence of its last netlist, and then its own checks, once its function run has written the report that they
-# read. The own checks of the main line and of the ECO then run side by side, the ECO's without stamping the base's
-# stages again (BASE_READY=1). The ECO's frozen check is left to make signoff, whose sign-off of the ECO holds it,
-# since CI took 2,018 s with it.
+# CI runs in lanes of fixed thread counts, 15 in all, as doc/verification.rst (Continuous integration) tabulates.
+# The layout lane builds the four configurations one after the other at eight threads, the count at which every
+# release repeats, and then splits into two lanes of four. The other lanes run the function runs, the early runs
+# and the own checks as their inputs are built. A step waits for the steps whose results it reads, and is recorded
+# as failed without running when one of them failed.
+# Only one make at a time may work in a build folder, since every make stamps the stages that it reads. The copies
+# of the tree are therefore made before the lanes start and taken as made afterwards (LEVEL_TREE_READY=1, and -o for
+# the ECO's copy), the ECO's makes leave the main line's stages alone (BASE_READY=1), and an early run reads the
+# placement beside the flow without stamping it (PLACED_DB empty).
 CI_ECO := $(firstword $(ECOS))
-CI_LEVEL := $(firstword $(LEVELS))
-CI_LAYOUT_CHECKS := flow-place signoff-early route check-route check-digests
-CI_ECO_CHECKS := eco-tree route check-route check-digests views check-views check-equivalence compare-wiring \
-	compare-masks check-views-rejects check-wiring-rejects check-masks-rejects check-eco-rejects
-CI_LEVEL_CHECKS := flow-place signoff-early route check-route check-digests check-equivalence
-CI_LEVEL_OWN_CHECKS := verify check-level-rejects
+CI_LOGS := build/ci
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+# Thread pins of the lanes of four and of three
+CI_FOUR := SIGNOFF_CORES=4 VERIFY_THREADS=4
+CI_THREE := SIGNOFF_CORES=3 VERIFY_THREADS=3
+# Make arguments of the ECO and of the two levels
+CI_ECO_MAKE := ECO=$(CI_ECO) BASE_READY=1 -o build/eco_$(CI_ECO)/src/eco_tree.txt
+CI_SPEED_GRADE := LEVEL=svh_top_1600 LEVEL_TREE_READY=1
+CI_ONE_LANE := LEVEL=svh_one_lane LEVEL_TREE_READY=1
+CI_FUNCTION := test-model signoff-function SIGNOFF_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
+CI_STEPS := place_svh_top layout_svh_top layout_eco place_svh_top_1600 layout_svh_top_1600 place_svh_one_lane \
+	layout_svh_one_lane function_svh_top function_svh_top_1600 function_eco function_svh_one_lane early_svh_top \
+	early_svh_top_1600 early_svh_one_lane checks_svh_top checks_eco checks_svh_top_1600 checks_svh_one_lane
+# Lines of the step logs that the summary shows
+CI_SUMMARY_FUNCTION := PASS|FAIL|SIGNOFF|[0-9]+ passed|[0-9]+ failed
+CI_SUMMARY_LAYOUT := route:|final:|check_route: [0-9]|check_floorplan: [0-9]|release_digests:|equivalence:
+CI_SUMMARY_CHECKS := reset_tb: PASS|scan_tb: all|check_latency: first|connectivity:|check-[a-z-]+:
+
 ci:
-	@mkdir -p build
-	{ $(MAKE) test-model signoff-function > build/ci_function.log 2>&1; echo "exit $$?" >> build/ci_function.log; } & \
-	function=$$!; \
-	{ $(MAKE) ECO=$(CI_ECO) test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench \
-		> build/ci_function_eco.log 2>&1; echo "exit $$?" >> build/ci_function_eco.log; } & function_eco=$$!; \
-	$(MAKE) LEVEL=$(CI_LEVEL) level-tree > build/ci_tree_$(CI_LEVEL).log 2>&1 || { cat build/ci_tree_$(CI_LEVEL).log; \
-		wait; exit 1; }; \
-	level_function_log=build/ci_function_$(CI_LEVEL).log; \
-	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 test-model signoff-function SIGNOFF_FUNCTION_CHECKS=lock,design,bench; \
-		echo "exit $$?"; } > $$level_function_log 2>&1 & \
-	function_level=$$!; \
-	{ $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 $(CI_LEVEL_CHECKS) \
-		&& until tail -1 $$level_function_log | grep -q '^exit'; do sleep 10; done \
-		&& tail -1 $$level_function_log | grep -qx 'exit 0' \
-		&& $(MAKE) LEVEL=$(CI_LEVEL) LEVEL_TREE_READY=1 $(CI_LEVEL_OWN_CHECKS); echo "exit $$?"; } \
-		> build/ci_layout_$(CI_LEVEL).log 2>&1 & \
-	layout_level=$$!; \
-	$(MAKE) $(CI_LAYOUT_CHECKS) && $(MAKE) ECO=$(CI_ECO) $(CI_ECO_CHECKS); status=$$?; \
-	[ $$status -eq 0 ] || { wait; exit $$status; }; \
-	wait $$function $$function_eco; \
-	for log in build/ci_function.log build/ci_function_eco.log; do echo "ci: function checks ($$log):"; \
-		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|exit)' $$log; \
-		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; wait; exit 1; }; done; \
-	{ $(MAKE) ECO=$(CI_ECO) verify BASE_READY=1 LATENCY_REPORT=build/signoff/function_eco_$(CI_ECO)/report.json \
-		> build/ci_verify_eco.log 2>&1; echo "exit $$?" >> build/ci_verify_eco.log; } & verify_eco=$$!; \
-	$(MAKE) verify verify-rejects; status=$$?; \
-	wait $$verify_eco; echo "ci: own checks of the ECO:"; \
-	grep -E '^(reset_tb: PASS|scan_tb: all|check_port_clock|check_latency|connectivity|macro_duty: clock|.*FAIL|exit)' \
-		build/ci_verify_eco.log; \
-	tail -1 build/ci_verify_eco.log | grep -qx 'exit 0' || { tail -20 build/ci_verify_eco.log; wait; exit 1; }; \
-	[ $$status -eq 0 ] || { wait; exit $$status; }; \
-	wait $$function_level $$layout_level; \
-	for log in $$level_function_log build/ci_layout_$(CI_LEVEL).log; do echo "ci: $(CI_LEVEL) ($$log):"; \
-		grep -E '^(PASS|FAIL|SIGNOFF|[0-9]+ passed|.*failed|route:|final:|check_route|reset_tb: PASS|scan_tb: all|check_latency|check-level-rejects|exit)' $$log; \
-		tail -1 $$log | grep -qx 'exit 0' || { tail -40 $$log; exit 1; }; done
+	rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@for tree in "ECO=$(CI_ECO) eco-tree" "LEVEL=svh_top_1600 level-tree" "LEVEL=svh_one_lane level-tree"; do \
+		echo "ci: make $$tree"; \
+		$(MAKE) $$tree > $(CI_LOGS)/trees.log 2>&1 || { tail -20 $(CI_LOGS)/trees.log; exit 1; }; done
+	@begin=$$(date +%s); \
+	step() { \
+		name=$$1; after=$$2; shift 2; \
+		for previous in $$after; do \
+			until tail -1 $(CI_LOGS)/$$previous.log 2>/dev/null | grep -q '^exit'; do sleep 10; done; \
+			if ! tail -1 $(CI_LOGS)/$$previous.log | grep -qx 'exit 0'; then \
+				printf 'ci: not run, since %s failed\nexit 1\n' $$previous > $(CI_LOGS)/$$name.log; \
+				echo "ci: $$name not run, since $$previous failed"; return; fi; \
+		done; \
+		start=$$(date +%s); echo "ci: $$name started at $$((start - begin)) s"; \
+		$(MAKE) "$$@" > $(CI_LOGS)/$$name.log 2>&1; status=$$?; \
+		echo "ci: $$name ended with exit $$status after $$(($$(date +%s) - start)) s"; \
+		echo "exit $$status" >> $(CI_LOGS)/$$name.log; }; \
+	( step place_svh_top "" flow-place; \
+	  step layout_svh_top place_svh_top route gds check-route check-digests; \
+	  step layout_eco layout_svh_top $(CI_ECO_MAKE) synth route gds check-route check-digests check-eco-rejects; \
+	  step place_svh_top_1600 "" $(CI_SPEED_GRADE) flow-place; \
+	  step layout_svh_top_1600 place_svh_top_1600 $(CI_SPEED_GRADE) route check-route \
+		$(call level_digests,svh_top_1600); \
+	  step place_svh_one_lane "" $(CI_ONE_LANE) flow-place; \
+	  step layout_svh_one_lane place_svh_one_lane $(CI_ONE_LANE) route check-route $(call level_digests,svh_one_lane); \
+	  ( step checks_svh_top_1600 "layout_svh_top_1600 function_svh_top_1600" $(CI_FOUR) $(CI_SPEED_GRADE) \
+		check-equivalence verify check-level-rejects ) & \
+	  step function_svh_one_lane "" $(CI_FOUR) $(CI_ONE_LANE) $(CI_FUNCTION); \
+	  step checks_svh_one_lane "layout_svh_one_lane function_svh_one_lane" $(CI_FOUR) $(CI_ONE_LANE) \
+		check-equivalence verify check-level-rejects; \
+	  wait ) & \
+	( step function_svh_top "" $(CI_FOUR) $(CI_FUNCTION); \
+	  step function_svh_top_1600 "" $(CI_FOUR) $(CI_SPEED_GRADE) $(CI_FUNCTION); \
+	  step checks_svh_top "layout_svh_top function_svh_top" $(CI_FOUR) check-equivalence verify verify-rejects ) & \
+	( step function_eco "" $(CI_THREE) $(CI_ECO_MAKE) $(CI_FUNCTION); \
+	  step early_svh_top place_svh_top $(CI_THREE) signoff-early PLACED_DB=; \
+	  step early_svh_top_1600 place_svh_top_1600 $(CI_THREE) $(CI_SPEED_GRADE) signoff-early PLACED_DB=; \
+	  step checks_eco "layout_eco function_eco" $(CI_THREE) $(CI_ECO_MAKE) check-equivalence verify; \
+	  step early_svh_one_lane place_svh_one_lane $(CI_THREE) $(CI_ONE_LANE) signoff-early PLACED_DB= ) & \
+	wait; \
+	echo "ci: all steps ended after $$(($$(date +%s) - begin)) s"; \
+	status=0; for name in $(CI_STEPS); do log=$(CI_LOGS)/$$name.log; \
+		if tail -1 $$log 2>/dev/null | grep -qx 'exit 0'; then echo "ci: $$name passed"; \
+			grep -E '^($(CI_SUMMARY_FUNCTION)|$(CI_SUMMARY_LAYOUT)|$(CI_SUMMARY_CHECKS))' $$log | sed 's/^/    /'; \
+		else echo "ci: $$name FAILED"; tail -40 $$log 2>/dev/null | sed 's/^/    /'; status=1; fi; \
+	done; exit $$status
 
 # Verification scripts outside sign-off
 -include verify.mk

@@ -690,3 +690,89 @@ the coverage check 108 s, and the three mutant checks 483 s, 556 s and 421 s at 
 gate check bench simulate 71,304 core cycles and took 2.0 s together in the coverage build. In the run
 ``build/signoff/gating_bench``, which shared the machine with a layout run, the bench check took 119 s, the coverage
 check 129 s and the mutant check 397 s.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command, and ``.ci/run`` calls it with ``NUM_CORES=8`` on every landing. It checks the four
+configurations ``svh_top``, ``svh_top_eco``, ``svh_one_lane`` and ``svh_top_1600`` from a clean clone, each with the
+items below. The ECO has no placement of its own, since it keeps the main line's, so its floorplan and early run are
+those of ``svh_top``.
+
+=================================  ==================================================================================
+item                               make targets, for each configuration
+=================================  ==================================================================================
+model tests and function items     ``test-model`` and ``signoff-function`` with lock, design, bench, mutants and
+                                   coverage (``CI_FUNCTION_CHECKS``)
+flow through detailed routing      ``flow-place`` and ``route`` (for the ECO, its copy, synthesis and fix stage), then
+                                   ``check-route``, which fails on a router violation or negative slack that
+                                   ``signoff/pending`` does not list
+floorplan and scan targets         ``check-floorplan`` and ``check-duplication`` after placement, ``check-scan`` in
+                                   ``verify``
+early run                          ``signoff-early`` on the placed DEF of each level
+digests                            ``check-digests`` of releases 1.2, 1.2.1 and 1.3; ``svh_top_1600`` joins once
+                                   ``RELEASE_LEVELS`` names release 1.4
+equivalence                        ``check-equivalence`` of the last netlist of each flow
+own checks                         ``verify`` (reset, scan shift, SLVT share, port clocks, latency, connectivity,
+                                   macro duty); ``verify-rejects`` on ``svh_top``, ``check-eco-rejects`` on the ECO,
+                                   ``check-level-rejects`` on each level
+=================================  ==================================================================================
+
+The machine has 15 cores, and CI runs in lanes whose threads add up to 15 at every moment. The layout lane builds
+the four configurations one after the other at eight threads, the count at which every release repeats its
+digests. When it has built the last one, it splits into two lanes of four. Beside it, a lane of four and a lane of
+three run the function items, the early runs and the own checks. Each step has its own log in ``build/ci``, and waits
+for the steps whose results it reads. A step whose input failed is not run and counts as failed, and the other
+lanes go on, so one run of CI reports every configuration. The own checks read their configuration's function
+report, so they follow its function step.
+
+Only one make at a time may work in a build folder, because every make stamps the stages that it reads. The copies
+of the tree for the ECO and the levels are therefore made before the lanes start, and the later makes take them as
+made. The ECO's makes leave the main line's stages alone, and an early run reads the placement while the flow goes
+on, without stamping it.
+
+=========================  ============  ===========================================================  ===============
+step                       lane          make targets                                                 estimate (s)
+=========================  ============  ===========================================================  ===============
+``place_svh_top``          layout, 8     ``flow-place``                                               0 to 75
+``layout_svh_top``         layout, 8     ``route gds check-route check-digests``                      75 to 430
+``layout_eco``             layout, 8     ``ECO=1.2.1 synth route gds check-route check-digests        430 to 580
+                                         check-eco-rejects``
+``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            580 to 660
+``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route``                     660 to 1,020
+``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            1,020 to 1,080
+``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       1,080 to 1,310
+``checks_svh_top_1600``    layout A, 4   ``check-equivalence verify check-level-rejects``             1,310 to 1,650
+``function_svh_one_lane``  layout B, 4   ``test-model signoff-function``                              1,310 to 1,730
+``checks_svh_one_lane``    layout B, 4   ``check-equivalence verify check-level-rejects``             1,730 to 1,990
+``function_svh_top``       second, 4     ``test-model signoff-function``                              0 to 600
+``function_svh_top_1600``  second, 4     ``test-model signoff-function``                              600 to 1,200
+``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  1,200 to 1,830
+``function_eco``           third, 3      ``test-model signoff-function``                              0 to 800
+``early_svh_top``          third, 3      ``signoff-early``                                            800 to 930
+``early_svh_top_1600``     third, 3      ``signoff-early``                                            930 to 1,070
+``checks_eco``             third, 3      ``check-equivalence verify``                                 1,070 to 1,510
+``early_svh_one_lane``     third, 3      ``signoff-early``                                            1,510 to 1,600
+=========================  ============  ===========================================================  ===============
+
+The estimates rest on these figures, and a step at three threads is taken to need a third more time than at four.
+A build of the main line at eight threads took 401 s from synthesis to GDS (placement 46 s, clock trees 102 s,
+routing 132 s, GDS 25 s), and one of the speed grade 412 s up to leakage recovery. The derivative's flow takes about
+four minutes. The ECO's synthesis took 20 s, its fix stage 56 s and its GDS 20 s in run r24. The bench check
+took 71 s, coverage 108 s and mutants 421 s to 556 s at four threads (see `Run time`_), and coverage and mutants of
+the speed grade together 614 s in a working folder, so a function step of a two-lane configuration is taken as
+600 s at four threads. The equivalence check took 73 s and 77 s on the two
+releases of ``svh_top`` (run r24) and 47 s on the derivative (run r29). The own checks of both builds of r24, with
+their equivalence checks and the wiring and mask comparisons, took 13 minutes.
+
+CI thus takes an estimated 2,000 s, over its 30-minute aim. The work of all steps, about 26,600 thread-seconds,
+needs at least 1,780 s on 15 cores, and the mutant and coverage checks of the ECO and the two levels take about
+5,400 of it.
+This schedule has not been timed yet.
+
+Some checks run in ``make signoff`` and not in CI, because the speed grade changes none of their inputs and CI
+must stay near its aim. These are the views of release 1.2.1 with ``check-views`` and ``check-views-rejects``, the
+wiring and mask comparisons with release 1.2 (``compare-wiring``, ``compare-masks``) with their reject cases
+(``check-wiring-rejects``, ``check-masks-rejects``), and sign-off's ``frozen`` check of the ECO. ``make signoff``
+runs every one of them on its builds. The views alone take about four minutes at eight threads (244 s for the
+eleven view steps of a two-lane build).
