@@ -197,8 +197,8 @@ memory-clock: $(MEMORY_CLOCK_REPORT)
 # Each release is named with the commit whose flow built it, and with its level where that is not svh_top. Release
 # numbers count for the repository as a whole, so no two levels share one. A later release takes the layout of an
 # earlier one as the start of sign-off's frozen check, and a fix on a release takes its base from here.
-RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa 1.3=50e879c
-RELEASE_LEVELS := 1.3=svh_one_lane
+RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa 1.3=50e879c 1.4=55899b0
+RELEASE_LEVELS := 1.3=svh_one_lane 1.4=svh_top_1600
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
 RELEASE_DIR = build/release_$(RELEASE)
@@ -471,7 +471,8 @@ level_digests = $(if $(filter %=$(1),$(RELEASE_LEVELS)),check-digests)
 ECO_BUILD_TARGETS := eco-tree synth gds check-digests views check-views check-route memory-clock
 ECO_CHECKS := test-model verify check-equivalence compare-wiring compare-masks check-views-rejects \
 	check-wiring-rejects check-masks-rejects
-LEVEL_BUILD_TARGETS = level-tree synth gds $(call level_digests,$(1)) views check-views check-route memory-clock
+LEVEL_BUILD_TARGETS = level-tree synth gds $(call level_digests,$(1)) views check-views check-route memory-clock \
+	frozen-start
 LEVEL_CHECKS := test-model verify check-floorplan check-duplication check-equivalence
 .PHONY: signoff signoff-all
 
@@ -571,10 +572,10 @@ ci:
 	  step place_svh_one_lane "" $(CI_ONE_LANE) flow-place; \
 	  step layout_svh_one_lane place_svh_one_lane $(CI_ONE_LANE) route check-route $(call level_digests,svh_one_lane); \
 	  ( step checks_svh_top_1600 "layout_svh_top_1600 function_svh_top_1600" $(CI_FOUR) $(CI_SPEED_GRADE) \
-		check-equivalence verify check-level-rejects ) & \
+		check-equivalence verify check-level-rejects check-frozen-start-rejects ) & \
 	  step function_svh_one_lane "" $(CI_FOUR) $(CI_ONE_LANE) $(CI_FUNCTION); \
 	  step checks_svh_one_lane "layout_svh_one_lane function_svh_one_lane" $(CI_FOUR) $(CI_ONE_LANE) \
-		check-equivalence verify check-level-rejects; \
+		check-equivalence verify check-level-rejects check-frozen-start-rejects; \
 	  wait ) & \
 	( step function_svh_top "" $(CI_FOUR) $(CI_FUNCTION); \
 	  step function_svh_top_1600 "" $(CI_FOUR) $(CI_SPEED_GRADE) $(CI_FUNCTION); \

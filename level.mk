@@ -74,6 +74,32 @@ pin-table: $(BUILD_DIR)/final.def scripts/pin_table.py
 		--commit $$(git rev-parse --short HEAD) --source "its first complete layout (make LEVEL=$(LEVEL) pin-table)" \
 		--out $(PIN_TABLE)
 
+# Start of sign-off's frozen check, for a level that holds its ports, pins and outline to another level's layout
+# The check reads the start under the configuration's top, so the start is that layout's final DEF with its design
+# statement renamed to the level's (FROZEN_START_FROM names the DEF, FROZEN_START_DESIGN its design). The reject case
+# shows the renaming stop on a DEF of another design.
+FROZEN_START_FROM ?=
+FROZEN_START := $(BUILD_DIR)/frozen_start.def
+.PHONY: frozen-start check-frozen-start-rejects
+ifneq ($(FROZEN_START_FROM),)
+$(FROZEN_START): $(FROZEN_START_FROM) scripts/rename_design.py
+	$(PYTHON) scripts/rename_design.py $< $@ --source-design $(FROZEN_START_DESIGN) --design $(LEVEL)
+
+frozen-start: $(FROZEN_START)
+
+check-frozen-start-rejects: $(BUILD_DIR)/final.def
+	@mkdir -p $(REJECT_DIR)
+	@if $(PYTHON) scripts/rename_design.py $< $(REJECT_DIR)/frozen_start.def --source-design $(FROZEN_START_DESIGN) \
+		--design $(LEVEL) > $(REJECT_DIR)/frozen_start.log 2>&1; then \
+		echo "check-frozen-start-rejects: the level's own layout was taken as the start"; exit 1; fi
+	@grep -q "^rename_design: FAIL" $(REJECT_DIR)/frozen_start.log \
+		|| { echo "check-frozen-start-rejects: failed for another reason"; cat $(REJECT_DIR)/frozen_start.log; exit 1; }
+	@echo "check-frozen-start-rejects: a DEF of another design was refused as the start, as it must be"
+else
+frozen-start check-frozen-start-rejects:
+	@echo "$@: $(LEVEL) takes no other layout as its frozen start"
+endif
+
 # A patch of the level that no longer applies: a copy of the tree in which the context of the level's register
 # patch has changed, as a later change might change it. Each level names that edit in its level.mk: the file
 # (LEVEL_STALE_FILE), the text before and after (LEVEL_STALE_FROM, LEVEL_STALE_TO), and the patches that the copy

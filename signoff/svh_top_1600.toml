@@ -12,9 +12,10 @@ def = "build/svh_top_1600/final.def"
 gds = "build/svh_top_1600/final.gds"
 
 # The speed grade takes the place of svh_top in the chip, so its ports, pins, pin order and outline are those of
-# release 1.2. The start is release 1.2's final layout as the main line builds it.
+# release 1.2. The start is release 1.2's final layout as the main line builds it, written under the speed grade's cell
+# name (make LEVEL=svh_top_1600 frozen-start), since the check reads the start under the configuration's top.
 [frozen]
-start = "build/svh_top/final.def"
+start = "build/svh_top_1600/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # Modes, from the copy's constraints, which carry the speed grade's period

@@ -29,3 +29,8 @@ LEVEL_STALE_AFTER := $(filter eco/1.2.1/%,$(LEVEL_PATCHES))
 LEVEL_STALE_FILE := rtl/svh_regs.sv
 LEVEL_STALE_FROM := REVISION_VALUE = 32'h0000_1201;
 LEVEL_STALE_TO := REVISION_VALUE = 32'h0000_1202;
+
+# Start of sign-off's frozen check: release 1.2's final layout as the main line builds it, under the speed grade's
+# cell name
+FROZEN_START_FROM := build/svh_top/final.def
+FROZEN_START_DESIGN := svh_top
