@@ -6,7 +6,7 @@ LANES := 2
 LEVEL_RELEASE := 1.4
 LEVEL_PATCHES := $(addprefix eco/1.2.1/,rtl.patch model.patch case_generator.patch ring_case.patch model_test.patch \
 	views_cases.patch) $(addprefix levels/svh_top_1600/,rtl.patch model.patch ring_case.patch model_test.patch \
-	bench.patch)
+	bench.patch case_generator.patch generated_cases.patch)
 LEVEL_RTL_LIST := rtl/svh_top_1600.f
 LEVEL_DESIGN := levels/svh_top_1600/design.json
 LEVEL_CASES := tests/cases
