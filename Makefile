@@ -531,6 +531,9 @@ CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 # Thread pins of the lanes of four and of three
 CI_FOUR := SIGNOFF_CORES=4 VERIFY_THREADS=4
 CI_THREE := SIGNOFF_CORES=3 VERIFY_THREADS=3
+# An early run spends most of its time in one timing session of one thread: 855 s at three cores on svh_top, with
+# the machine's load near one. Each runs on its own as soon as its placement is there.
+CI_TWO := SIGNOFF_CORES=2 VERIFY_THREADS=2
 # Make arguments of the ECO and of the two levels
 CI_ECO_MAKE := ECO=$(CI_ECO) BASE_READY=1 -o build/eco_$(CI_ECO)/src/eco_tree.txt
 CI_SPEED_GRADE := LEVEL=svh_top_1600 LEVEL_TREE_READY=1
@@ -564,16 +567,18 @@ ci:
 		echo "ci: $$name ended with exit $$status after $$(($$(date +%s) - start)) s"; \
 		echo "exit $$status" >> $(CI_LOGS)/$$name.log; }; \
 	( step place_svh_top "" flow-place; \
+	  ( step early_svh_top place_svh_top $(CI_TWO) signoff-early PLACED_DB= ) & \
 	  step layout_svh_top place_svh_top route gds check-route check-digests; \
 	  step layout_eco layout_svh_top $(CI_ECO_MAKE) synth route gds check-route check-digests check-eco-rejects; \
 	  step place_svh_top_1600 "" $(CI_SPEED_GRADE) flow-place; \
+	  ( step early_svh_top_1600 place_svh_top_1600 $(CI_TWO) $(CI_SPEED_GRADE) signoff-early PLACED_DB= ) & \
 	  step layout_svh_top_1600 place_svh_top_1600 $(CI_SPEED_GRADE) route check-route \
 		$(call level_digests,svh_top_1600); \
 	  step place_svh_one_lane "" $(CI_ONE_LANE) flow-place; \
+	  ( step early_svh_one_lane place_svh_one_lane $(CI_TWO) $(CI_ONE_LANE) signoff-early PLACED_DB= ) & \
 	  step layout_svh_one_lane place_svh_one_lane $(CI_ONE_LANE) route check-route $(call level_digests,svh_one_lane); \
 	  ( step checks_svh_top_1600 "layout_svh_top_1600 function_svh_top_1600" $(CI_FOUR) $(CI_SPEED_GRADE) \
 		check-equivalence verify check-level-rejects check-frozen-start-rejects ) & \
-	  step function_svh_one_lane "" $(CI_FOUR) $(CI_ONE_LANE) $(CI_FUNCTION); \
 	  step checks_svh_one_lane "layout_svh_one_lane function_svh_one_lane" $(CI_FOUR) $(CI_ONE_LANE) \
 		check-equivalence verify check-level-rejects check-frozen-start-rejects; \
 	  wait ) & \
@@ -581,10 +586,8 @@ ci:
 	  step function_svh_top_1600 "" $(CI_FOUR) $(CI_SPEED_GRADE) $(CI_FUNCTION); \
 	  step checks_svh_top "layout_svh_top function_svh_top" $(CI_FOUR) check-equivalence verify verify-rejects ) & \
 	( step function_eco "" $(CI_THREE) $(CI_ECO_MAKE) $(CI_FUNCTION); \
-	  step early_svh_top place_svh_top $(CI_THREE) signoff-early PLACED_DB=; \
-	  step early_svh_top_1600 place_svh_top_1600 $(CI_THREE) $(CI_SPEED_GRADE) signoff-early PLACED_DB=; \
-	  step checks_eco "layout_eco function_eco" $(CI_THREE) $(CI_ECO_MAKE) check-equivalence verify; \
-	  step early_svh_one_lane place_svh_one_lane $(CI_THREE) $(CI_ONE_LANE) signoff-early PLACED_DB= ) & \
+	  step function_svh_one_lane "" $(CI_THREE) $(CI_ONE_LANE) $(CI_FUNCTION); \
+	  step checks_eco "layout_eco function_eco" $(CI_THREE) $(CI_ECO_MAKE) check-equivalence verify ) & \
 	wait; \
 	echo "ci: all steps ended after $$(($$(date +%s) - begin)) s"; \
 	status=0; for name in $(CI_STEPS); do log=$(CI_LOGS)/$$name.log; \
