@@ -345,3 +345,68 @@ gives the case, its severity, the fix and the run that covers it.
        the block's from the start of ``make ci``; its own checks follow. ``make ci`` is timed on a clean clone
        before landing, and past 30 minutes the ECO's frozen check moves to ``make signoff``.
      - the measured time of ``make ci`` in the README
+
+Release 1.4
+-----------
+
+Release 1.4 is the speed grade ``svh_top_1600``, the two-lane block at a core clock of 1.6 GHz (625.0 ps) in the
+place of ``svh_top`` (see the specification, Speed grade). Its plan was reviewed before the work in the same way. The
+budgets were recomputed: the period loses 48.4 ps, so the worst path of release 1.2.1 goes from +15.1 ps to -33.3 ps.
+``cmd_`` and ``fill_`` keep 265 ps inside the block and ``out_`` 335 ps, and the output slack of ``cmd_tready`` falls
+from +84.8 ps to +36.4 ps. The workload's cycles give 2.513 Gpixel/s against a peak of 3.2, and about 347 um2 of cell
+growth fits in the frozen outline before the floorplan check's bound of 67%. IR drop comes to about 1.2%, ``make
+signoff`` to about four hours and ``make ci`` to at least 2,070 s. Each row gives the case, its severity, the fix and
+the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The first plan served four views with the front view at 4K120, 2.5 Gpixel/s in all. Each lane carries two
+       views, so the lane with the 4K120 view and a 4K60 view needs 1.493 Gpixel/s, while one lane sustains 78.5% of
+       its 1.6 Gpixel/s peak, 1.256. The workload mixes the views equally, so its 2.51 Gpixel/s could not show the
+       shortfall.
+     - serious
+     - The chip clocks the block from a 1.6 GHz clock that it already has, and every view stays at 60 frames. The
+       goal of at least 2.5 Gpixel/s holds the block's cycles, failing on a loss of more than 0.5% of them, and
+       claims no view above 60 frames.
+     - ``workload`` of the speed grade against the locked goal: 2.5129 Gpixel/s, first pixel 22 cycles for every
+       block (run fn1600)
+   * - S2
+     - A 4K120 view on a frame parity of its own would make its lane change parity every 8.33 ms, reopen a
+       statistics memory that the other lane still uses, and leave the lane idle for 8.33 ms in every 16.67 ms.
+     - serious
+     - No view runs above 60 frames (S1), so the frame and parity rules stay as released.
+     - ``frames`` on the speed grade (run fn1600)
+   * - S3
+     - ``make ci`` took 1,810 s with three configurations. A fourth two-lane flow with its function job and
+       equivalence check adds at least four minutes on 15 cores, and the plan moved nothing out of CI.
+     - serious
+     - CI runs by a schedule of lanes and threads (verification plan, Continuous integration). It keeps for every
+       configuration what the requirements name, and the checks whose inputs the speed grade leaves alone (release
+       1.2.1's views, wiring and mask comparisons with their reject cases, and the ECO's ``frozen`` check) run in
+       ``make signoff``.
+     - ``make ci`` timed on a clean clone: 1,883 s (run r35, commit aed7cba), 83 s over the 30-minute aim (README, Status)
+   * - S4
+     - The testbench instantiates ``svh_top``, so a gate-level run on the ``svh_top_1600`` netlist finds no such
+       module, and the RTL runs never pass through the wrapper. The plan also named a bench patch of release 1.2.1
+       that does not exist.
+     - serious
+     - One bench patch, ``levels/svh_top_1600/bench.patch``, names ``svh_top_1600`` as the instance under test.
+       ``REVISION`` reads 0x0000_1400 through the speed grade's RTL, model and ring-case patches.
+     - sign-off ``bench`` and ``gatesim`` on ``svh_top_1600`` (runs fn1600 and r34), ``ring`` reading 0x0000_1400,
+       and the deliberate faults ``revision_value`` (fails ``ring``) and ``port_map`` (``cmd_tlast`` and
+       ``fill_tlast`` swapped in the wrapper, fails all 12 runs)
+   * - S5
+     - The ``out_tready`` path uses 673.4 - 270 - 20 - 15.1 = 368.3 ps at release 1.2.1, not about 370, so it is 33.3
+       ps short at 625.0 ps.
+     - minor
+     - The figures of the plan were corrected. The flow's repair closed the path without a change of RTL.
+     - sign-off ``slack`` at SS after the first routing: +15.6 ps on ``out_tready`` to ``head_word[3]``, 235 ps
+       from the port to the register against 368 ps before repair (run t1600_slack, record r33)

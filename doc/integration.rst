@@ -25,29 +25,65 @@ The picture shows the final layout of release 1.2.1 from run r21, whose cells an
 Choosing a macro
 ----------------
 
-The design comes as two hard macros with the same ports, clocks, port budgets and register map, so the chip connects
-either in the same way and the same software drives both:
+The design comes as three hard macros with the same ports, ring clock, port budgets and register map, so the chip
+connects each in the same way and the same software drives all three:
 
-=====================  ======================================  ======================================
-item                   ``svh_top``                             ``svh_one_lane``
-=====================  ======================================  ======================================
-lanes and views        two lanes, views 0 to 3                 one lane, views 0 and 1
-throughput             2.33 Gpixel/s on the workload, four     1.445 Gpixel/s on the workload, two
-                       4K60 views need 2.0                     4K60 views need 1.0
-die                    227.286 x 142.560 um                    181.494 x 114.480 um
-SRAM macros            18                                      10
-power on the workload  75.90 mW (estimate)                     45.53 mW (estimate)
-release                1.2, and 1.2.1 with ``REVISION``        1.3
-``REVISION``           0x0000_1201 at 1.2.1, zero at 1.2       0x0000_1300
-``CONTROL`` at reset   0x6                                     0x2
-views                  ``build/svh_top/views``                 ``build/svh_one_lane/views``
-=====================  ======================================  ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
 
-Take ``svh_one_lane`` when the chip shows at most two of the four views. Its figures are those of run r29, the
-block's those of r24. The other sections of this page describe ``svh_top``; the derivative is hardened in the same
-way, and the specification's section One-lane derivative gives its outline and floorplan. The derivative's
-views carry its name (``svh_one_lane.lef``, ``svh_one_lane_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views``
-builds them.
+   * - item
+     - ``svh_top``
+     - ``svh_one_lane``
+     - ``svh_top_1600``
+   * - lanes and views
+     - two lanes, views 0 to 3
+     - one lane, views 0 and 1
+     - two lanes, views 0 to 3
+   * - ``core_clk``
+     - 1.485 GHz (673.4 ps)
+     - 1.485 GHz (673.4 ps)
+     - 1.6 GHz (625.0 ps)
+   * - throughput
+     - 2.33 Gpixel/s on the workload, four 4K60 views need 2.0
+     - 1.445 Gpixel/s on the workload, two 4K60 views need 1.0
+     - 2.5129 Gpixel/s on the workload, four 4K60 views need 2.0
+   * - die
+     - 227.286 x 142.560 um
+     - 181.494 x 114.480 um
+     - 227.286 x 142.560 um, with the pins of ``svh_top``
+   * - SRAM macros
+     - 18
+     - 10
+     - 18
+   * - power on the workload
+     - 75.90 mW (estimate)
+     - 45.53 mW (estimate)
+     - 78.91 mW (estimate)
+   * - release
+     - 1.2, and 1.2.1 with ``REVISION``
+     - 1.3
+     - 1.4
+   * - ``REVISION``
+     - 0x0000_1201 at 1.2.1, zero at 1.2
+     - 0x0000_1300
+     - 0x0000_1400
+   * - ``CONTROL`` at reset
+     - 0x6
+     - 0x2
+     - 0x6
+   * - views
+     - ``build/svh_top/views``
+     - ``build/svh_one_lane/views``
+     - ``build/svh_top_1600/views``
+
+Take ``svh_one_lane`` when the chip shows at most two of the four views, and ``svh_top_1600`` when the chip clocks
+the block from a 1.6 GHz clock (see `Choosing a speed grade`_). The derivative's figures are those of run r29, the
+block's those of r24, and the speed grade's those of runs r33 and fn1600. The other sections of this page describe
+``svh_top``. The other two macros are hardened in the same way, and the specification's sections One-lane
+derivative and Speed grade give their outlines and floorplans. The views of each carry its name
+(``svh_one_lane.lef``, ``svh_top_1600_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views`` or ``make
+LEVEL=svh_top_1600 views`` builds them.
 
 On the derivative, lane 1's half of the output beat (``out_tdata[63:32]`` and ``out_tkeep[7:4]``) is tied to zero,
 so ``out_tvalid`` follows lane 0 alone; you may leave those outputs unconnected or connect them as for ``svh_top``.
@@ -61,6 +97,42 @@ The derivative's pins keep the block's edges and layers but not its coordinates:
 ``flow/svh_one_lane_pins.csv``. Its supply pins are the M9 strap pairs of its four bank columns, repeated at the
 column pitch across the die, and its IR drop within the block was 1.13% in r29. Its timing views were written as
 the block's, each in a session of its own mode and corner.
+
+Choosing a speed grade
+----------------------
+
+``svh_top_1600`` is the two-lane block hardened for a ``core_clk`` of 1.6 GHz (625.0 ps). It has the ports, pins, pin
+order, outline and 18 macros of ``svh_top``, so its abstract fits the place that the chip has made for ``svh_top``,
+and its connections need no change. Only the cell name differs, so a chip library can
+hold both grades without a clash of names. The ring clock, the port budgets (340 ps on ``cmd_`` and ``fill_``, 270 ps
+on ``out_`` and 4 ns on ``ring_``), the scan modes at 200 MHz, the first-pixel latency of 22 cycles and the register
+map are those of ``svh_top``.
+
+Take the speed grade when the chip already has a 1.6 GHz clock and would otherwise need a clock of its own at 2.5
+times the pixel clock for the block. Drive ``core_clk`` from that clock, and time the block with the speed grade's
+views and constraints, which carry the 625.0 ps period and the bounds derived from it (312.5 ps on the scan ports in
+functional mode, 625.0 ps on ``core_rst_n`` and across the two clocks). The chip's own side of each port keeps its
+budget, since the budgets do not scale with the period.
+
+On the workload, the speed grade sustains 2.5129 Gpixel/s at 625.0 ps, with the first pixel 22 cycles after every
+command (run fn1600). This figure is the block's cycles at the faster clock and claims no view above 60 frames. A
+lane carries two views, and a 4K120 view beside a 4K60 view on one lane would need 1.49 Gpixel/s, while one lane
+sustains about 1.26 Gpixel/s at 1.6 GHz. Run every view at 60 frames, as on ``svh_top``, since the frame and parity
+rules assume it (design review, findings S1 and S2).
+
+Software tells the macros apart by ``REVISION`` at 0x028, whose bits 15:8 give the base-layer release and bits 7:0
+the metal revision. Release numbers count for the three macros together, so a value never repeats between them:
+
+=======  ================  ===================================================
+release  macro             ``REVISION`` (0x028)
+=======  ================  ===================================================
+1.2      ``svh_top``       zero, like every unused address
+1.2.1    ``svh_top``       0x0000_1201 (base layers of 1.2, metal revision 1)
+1.3      ``svh_one_lane``  0x0000_1300
+1.4      ``svh_top_1600``  0x0000_1400
+=======  ================  ===================================================
+
+``CONTROL`` reads 0x6 after reset on both grades, so it tells only the derivative apart.
 
 Views
 -----

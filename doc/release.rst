@@ -1,6 +1,176 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is ``svh_top_1600``, the 1.6 GHz speed grade: the two-lane block at a ``core_clk`` of 625.0 ps, for a chip
+that clocks the block from a 1.6 GHz clock that it already has. It takes the place of ``svh_top`` with the same ports,
+pins, pin order, outline and 18 macros under a cell name of its own, so a chip library can hold both grades. It
+carries every RTL change of release 1.2.1 and is a new set of masks. Its layout is the one that commit
+55899b0 builds with ``make LEVEL=svh_top_1600 final`` at eight threads, to the digests of
+``releases/1.4.digests``. ``svh_top`` and ``svh_one_lane`` are unchanged: the main line still builds release 1.2,
+``eco/1.2.1`` release 1.2.1 and ``levels/svh_one_lane`` release 1.3, each to its digests.
+
+What differs from svh_top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - Top ``svh_top_1600``, a wrapper with the ports of ``svh_top`` at two lanes (``rtl/svh_top_1600.sv``, block
+       instance ``u_block``).
+     - A cell name of its own lets a chip library hold both grades, while the chip connects either the same way.
+   * - ``core_clk`` at 625.0 ps (1.6 GHz) in functional mode, with the scan ports' functional budget (312.5 ps),
+       the reset pin's maximum delay and the skew bound of the crossings (625.0 ps) derived from it.
+     - The chip has a 1.6 GHz clock. The level's ``CORE_PERIOD`` is written onto the one ``set core_period`` line
+       of each mode's constraints in the copy, so ``svh_top``'s constraints keep their period and digests.
+   * - ``REVISION`` reads 0x0000_1400.
+     - Base-layer release 1.4, metal revision 0. ``CONTROL`` reads 0x6 after reset, as on ``svh_top``.
+   * - The bench names ``svh_top_1600`` as the instance under test (``levels/svh_top_1600/bench.patch``).
+     - The RTL runs then pass through the wrapper, and the gate-level runs find the netlist's top (design review,
+       S4).
+   * - Its own cases in ``backpressure``, ``frames`` and ``lane_disabled`` (``levels/svh_top_1600/case_generator.patch``
+       and ``generated_cases.patch``); the workload run is unchanged.
+     - With the block's cases the bench alone caught 25 of 30 mutants of the speed grade's draw, under the 85% that
+       binds at a release; with its own it catches 27 of 30 and 18 of 20 in control (verification plan, Speed
+       grade).
+   * - Cell flavours and sizes of the repaired layout: SLVT 6.3% of 92,535 cells, against 3.3% on ``svh_top``.
+     - The flow's repair closed every path class at 625.0 ps with no change of RTL, floorplan or macro
+       placement (runs r32 and r33).
+   * - Leakage recovery swaps back the driver of every net whose slew limit its swaps broke, before it judges the
+       limits.
+     - On the speed grade three slower drivers broke a slew limit and stopped the stage (run r33). The step
+       changes nothing on ``svh_top``, whose release 1.2 still matches its digests.
+
+The port budgets stay 340 ps on ``cmd_`` and ``fill_``, 270 ps on ``out_`` and 4 ns on ``ring_``, so the time inside
+the block shrinks to 265 ps and 335 ps (specification, Speed grade). Every change to a file that ``svh_top``'s build
+reads is a patch in ``levels/svh_top_1600/``, applied after release 1.2.1's patches to a copy of the tree.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off of run r34 passed every check but ``frozen``, which passed 4 of 4 on its own once its start was written under the speed grade's cell name (``runs/r34_speed_grade_signoff.rst``).
+
+Run t1600_slack (``signoff run signoff/svh_top_1600.toml --only slack,electrical -j 4`` on the layout of r33)
+passed 54 of 54 slack items and 19 of 19 electrical items. Run fn1600 passed ``lock``, ``design`` and ``bench``,
+and each deliberate fault fails the bench: ``revision_value`` (``REVISION`` 0x0000_1201) fails ``ring``, and
+``port_map`` (``cmd_tlast`` and ``fill_tlast`` swapped in the wrapper) fails all 12 runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 14 28
+
+   * - figure
+     - ``svh_top_1600``
+     - run
+     - ``svh_top``, release 1.2.1 (r24)
+   * - setup slack, func, SS
+     - +15.3 ps at 625.0 ps
+     - t1600_slack
+     - +15.1 ps at 673.4 ps
+   * - ``out_tready`` to the head word, SS
+     - +15.6 ps
+     - t1600_slack
+     -
+   * - hold slack, func, FF
+     - +6.5 ps
+     - t1600_slack
+     - +7.8 ps
+   * - setup and hold, shift
+     - +346.6 ps, +6.5 ps
+     - r34
+     - +352.2 ps, +5.8 ps
+   * - setup and hold, capture
+     - +346.6 ps, +6.5 ps
+     - r34
+     - +352.2 ps, +5.8 ps
+   * - power on the workload
+     - 78.91 mW (estimate)
+     - r34
+     - 75.90 mW (estimate)
+   * - static IR drop
+     - 1.24%
+     - r34
+     - 1.12%
+   * - SLVT share
+     - 6.3%
+     - r33
+     - 3.3%
+   * - synthesized and placed cells
+     - 79,621 and 92,535
+     - r32, r33
+     - 78,558 and 91,020
+   * - utilization at the floorplan
+     - 66.2%
+     - ``check-floorplan``
+     - 65.9%
+   * - sustained throughput, workload
+     - 2.5129 Gpixel/s (goal 2.5)
+     - fn1600
+     - 2.33 Gpixel/s (goal 2.0)
+   * - first pixel
+     - 22 and 22 cycles
+     - fn1600
+     - 22 and 22 cycles
+   * - mutants, all / control
+     - 27 of 30 and 18 of 20 by the bench alone, 29 of 30 and 18 of 20 with the fault and gate benches (run mut1600_1)
+     - r34
+     - 29/30, 19/20
+   * - coverage, lines / branches
+     - 99.7% / 99.1%
+     - fn1600
+     - 99.7% / 99.1%
+   * - duplicated registers
+     - 3
+     - r32, ``check-duplication``
+     - 25
+
+Views
+~~~~~
+
+``make LEVEL=svh_top_1600 views check-views`` writes the views to ``build/svh_top_1600/views`` under the speed
+grade's name: GDS, LEF, Liberty at SS, TT and FF in each mode, netlist with SPEF, the SDC of each mode, the
+duplication list, the scan description, the spare table and the manifest. The timing models and constraints carry
+the 625.0 ps period. They passed 41,463 checks, and the spare table lists 960 spare and tie cells in 48 groups, as on
+``svh_top``.
+
+Building
+~~~~~~~~
+
+``make LEVEL=svh_top_1600 final views`` applies release 1.2.1's patches and those of ``levels/svh_top_1600/`` to a
+copy of the tree in ``build/svh_top_1600/src``, writes the level's period into the copy's constraints
+(``scripts/level_period.py``), synthesizes with the wrapper as top, and runs the main line's flow with the level's
+settings (``flow/svh_top_1600.tcl``). The flow takes about 6.3 minutes at eight threads. ``make release-layout
+RELEASE=1.4`` rebuilds the layout from commit 55899b0 in a clean worktree to ``releases/1.4.digests``, so
+that a later metal-only fix starts from the released layout. ``signoff/svh_top_1600.toml`` signs it off, with its
+``frozen`` table holding ports, pins, pin order and outline to release 1.2's final layout as the main line builds
+it.
+
+Open
+~~~~
+
+* The ``rtl`` check leaves 125 of 54,727 compare points to random cycles (r34).
+* The DRC deck judged its draw of 69 of the die's 345 windows and found them clean (r34). No other draw was run
+  on the speed grade's layout.
+* By the bench alone, three mutants survive in all and two in control. Their reasons are in
+  ``doc/verification.rst`` (Speed grade).
+* The catch of mutant 106 depends on the timing of the ``frames`` run, so a change of the pipeline's timing can lose
+  it.
+* Sign-off's ``frozen`` check reads its start under the configuration's top, so the start is release 1.2's final
+  DEF with only its design statement renamed to ``svh_top_1600`` (``make LEVEL=svh_top_1600 frozen-start``).
+* ``make signoff`` with all four configurations has not run end to end from one clean checkout. The speed grade
+  was signed off on its build in the working folder (r34 and r35), and the other three configurations' last
+  ``make signoff`` is r30.
+
+* The SRAMs have typical views only, so the power and every timing figure on a path through them are estimates.
+* The DRC deck of sign-off judges a draw of the die's windows, so windows outside the draw are not judged.
+* Duplication shows no measurable gain at 625.0 ps, as at 673.4 ps: a pass without it ended at +15.1 ps against
+  +11.4 ps with it (run r33). The three copies are kept, since the duplication list is among the targets.
+
 Release 1.3
 -----------
 

@@ -22,6 +22,7 @@ ring_clk      10 ns        ring node and its side of the register handshakes
 The clocks are asynchronous to each other. Four 4K60 views need 4 x 3840 x 2160 x 60 = 1.99 Gpixel/s. Two lanes at
 1.485 GHz give 2.97 Gpixel/s at most. Each block costs 256 issue cycles plus at least four idle issue cycles (see
 `Command acceptance and latency`_) plus any wait for a held tail packet, so the sustained rate is about 2.5 Gpixel/s.
+The speed grade ``svh_top_1600`` runs ``core_clk`` at 625.0 ps (1.6 GHz) with the same cycles (see `Speed grade`_).
 
 Lanes
 -----
@@ -643,8 +644,11 @@ The cells are raised one flavour at a time, in batches from the most slack down,
 its raised cells back one flavour, those of the batch first, until no such path is left. A raised register that ends a
 hold path at FF goes back too, where that path's slack is under the hold margin and under the worst hold slack before
 the stage. The stage stops with an error if setup at SS ends under the margin (or under the worst setup slack before
-the stage, where that is less), hold at FF under that floor, or a slew, capacitance or fanout limit is broken. It
-prints the leakage at TT and SS before and after, and writes the final database, DEF and netlist.
+the stage, where that is less), hold at FF under that floor, or a slew, capacitance or fanout limit is broken. Before
+it judges the limits, it swaps back the driver of every net whose slew limit its swaps broke, one flavour a round,
+because a slower flavour gives a slower edge and can break the slew limit of its net while its path keeps slack
+(three drivers on the speed grade in run r33, none on ``svh_top``). It prints the leakage at TT and SS before and
+after, and writes the final database, DEF and netlist.
 
 Spare cells
 ~~~~~~~~~~~
@@ -749,6 +753,10 @@ e47ff7f  Each memory clock is gated with its access: a tile    Release 1.0 drew 
          0x0000_1300, ``CONTROL``'s lane mask holds the bits   macros apart by ``CONTROL``, and at one lane
          of the lanes that exist, and lane 1's half of the     the 36 registers of lane 1's half held zero
          output beat is tied to zero at one lane.              in every cycle.
+1.4      On the speed grade only, as a patch in                A new set of masks, which the base-layer field
+         ``levels/svh_top_1600/``: ``REVISION`` reads          of ``REVISION`` names. No change was made for
+         0x0000_1400. The wrapper ``svh_top_1600`` is a new    timing, because the flow's repair closed every
+         file on the main line.                                path class at 625.0 ps (run r33).
 =======  ====================================================  ==============================================
 
 The main line holds the RTL of release 1.2, which is the frozen design: ``rtl/`` has no ``REVISION``, and 0x028
@@ -845,3 +853,145 @@ and 68 on the west (M4). The derivative holds 31 spare groups of the block's 18 
 scan chains (15 in ``core_clk``, one in ``ring_clk``), capture mode and clock structure, with the memory clock pins
 on the register tree. Its shift-mode hold repair aims at 12 ps rather than 5, so that the reset pin meets its hold
 budget in the timing models at FF (run r28).
+
+Speed grade
+-----------
+
+``svh_top_1600`` is the two-lane block hardened a second time, at a core clock of 1.6 GHz (625.0 ps), for a chip
+that clocks the block from a 1.6 GHz clock it already has rather than from a clock at 2.5 times the pixel clock. Its
+top is a wrapper in ``rtl/svh_top_1600.sv`` with exactly the ports of ``svh_top``, which holds the block as
+``u_block`` at ``LANES = 2``. The cell name is the only difference that a chip sees, so a chip library can hold both
+grades. It is a new set of masks, so it carries every RTL change of release 1.2.1, and it is release 1.4:
+``REVISION`` reads 0x0000_1400, and ``CONTROL`` reads 0x6 after reset as on ``svh_top``.
+
+The speed grade takes the place of ``svh_top`` in the chip. It keeps the ports, the pins of ``flow/pin_table.csv``
+(frozen at release 1.1), the pin order, the outline of 227.286 x 142.560 um with its core of 225.126 x 140.400 um,
+and the 18 macros. Every other target of the block holds unchanged: setup at SS (0.63 V, 100 C), hold at FF and SS,
+the uncertainties and derates, the port budgets, the ring at 100 MHz, shift and capture at 200 MHz, the SLVT share,
+the IR drop, the starting utilization, the first-pixel latency of exactly 22 cycles, the duplication list, and the
+16 scan chains.
+
+The cycles of the block are those of ``svh_top``. The ``workload`` run sustains 2.3323 Gpixel/s at 673.4 ps, and the
+same cycles give 2.513 Gpixel/s at 625.0 ps. The speed grade's goal is at least 2.5 Gpixel/s, which fails on a loss
+of more than 0.5% of those cycles, and the run measured 2.5129 Gpixel/s with the first pixel 22 cycles after every
+command (run fn1600). The goal guards the cycles and serves no view above 60 frames. A lane carries two views, and a
+4K120 view with a 4K60 view on one lane would need 1.49 Gpixel/s, while one lane sustains 1.26 Gpixel/s at 1.6 GHz.
+The frame and parity rules of `Frames`_ are therefore unchanged.
+
+The speed grade's changes to files that ``svh_top``'s build reads are patches in ``levels/svh_top_1600/`` (RTL,
+model, ring case, model test and the bench's instance under test). ``make LEVEL=svh_top_1600`` applies them after
+release 1.2.1's patches to a copy of the tree under ``build/svh_top_1600/src``, so the main line keeps release 1.2
+and still builds it, release 1.2.1 and release 1.3 to their digests.
+
+Period and the bounds derived from it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode's constraints set ``core_clk``'s functional period once, on the line ``set core_period``, and derive
+from it every bound that follows the period. The level's setting ``CORE_PERIOD := 625.0``
+(``levels/svh_top_1600/level.mk``) is written onto that line of the copy's ``func.sdc``, ``shift.sdc`` and
+``capture.sdc`` by ``scripts/level_period.py``, which fails where a file has no such line or more than one.
+Synthesis, the layout flow, the views and sign-off all read the copy's constraints, and ``svh_top``'s constraints
+keep 673.4 ps (release 1.2's digests still match after this change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - bound
+     - ``svh_top``
+     - ``svh_top_1600``
+   * - ``core_clk`` period in ``func``
+     - 673.4 ps (1.485 GHz)
+     - 625.0 ps (1.6 GHz)
+   * - scan port budget in ``func`` (half a period)
+     - 336.7 ps
+     - 312.5 ps
+   * - maximum delay of ``core_rst_n`` in ``func`` (one period)
+     - 673.4 ps
+     - 625.0 ps
+   * - skew bound of the crossings between ``core_clk`` and ``ring_clk`` in ``func``, ``shift`` and ``capture``
+       (one period)
+     - 673.4 ps
+     - 625.0 ps
+   * - ``cmd_`` and ``fill_`` budget, unchanged
+     - 340 ps
+     - 340 ps
+   * - time left inside the block for ``cmd_`` and ``fill_`` (period less budget and 20 ps of uncertainty)
+     - 313.4 ps
+     - 265.0 ps
+   * - ``out_`` budget, unchanged
+     - 270 ps
+     - 270 ps
+   * - time left inside the block for ``out_``
+     - 383.4 ps
+     - 335.0 ps
+   * - ``ring_`` budget, unchanged
+     - 4 ns
+     - 4 ns
+
+The port budgets stay in picoseconds, because the delays of the neighbours outside the block do not scale with the
+core clock. The block's own share of a port path therefore loses the whole 48.4 ps. ``out_tready`` reaches the head
+word of each lane through the output FIFO's load enable, and at release 1.2.1 that path used 673.4 - 270 - 20 - 15.1
+= 368.3 ps, 33.3 ps more than the 335 ps that the speed grade leaves it.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+The speed grade has no RTL change for timing. Its only RTL patch sets the value of ``REVISION``. The levers were
+to be tried in order: cell flavours and sizes first, then register duplication and macro placement from the worst
+placed paths, and rebalancing between pipeline stages within the 22 cycles last. The flow's own repair closed every
+path class with the first lever, so the pipeline of ``svh_top`` stands as it is.
+
+Synthesis at 625.0 ps gave 79,621 cells and 19,504.0 um2, against 78,141 cells and 19,418.1 um2 for ``svh_top`` at
+673.4 ps from the same flow (+0.44%, run r32). At placement, with ideal clocks and before any repair, the worst
+path of each class was:
+
+========================================  ===========  =================================================
+class                                     worst slack  path
+========================================  ===========  =================================================
+ports                                     -77.8 ps     ``out_tready`` to ``head_word[23]`` of lane 0
+other                                     -3.9 ps      ``sums[92]`` to ``sums[107]`` in lane 0
+multipliers                               -2.0 ps      ``sample_9`` into the gain unit's product
+coordinate stepping and bank address      +5.7 ps      slot taps to the bilinear stage
+statistics and solver                     +8.7 ps      the solver's multiplier to its accumulator
+SRAM read to taps                         none         no path under 30 ps
+========================================  ===========  =================================================
+
+The figures of the closing pass (run r33) follow the stages of the flow:
+
+========================================  ===============  ==========  =========  ==========
+stage                                     setup at SS      hold at FF  cells      SLVT share
+========================================  ===============  ==========  =========  ==========
+clock trees built, before repair          -116.5 ps        -36.5 ps
+repaired after the clock trees            +1.3 ps          +5.2 ps     90,996     13.5%
+global route, repaired                    +4.4 ps          +6.3 ps     92,534     13.4%
+routed and repaired                       +11.4 ps         +6.1 ps
+leakage recovery (final layout)           +11.4 ps         +6.1 ps     92,535     6.3%
+sign-off ``slack`` (run t1600_slack)      +15.3 ps         +6.5 ps
+========================================  ===============  ==========  =========  ==========
+
+The repair put a large SLVT buffer on the ``out_tready`` port, drove the fan-out of 32 through an inverter and a
+buffer, and moved the load term ahead of the head word's multiplexers. The path now takes 235 ps from the port to
+the register's D pin, against 368 ps before, and sign-off gives it +15.6 ps. Leakage recovery then took the SLVT
+share from 13.5% down to 6.3%, with three drivers swapped back for their slew (see `Leakage recovery`_).
+
+Three registers were duplicated at placement. A pass with duplication turned off ended at +15.1 ps rather than
++11.4 ps, which is within the spread that any change of placement brings, so duplication shows no measurable gain
+at 625.0 ps, as at 673.4 ps. The list is kept, since duplication is among the block's targets
+(``doc/duplication.rst``).
+
+Floorplan
+~~~~~~~~~
+
+The speed grade has no change of floorplan. Its outline, pins and pin order must stay those of ``svh_top`` for the
+chip to take either grade in one place, and sign-off's ``frozen`` check holds them to release 1.2's final layout as
+the main line builds it. The macros and the bank channels' blockages could have moved where a worst placed path
+showed their placement as the cause, but none did (run r33), so they stand as ``svh_top`` places them.
+
+The cells still fit the outline. The floorplan check counts 13,610 um2 of cells with every flop as its scan flop
+and 7,303 um2 of macros in the core of 31,608 um2, 66.2% against its bound of 67% (``svh_top`` 65.9%), and 16
+chains that hold 17,289 scan flops.
+Global routing left 101 tracks over the adjusted capacity on 99 gcell edges, none short of a track, against 82 on 82
+for ``svh_top``, and detailed routing ended with no violation. The flow scripts serve the speed grade with three
+settings of its own (``flow/svh_top_1600.tcl``: design name, lane count and the wrapper's instance), and the whole
+flow takes 6.3 minutes at eight threads.

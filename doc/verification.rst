@@ -474,6 +474,69 @@ fault                     change                                                
                                                                                  output beat is not zero
 ========================  =====================================================  ======================================
 
+Speed grade
+-----------
+
+The speed grade's testbench is the locked one with a single patch, ``levels/svh_top_1600/bench.patch``, which names
+``svh_top_1600`` as the instance under test, so that the RTL runs exercise the wrapper and the gate-level runs find
+the netlist's top. In the copy under ``build/svh_top_1600/src`` it differs from the checkout's ``tb/`` by that one
+line, and ``bench/`` is the same. Every run passes ``+period_ns=0.625``. ``REVISION`` reads 0x0000_1400 through the
+model and ring case patches, and ``ring`` checks it.
+
+The speed grade has its own stimulus in three runs, so that its bench alone catches mutants that the block's cases
+let through. ``levels/svh_top_1600/case_generator.patch`` adds to ``backpressure`` a block on each lane that blends
+cameras 0 and 3 exactly on a rounding tie, to ``lane_disabled`` a fourth frame whose solve reads reciprocal entry
+93, and to ``frames`` eight blocks per lane in frame 3 (one in cell 63 of seam 2) and a fifth frame that closes frame
+3. ``levels/svh_top_1600/generated_cases.patch`` holds the cases that the patched generator writes, and ``make
+LEVEL=svh_top_1600 test-model`` fails when they differ. The workload run is unchanged, with 2.5129 Gpixel/s and the
+first pixel at 22 cycles for every block. Three other runs changed their figures:
+
+=================  ==========================  ==========================
+run                Gpixel/s, block's cases     Gpixel/s, speed grade's
+=================  ==========================  ==========================
+``backpressure``   2.2498 (4,132 cycles)       2.1333 (4,675 cycles)
+``frames``         0.2835 (30,730 cycles)      0.4030 (40,874 cycles)
+``lane_disabled``  0.3830 (21,561 cycles)      0.2329 (31,193 cycles)
+=================  ==========================  ==========================
+
+Two deliberate faults must fail the bench on the patched copy:
+
+========================  ======================================================  =====================================
+fault                     change                                                  how the bench fails
+========================  ======================================================  =====================================
+``revision_value.patch``  REVISION reads 0x0000_1201                              ``ring``: ring read 028: got
+                                                                                  00001201, expected 00001400
+``port_map.patch``        ``cmd_tlast`` and ``fill_tlast`` swapped in the         all 12 runs; ``workload``: lane 0
+                          wrapper's port map                                      output word 0: expected 1063d55d,
+                                                                                  got 00100402
+========================  ======================================================  =====================================
+
+The speed grade's mutant draw differs from ``svh_top``'s, whose two survivors are not in it. With the speed grade's
+cases, the bench alone catches 27 of 30 mutants and 18 of 20 in control, and all benches 29 of 30 and 18 of 20
+(run ``mut1600_1``, ``signoff run signoff/svh_top_1600.toml --only lock,design,bench,mutants -j 2``). With the
+block's cases the bench alone caught 25 of 30 and 16 of 20. The survivors:
+
+=========================================  ============================================================================
+mutant                                     reason it survives
+=========================================  ============================================================================
+7, ``svh_secded_decode.sv:72``, data bit   the bench injects errors only through the ``INJECT`` register, which flips
+36 of the correction                       word bit 0 or bits 0 and 1; the fault bench, which flips stored bits,
+                                           catches it
+10, tile-bank read clock gate held open    the macro's read enable still carries the enable, so only clock activity
+                                           changes; the gate checks catch it
+11, ``svh_fill_in.sv:64``, ``first_beat``  every beat of a tail packet is taken as a first beat, which only slows the
+held in reset                              fill (workload 2.5129 to 2.4997 Gpixel/s); the bench has no throughput
+                                           bar, and the sign-off goal of 2.5 Gpixel/s is not a mutant check
+91 (control), ``svh_gain_solver.sv:667``,  the old value of ``gain[0]`` is shifted out at the first rotate and never
+the start loop skips ``gain[0]``           read; not proved
+102 (control), ``svh_fill_in.sv:64``,      after a core reset no block reads a slot, so the hold cannot apply, and the
+``first_beat`` reset lost                  last beat of the next fill packet sets ``first_beat`` again
+=========================================  ============================================================================
+
+The catch of mutant 106 (``pop`` of the statistics unit stuck at 1) depends on the timing of ``frames``: with 2 to 7
+blocks per lane in frame 3 no update waited on a solver read, and with 8, 10 and 12 one did. A change of the
+pipeline's timing can therefore lose it.
+
 Mutants
 -------
 
@@ -710,65 +773,60 @@ flow through detailed routing      ``flow-place`` and ``route`` (for the ECO, it
 floorplan and scan targets         ``check-floorplan`` and ``check-duplication`` after placement, ``check-scan`` in
                                    ``verify``
 early run                          ``signoff-early`` on the placed DEF of each level
-digests                            ``check-digests`` of releases 1.2, 1.2.1 and 1.3; ``svh_top_1600`` joins once
-                                   ``RELEASE_LEVELS`` names release 1.4
+digests                            ``check-digests`` of releases 1.2, 1.2.1, 1.3 and 1.4
 equivalence                        ``check-equivalence`` of the last netlist of each flow
 own checks                         ``verify`` (reset, scan shift, SLVT share, port clocks, latency, connectivity,
                                    macro duty); ``verify-rejects`` on ``svh_top``, ``check-eco-rejects`` on the ECO,
-                                   ``check-level-rejects`` on each level
+                                   ``check-level-rejects`` and ``check-frozen-start-rejects`` on each level
 =================================  ==================================================================================
 
-The machine has 15 cores, and CI runs in lanes whose threads add up to 15 at every moment. The layout lane builds
-the four configurations one after the other at eight threads, the count at which every release repeats its
-digests. When it has built the last one, it splits into two lanes of four. Beside it, a lane of four and a lane of
-three run the function items, the early runs and the own checks. Each step has its own log in ``build/ci``, and waits
-for the steps whose results it reads. A step whose input failed is not run and counts as failed, and the other
-lanes go on, so one run of CI reports every configuration. The own checks read their configuration's function
-report, so they follow its function step.
+CI runs in lanes of fixed thread counts. The layout lane builds the four configurations one after the other at eight
+threads, the count at which every release repeats its digests, and then runs the own checks of the two levels side
+by side at four threads each. Beside it, a lane of four and a lane of three run the function items and the other
+own checks. Each early run starts on its own, at two threads, as soon as its placement is there: it spends most of
+its time in one timing session of one thread (855 s at three threads on ``svh_top`` in a run that waited its turn
+in a lane, with the machine's load near one), so in a lane it held back every step behind it. Each step has its own
+log in ``build/ci`` and waits for the steps whose results it reads. A step whose input failed is not run and counts
+as failed, and the other lanes go on, so one run of CI reports every configuration. The own checks read their
+configuration's function report, so they follow its function step. The threads given add up to 15, and to 21 while
+the three early runs overlap; the machine's load stayed between 7 and 12.
 
 Only one make at a time may work in a build folder, because every make stamps the stages that it reads. The copies
 of the tree for the ECO and the levels are therefore made before the lanes start, and the later makes take them as
 made. The ECO's makes leave the main line's stages alone, and an early run reads the placement while the flow goes
 on, without stamping it.
 
+The times are those of ``.ci/run`` on a clean clone of commit aed7cba with an empty home (run r35), counted from the
+start of the lanes:
+
 =========================  ============  ===========================================================  ===============
-step                       lane          make targets                                                 estimate (s)
+step                       lane          make targets                                                 time (s)
 =========================  ============  ===========================================================  ===============
-``place_svh_top``          layout, 8     ``flow-place``                                               0 to 75
-``layout_svh_top``         layout, 8     ``route gds check-route check-digests``                      75 to 430
-``layout_eco``             layout, 8     ``ECO=1.2.1 synth route gds check-route check-digests        430 to 580
+``place_svh_top``          layout, 8     ``flow-place``                                               0 to 81
+``layout_svh_top``         layout, 8     ``route gds check-route check-digests``                      81 to 511
+``layout_eco``             layout, 8     ``ECO=1.2.1 synth route gds check-route check-digests        511 to 648
                                          check-eco-rejects``
-``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            580 to 660
-``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route``                     660 to 1,020
-``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            1,020 to 1,080
-``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       1,080 to 1,310
-``checks_svh_top_1600``    layout A, 4   ``check-equivalence verify check-level-rejects``             1,310 to 1,650
-``function_svh_one_lane``  layout B, 4   ``test-model signoff-function``                              1,310 to 1,730
-``checks_svh_one_lane``    layout B, 4   ``check-equivalence verify check-level-rejects``             1,730 to 1,990
-``function_svh_top``       second, 4     ``test-model signoff-function``                              0 to 600
-``function_svh_top_1600``  second, 4     ``test-model signoff-function``                              600 to 1,200
-``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  1,200 to 1,830
-``function_eco``           third, 3      ``test-model signoff-function``                              0 to 800
-``early_svh_top``          third, 3      ``signoff-early``                                            800 to 930
-``early_svh_top_1600``     third, 3      ``signoff-early``                                            930 to 1,070
-``checks_eco``             third, 3      ``check-equivalence verify``                                 1,070 to 1,510
-``early_svh_one_lane``     third, 3      ``signoff-early``                                            1,510 to 1,600
+``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            648 to 734
+``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route check-digests``       734 to 1,161
+``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            1,161 to 1,220
+``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       1,220 to 1,403
+``checks_svh_top_1600``    layout, 4     ``check-equivalence verify check-level-rejects               1,403 to 1,686
+                                         check-frozen-start-rejects``
+``checks_svh_one_lane``    layout, 4     the same on ``svh_one_lane``                                 1,403 to 1,546
+``function_svh_top``       second, 4     ``test-model signoff-function``                              0 to 501
+``function_svh_top_1600``  second, 4     ``test-model signoff-function``                              501 to 1,053
+``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  1,053 to 1,374
+``function_eco``           third, 3      ``test-model signoff-function``                              0 to 643
+``function_svh_one_lane``  third, 3      ``test-model signoff-function``                              643 to 1,206
+``checks_eco``             third, 3      ``check-equivalence verify``                                 1,206 to 1,516
+``early_svh_top``          own, 2        ``signoff-early``                                            81 to 1,198
+``early_svh_top_1600``     own, 2        ``signoff-early``                                            734 to 1,734
+``early_svh_one_lane``     own, 2        ``signoff-early``                                            1,220 to 1,878
 =========================  ============  ===========================================================  ===============
 
-The estimates rest on these figures, and a step at three threads is taken to need a third more time than at four.
-A build of the main line at eight threads took 401 s from synthesis to GDS (placement 46 s, clock trees 102 s,
-routing 132 s, GDS 25 s), and one of the speed grade 412 s up to leakage recovery. The derivative's flow takes about
-four minutes. The ECO's synthesis took 20 s, its fix stage 56 s and its GDS 20 s in run r24. The bench check
-took 71 s, coverage 108 s and mutants 421 s to 556 s at four threads (see `Run time`_), and coverage and mutants of
-the speed grade together 614 s in a working folder, so a function step of a two-lane configuration is taken as
-600 s at four threads. The equivalence check took 73 s and 77 s on the two
-releases of ``svh_top`` (run r24) and 47 s on the derivative (run r29). The own checks of both builds of r24, with
-their equivalence checks and the wiring and mask comparisons, took 13 minutes.
-
-CI thus takes an estimated 2,000 s, over its 30-minute aim. The work of all steps, about 26,600 thread-seconds,
-needs at least 1,780 s on 15 cores, and the mutant and coverage checks of the ECO and the two levels take about
-5,400 of it.
-This schedule has not been timed yet.
+The lanes ended after 1,878 s, and ``.ci/run`` took 1,883 s in all, 83 s over the 30-minute aim. The early runs of
+the two-lane configurations, 1,117 s and 1,000 s, set the length. A sign-off of the speed grade started on the
+machine in the last four minutes, while only ``early_svh_one_lane`` was left.
 
 Some checks run in ``make signoff`` and not in CI, because the speed grade changes none of their inputs and CI
 must stay near its aim. These are the views of release 1.2.1 with ``check-views`` and ``check-views-rejects``, the
