@@ -53,7 +53,9 @@ reads is a patch in ``levels/svh_top_1600/``, applied after release 1.2.1's patc
 Sign-off
 ~~~~~~~~
 
-The whole sign-off of run r34 passed every check but ``frozen``, which passed 4 of 4 on its own once its start was written under the speed grade's cell name (``runs/r34_speed_grade_signoff.rst``).
+**SIGNOFF PASS** ``svh_top_1600`` with the release bars, 31 passed (run r35,
+``runs/r35_speed_grade_release.rst``). The whole sign-off of run r34 had passed every check but ``frozen``, which
+passed 4 of 4 once its start was written under the speed grade's cell name (``runs/r34_speed_grade_signoff.rst``).
 
 Run t1600_slack (``signoff run signoff/svh_top_1600.toml --only slack,electrical -j 4`` on the layout of r33)
 passed 54 of 54 slack items and 19 of 19 electrical items. Run fn1600 passed ``lock``, ``design`` and ``bench``,
