@@ -113,6 +113,11 @@ module svh_cmd_in #(
     logic at_last_beat_next;
     assign at_last_beat_next = state_next[6] && !state_next[1];
 
+    // A beat 4 that waits without last is no last beat: take it without the header's conditions. A waiting beat
+    // keeps its last flag, so the flag seen now is that of the beat taken next.
+    logic unframed_beat_waiting;
+    assign unframed_beat_waiting = beat_select[4] && !dropping && cmd_tvalid && !cmd_tlast;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             beat_select <= 5'b00001;
@@ -133,7 +138,7 @@ module svh_cmd_in #(
             cmd_tready <= 1'b0;
             launch <= '0;
         end else begin
-            cmd_tready <= memories_cleared && (!at_last_beat_next || last_beat_ready);
+            cmd_tready <= memories_cleared && (!at_last_beat_next || last_beat_ready || unframed_beat_waiting);
             launch <= at_last_beat_next ? launch_allowed : '0;
         end
     end
