@@ -11,12 +11,14 @@ CAPTURE_SDC = $(dir $(FLOW_SDC))capture.sdc
 RTL_LIST := rtl/files.f
 PYTHON ?= python3
 
-# The main line builds the frozen design, release 1.2, through every stage from the RTL. ECO=NAME builds a change
-# made as an ECO on it instead, from eco/NAME/ (eco.mk): a patched copy of the tree, its synthesis, and the ECO
-# stage on the main line's final database, in build/eco_NAME.
+# The main line builds release 1.5 of svh_top through every stage from the RTL. ECO=NAME builds a change made as
+# an ECO on the main line's layout instead, from eco/NAME/ (eco.mk): a patched copy of the tree, its synthesis, and
+# the ECO stage on the main line's final database, in build/eco_NAME. ECOS lists the ECOs that make signoff builds.
+# None is open on release 1.5. The ECO of release 1.2.1 in eco/1.2.1/ is built on release 1.2 at the commit that
+# doc/release.rst names, and make release-layout RELEASE=1.2.1 builds it from its own commit.
 ECO ?=
-ECOS := 1.2.1
-MAIN_RELEASE := 1.2
+ECOS :=
+MAIN_RELEASE := 1.5
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_FUNCTION_OUT := build/signoff/function
@@ -251,7 +253,7 @@ endif
 check-frozen: $(BUILD_DIR)/final.def $(FROZEN_START) $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --only frozen --out $(SIGNOFF_OUT)_frozen
 
-# Final DEF and GDS against the digests of the release that the build makes: 1.2 on the main line, the ECO's own
+# Final DEF and GDS against the digests of the release that the build makes: 1.5 on the main line, the ECO's own
 RELEASE_DIGESTS := releases/$(if $(ECO),$(ECO),$(if $(LEVEL),$(LEVEL_RELEASE),$(MAIN_RELEASE))).digests
 .PHONY: check-digests
 check-digests: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
@@ -525,7 +527,6 @@ signoff-all:
 # of the tree are therefore made before the lanes start and taken as made afterwards (LEVEL_TREE_READY=1, and -o for
 # the ECO's copy), the ECO's makes leave the main line's stages alone (BASE_READY=1), and an early run reads the
 # placement beside the flow without stamping it (PLACED_DB empty).
-CI_ECO := $(firstword $(ECOS))
 CI_LOGS := build/ci
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
 # Thread pins of the lanes of four and of three
@@ -534,14 +535,13 @@ CI_THREE := SIGNOFF_CORES=3 VERIFY_THREADS=3
 # An early run spends most of its time in one timing session of one thread: 855 s at three cores on svh_top, with
 # the machine's load near one. Each runs on its own as soon as its placement is there.
 CI_TWO := SIGNOFF_CORES=2 VERIFY_THREADS=2
-# Make arguments of the ECO and of the two levels
-CI_ECO_MAKE := ECO=$(CI_ECO) BASE_READY=1 -o build/eco_$(CI_ECO)/src/eco_tree.txt
+# Make arguments of the two levels
 CI_SPEED_GRADE := LEVEL=svh_top_1600 LEVEL_TREE_READY=1
 CI_ONE_LANE := LEVEL=svh_one_lane LEVEL_TREE_READY=1
 CI_FUNCTION := test-model signoff-function SIGNOFF_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS)
-CI_STEPS := place_svh_top layout_svh_top layout_eco place_svh_top_1600 layout_svh_top_1600 place_svh_one_lane \
-	layout_svh_one_lane function_svh_top function_svh_top_1600 function_eco function_svh_one_lane early_svh_top \
-	early_svh_top_1600 early_svh_one_lane checks_svh_top checks_eco checks_svh_top_1600 checks_svh_one_lane
+CI_STEPS := place_svh_top layout_svh_top place_svh_top_1600 layout_svh_top_1600 place_svh_one_lane \
+	layout_svh_one_lane function_svh_top function_svh_top_1600 function_svh_one_lane early_svh_top \
+	early_svh_top_1600 early_svh_one_lane checks_svh_top checks_svh_top_1600 checks_svh_one_lane
 # Lines of the step logs that the summary shows
 CI_SUMMARY_FUNCTION := PASS|FAIL|SIGNOFF|[0-9]+ passed|[0-9]+ failed
 CI_SUMMARY_LAYOUT := route:|final:|check_route: [0-9]|check_floorplan: [0-9]|release_digests:|equivalence:
@@ -550,7 +550,7 @@ CI_SUMMARY_CHECKS := reset_tb: PASS|scan_tb: all|check_latency: first|connectivi
 ci:
 	rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	@for tree in "ECO=$(CI_ECO) eco-tree" "LEVEL=svh_top_1600 level-tree" "LEVEL=svh_one_lane level-tree"; do \
+	@for tree in "LEVEL=svh_top_1600 level-tree" "LEVEL=svh_one_lane level-tree"; do \
 		echo "ci: make $$tree"; \
 		$(MAKE) $$tree > $(CI_LOGS)/trees.log 2>&1 || { tail -20 $(CI_LOGS)/trees.log; exit 1; }; done
 	@begin=$$(date +%s); \
@@ -569,7 +569,6 @@ ci:
 	( step place_svh_top "" flow-place; \
 	  ( step early_svh_top place_svh_top $(CI_TWO) signoff-early PLACED_DB= ) & \
 	  step layout_svh_top place_svh_top route gds check-route check-digests; \
-	  step layout_eco layout_svh_top $(CI_ECO_MAKE) synth route gds check-route check-digests check-eco-rejects; \
 	  step place_svh_top_1600 "" $(CI_SPEED_GRADE) flow-place; \
 	  ( step early_svh_top_1600 place_svh_top_1600 $(CI_TWO) $(CI_SPEED_GRADE) signoff-early PLACED_DB= ) & \
 	  step layout_svh_top_1600 place_svh_top_1600 $(CI_SPEED_GRADE) route check-route \
@@ -583,11 +582,9 @@ ci:
 		check-equivalence verify check-level-rejects check-frozen-start-rejects; \
 	  wait ) & \
 	( step function_svh_top "" $(CI_FOUR) $(CI_FUNCTION); \
-	  step function_svh_top_1600 "" $(CI_FOUR) $(CI_SPEED_GRADE) $(CI_FUNCTION); \
 	  step checks_svh_top "layout_svh_top function_svh_top" $(CI_FOUR) check-equivalence verify verify-rejects ) & \
-	( step function_eco "" $(CI_THREE) $(CI_ECO_MAKE) $(CI_FUNCTION); \
-	  step function_svh_one_lane "" $(CI_THREE) $(CI_ONE_LANE) $(CI_FUNCTION); \
-	  step checks_eco "layout_eco function_eco" $(CI_THREE) $(CI_ECO_MAKE) check-equivalence verify ) & \
+	( step function_svh_one_lane "" $(CI_THREE) $(CI_ONE_LANE) $(CI_FUNCTION); \
+	  step function_svh_top_1600 "" $(CI_THREE) $(CI_SPEED_GRADE) $(CI_FUNCTION) ) & \
 	wait; \
 	echo "ci: all steps ended after $$(($$(date +%s) - begin)) s"; \
 	status=0; for name in $(CI_STEPS); do log=$(CI_LOGS)/$$name.log; \

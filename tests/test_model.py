@@ -187,6 +187,18 @@ def test_framing_counter_saturates():
     assert harmonizer.read(model.REG_FRAMING) == 0
 
 
+def test_revision_is_read_only():
+    harmonizer = model.Harmonizer()
+    assert harmonizer.read(model.REG_REVISION) == 0x00001500
+    for data in (0xFFFFFFFF, 0):
+        harmonizer.write(model.REG_REVISION, data)
+        assert harmonizer.read(model.REG_REVISION) == 0x00001500
+    assert harmonizer.read(model.REG_REVISION + 4) == 0
+    assert harmonizer.read(model.REG_MANUAL - 4) == 0
+    assert harmonizer.read(model.REG_FRAMING) == 0
+    assert harmonizer.read(model.REG_CONTROL) == 0b110
+
+
 def test_statistics_word_order():
     harmonizer = model.Harmonizer()
     harmonizer.memories[0][5] = model.secded_encode(model.pack_statistics([1, 2, 3, 4, 5, 6], True))

@@ -1,11 +1,9 @@
-# Release 1.3: the one-lane derivative svh_one_lane
-# The derivative is a new set of masks and carries release 1.2.1's changes: its patches are applied first, in
-# their own order, and the derivative's own after them.
+# Release 1.6: the one-lane derivative svh_one_lane
+# The derivative is a new set of masks with the main line's RTL and its own patches.
 LANES := 1
-LEVEL_RELEASE := 1.3
-LEVEL_PATCHES := $(addprefix eco/1.2.1/,rtl.patch model.patch case_generator.patch ring_case.patch model_test.patch \
-	views_cases.patch) $(addprefix levels/svh_one_lane/,rtl.patch out_merge.patch model.patch \
-	case_generator.patch model_test.patch bench.patch)
+LEVEL_RELEASE := 1.6
+LEVEL_PATCHES := $(addprefix levels/svh_one_lane/,rtl.patch out_merge.patch model.patch case_generator.patch \
+	model_test.patch bench.patch)
 LEVEL_RTL_LIST := rtl/svh_one_lane.f
 LEVEL_DESIGN := levels/svh_one_lane/design.json
 LEVEL_CASES := tests/cases/one_lane

@@ -42,21 +42,25 @@ module svh_top (core_clk,
  ICGx1_ASAP7_75t_L spare_g0_icg_0 (.ENA(spare_g0_low_1),
     .SE(spare_g0_low_1),
     .CLK(spare_g0_low_1));
- INVx2_ASAP7_75t_L spare_g0_inv_0 (.A(spare_g0_low_0));
+ INVx2_ASAP7_75t_L spare_g0_inv_0 (.A(fix_decode_n),
+    .Y(fix_select));
  INVx2_ASAP7_75t_L spare_g0_inv_1 (.A(spare_g0_low_0));
- AO22x1_ASAP7_75t_L spare_g0_mux2_0 (.A1(spare_g0_low_0),
-    .A2(spare_g0_low_0),
+ AO22x1_ASAP7_75t_L spare_g0_mux2_0 (.A1(fix_data_9),
+    .A2(fix_select),
     .B1(spare_g0_low_0),
-    .B2(spare_g0_low_0));
- NAND2x1_ASAP7_75t_L spare_g0_nand2_0 (.A(spare_g0_low_0),
-    .B(spare_g0_low_0));
+    .B2(spare_g0_low_0),
+    .Y(fix_read_9));
+ NAND2x1_ASAP7_75t_L spare_g0_nand2_0 (.A(fix_term_a),
+    .B(fix_term_b),
+    .Y(fix_decode_n));
  NAND2x1_ASAP7_75t_L spare_g0_nand2_1 (.A(spare_g0_low_0),
     .B(spare_g0_low_0),
     .Y(spare_g0_used));
  NOR2x1_ASAP7_75t_L spare_g0_nor2_0 (.A(spare_g0_low_0),
     .B(spare_g0_low_0));
  NOR2x1_ASAP7_75t_L spare_g0_nor2_1 (.A(spare_g0_low_0),
-    .B(spare_g0_low_0));
+    .B(spare_g0_low_0),
+    .Y(fix_select));
  OAI21x1_ASAP7_75t_L spare_g0_oai21_0 (.A1(spare_g0_low_1),
     .A2(spare_g0_low_1),
     .B(spare_g0_low_1));
@@ -64,8 +68,9 @@ module svh_top (core_clk,
     .A2(spare_g0_low_1),
     .B1(spare_g0_low_1),
     .B2(spare_g0_low_1));
- OR2x2_ASAP7_75t_L spare_g0_or2_0 (.A(spare_g0_low_0),
-    .B(spare_g0_low_0));
+ OR2x2_ASAP7_75t_L spare_g0_or2_0 (.A(fix_data_12),
+    .B(fix_decode_n),
+    .Y(fix_read_12));
  TIELOx1_ASAP7_75t_L spare_g0_tielo_0 (.L(spare_g0_low_0));
  TIELOx1_ASAP7_75t_L spare_g0_tielo_1 (.L(spare_g0_low_1));
  XNOR2x1_ASAP7_75t_L spare_g0_xnor2_0 (.B(spare_g0_low_0),
