@@ -79,11 +79,12 @@ connects each in the same way and the same software drives all three:
 
 Take ``svh_one_lane`` when the chip shows at most two of the four views, and ``svh_top_1600`` when the chip clocks
 the block from a 1.6 GHz clock (see `Choosing a speed grade`_). The derivative's figures are those of run r29, the
-block's those of r24, and the speed grade's those of runs r33 and fn1600. The other sections of this page describe
-``svh_top``. The other two macros are hardened in the same way, and the specification's sections One-lane
-derivative and Speed grade give their outlines and floorplans. The views of each carry its name
-(``svh_one_lane.lef``, ``svh_top_1600_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views`` or ``make
-LEVEL=svh_top_1600 views`` builds them.
+block's those of r24, and the speed grade's those of runs r33 and fn1600. Each throughput is that of the bench's
+``workload`` run, whose order of commands and fill packets `Latency and block spacing`_ describes. The other
+sections of this page describe ``svh_top``. The other two macros are hardened in the same way, and the
+specification's sections One-lane derivative and Speed grade give their outlines and floorplans. The views of each
+carry its name (``svh_one_lane.lef``, ``svh_top_1600_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views`` or
+``make LEVEL=svh_top_1600 views`` builds them.
 
 On the derivative, lane 1's half of the output beat (``out_tdata[63:32]`` and ``out_tkeep[7:4]``) is tied to zero,
 so ``out_tvalid`` follows lane 0 alone; you may leave those outputs unconnected or connect them as for ``svh_top``.
@@ -468,7 +469,9 @@ Resets
 ------
 
 Each clock domain has its own active-low reset pin, asynchronous to its clock. A reset of one domain alone returns
-that domain to idle and leaves the other one running.
+that domain to idle and leaves the other one running. At power-up, keep ``core_rst_n`` low until ``ring_clk`` has
+made three edges with ``ring_rst_n`` low, or the core can perform a request that the ring node's power-up values
+raise (interface description, Resets).
 
 ======================  ==================================================  ==================================
 item                    ``core_rst_n``                                      ``ring_rst_n``
@@ -477,9 +480,11 @@ synchronizer            two flops in ``core_clk``, for assertion and        two 
                         release                                             assertion and release
 minimum pulse           low at three ``core_clk`` edges (2.02 ns)           low at three ``ring_clk`` edges
                                                                             (30 ns)
-assertion at the ports  ``cmd_tready``, ``fill_tready`` and ``out_tvalid``  ``ring_out_valid`` falls, and
-                        fall at the third core edge after the pin falls     ring words in the node are dropped
-                        (the fourth if the first flop resolves late)
+assertion at the ports  ``cmd_tready``, ``fill_tready`` and ``out_tvalid``  ``ring_out_valid`` falls at the
+                        fall at the third core edge after the pin falls     third ring edge after the pin
+                        (the fourth if the first flop resolves late)        falls (the fourth if the first
+                                                                            flop resolves late), and ring
+                                                                            words in the node are dropped
 release                 both statistics memories are cleared (512 core      the node passes words again after
                         cycles), then ``cmd_tready`` and ``fill_tready``    its fixed delay of six ring cycles
                         rise and STATUS bit 5 reads 1
@@ -733,21 +738,31 @@ second fix, above), and its spare table shows the seven spares of this fix as us
 Latency and block spacing
 -------------------------
 
-Cycle 0 is the core cycle in which the last beat of a command is accepted. With every source pixel of the block
-resident and ``out_tready`` high from then on, the block's first pixel is valid on ``out_tdata`` in cycle 22, and its
-other 255 pixels follow one per cycle in raster order. The compositor's sync delay is set to this latency.
+Edges are counted from the core edge that takes the last beat of a command. With every source pixel of the block
+resident and ``out_tready`` high from then on, the block's first pixel stands on ``out_tdata`` from the 21st edge and
+is taken at the 22nd, and its other 255 pixels follow one per cycle in raster order. The compositor's sync delay is
+set to this latency.
 
 ===========================================  ============================================  =========================
 figure                                       value                                         source
 ===========================================  ============================================  =========================
-command to first pixel                       22 cycles (14.8 ns), the same for every       specification
+command to first pixel                       22 core edges (14.8 ns), the same for every   specification
                                              block
 measured first pixel, earliest and latest    22 and 22 cycles                              r17 bench ``workload``,
                                                                                            ``make check-latency``
 idle cycles between two blocks of one lane   at least 4 issue cycles                       specification
 shortest block period of one lane            260 cycles (2.92 Gpixel/s for two lanes)      specification
 sustained throughput on the workload         2.33 Gpixel/s                                 r17 bench ``workload``
+sustained throughput, commands held back     2.78 Gpixel/s                                 r36 bench
 ===========================================  ============================================  =========================
+
+The two lanes share the command and fill ports, so the sustained rate depends on the order in which the fetch engine
+sends commands and fill packets, and on the length of its frames. The workload's figure assumes the bench's order,
+in which each tail packet comes about 20 cycles before the running block's last read and each command right after
+its block's packets, with frames of 6 and 8 blocks a lane and no frame that waits for a solve. The second figure
+holds every command back to about 240 cycles after its lane's previous one, with frames of 24 and 26 blocks. The
+specification gives the rules that the fetch engine must keep and the figures of other orders (Clocks and
+throughput).
 
 The two lanes share the output beat and are not aligned with each other. ``out_tkeep[3:0]`` marks lane 0's word and
 ``out_tkeep[7:4]`` lane 1's. An output stall stops only the issue stage, so the blocks after a stall keep their

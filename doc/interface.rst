@@ -97,7 +97,8 @@ bits    width  field
 31      1      last pixel of the block
 ======  =====  ==============================================
 
-A half whose keep bits are low is zero.
+A half whose keep bits are low is zero, except in the two cycles after a core reset clears ``out_tvalid`` and from
+power-up until the first core reset.
 
 Ring packet
 -----------
@@ -116,14 +117,15 @@ bits     width  header field
 1:0      2      passed unchanged
 =======  =====  ===============================================================================
 
-For a read the answer's data word is the register value; for a write it is the written data. A packet for another node,
-or one with the response bit set, passes unchanged after the fixed delay of six cycles. A read of an address that holds
-no register returns zero with status 0, and a write to it is ignored.
+For a read the answer's data word is the register value, or zero when the status is 1. For a write it is the written
+data. A packet for another node, or one with the response bit set, passes unchanged after the fixed delay of six
+cycles. A read of an address that holds no register returns zero with status 0, and a write to it is ignored.
 
 Registers
 ---------
 
-Addresses are byte addresses. Counters are 16 bits, saturate, and are cleared by a write of any value.
+Addresses are byte addresses. Bits outside the listed fields read zero and ignore writes. Counters are 16 bits,
+saturate, and are cleared by a write of any value.
 
 ========  ==========  =====  ========  =======================================================================
 address   name        bits   reset     description
@@ -131,7 +133,7 @@ address   name        bits   reset     description
 0x000     ID          32     4B535648  read-only identification
 0x004     CONTROL     0      0         manual gains (1: lanes take the manual gain registers at a frame start)
                       2:1    3         lane enable mask
-0x008     LAMBDA      15:0   0x1000    regularization lambda; a write of zero writes 1
+0x008     LAMBDA      15:0   0x1000    regularization lambda. A write whose bits 15:0 are zero writes 1.
 0x00C     FILTER      7:0    63        filter fraction (step is (fraction + 1) / 256 of the difference)
                       23:8   0x0800    max_step, Q2.14
 0x010     STATUS      0      0         solver busy (read-only)
@@ -139,12 +141,14 @@ address   name        bits   reset     description
                       4:3    0         memory 1 state
                       5      0         statistics memories cleared after reset
                       15:8   0         solves completed, modulo 256
-0x014     INJECT      0      0         parity: invert bit 0 of pixel 0 of the next fill beat, after parity
+0x014     INJECT      0      0         parity: invert bit 0 of pixel 0 of the next fill beat written to a
+                                       tile bank, after parity (a held tail beat takes it when it is written)
                       1      0         single: invert data bit 0 of the next statistics update written
                       2      0         double: invert data bits 0 and 1 of the next statistics update written
                                        Each bit clears itself when it has acted. With both set, the
                                        double error goes into the next update and the single error into
-                                       the one after.
+                                       the one after. A write replaces the bits still pending, so a write
+                                       of zero cancels them.
 0x018     PARITY      15:0   0         output pixels with the error flag set
 0x01C     CORRECTED   15:0   0         single errors corrected in the statistics memories
 0x020     UNCORRECT   15:0   0         double errors found in the statistics memories
@@ -162,17 +166,20 @@ register and reads zero. A write to it is ignored at every release.
 Resets
 ------
 
-Both reset pins are active low and may change at any time. Edges are counted from the rise of a pin, E1 being the first
-rising edge of its clock after it.
+Both reset pins are active low and may change at any time after power-up. At power-up, keep ``core_rst_n`` low until
+``ring_clk`` has made three edges with ``ring_rst_n`` low. The ring node's request flops are cleared only by its
+synchronized reset, and the core serves any request that rises once it has armed its channels, so a request raised
+by the node's power-up values would otherwise be performed. Edges are counted from the rise of a pin, E1 being the
+first rising edge of its clock after it.
 
 ==============  ===============================  ==================================================================
 pin             shortest pulse                   after the pin rises
 ==============  ===============================  ==================================================================
 ``core_rst_n``  low at three ``core_clk`` edges  ``cmd_tready`` and ``fill_tready`` rise after E516, so a beat that
                                                  is valid from E1 is taken at E517. A register request opens its
-                                                 channel at the ring edge after its data word. It is answered "core
-                                                 not available" when that edge comes before E2, and it is served
-                                                 when the edge comes at E2 or later.
+                                                 channel at the ring edge after the one that takes its data word.
+                                                 It is answered "core not available" when that edge comes before
+                                                 E2, and it is served when the edge comes at E2 or later.
 ``ring_rst_n``  low at three ``ring_clk`` edges  the node drops ring words up to E3 and takes them from E4, so the
                                                  first packet must start at E4 or later
 ==============  ===============================  ==================================================================
@@ -192,7 +199,10 @@ cycle                                             reaching a used pixel (ahead p
 two lanes' statistics updates to one cell         served one at a time in queue order; both sums are added,
                                                   and the result does not depend on the order
 a command against a frame change                  a command whose parity needs a memory that is closing or
-                                                  solving waits in ``cmd_tready`` until the memory is free
+                                                  solving waits in ``cmd_tready`` until the memory is free. It
+                                                  holds the command port meanwhile, so every enabled lane's first
+                                                  command of frame f+1 must come before any lane's first command
+                                                  of frame f+2 (specification, Frames)
 ring write against the core using the register    the write takes effect at one core edge. A lane reads gains,
                                                   and the solver reads lambda and the filter, at the start of
                                                   a frame or a solve, so a write during a frame or solve acts
@@ -217,8 +227,8 @@ port or beat                   on the derivative
 ``out_tdata[63:32]``           always zero, also while the core is in reset (tied, not registered)
 ``out_tkeep[7:4]``             always zero, also while the core is in reset (tied, not registered)
 ``out_tvalid``                 the same as ``out_tkeep[0]``
-command with header bit 1 set  accepted at the port as usual, discarded and counted in ``FRAMING``
-(views 2 and 3)                (lane does not exist). No pixel and no statistics update follow.
+command with header bit 1 set  taken at the port like every command discarded for its header, and counted in
+(views 2 and 3)                ``FRAMING`` (lane does not exist). No pixel and no statistics update follow.
 fill beat with bit 240 set     accepted at the port as usual and dropped. Lane 0's windows keep their contents,
                                a tail flag on it holds nothing, and it takes no parity injection.
 =============================  ===============================================================================

@@ -21,8 +21,44 @@ ring_clk      10 ns        ring node and its side of the register handshakes
 
 The clocks are asynchronous to each other. Four 4K60 views need 4 x 3840 x 2160 x 60 = 1.99 Gpixel/s. Two lanes at
 1.485 GHz give 2.97 Gpixel/s at most. Each block costs 256 issue cycles plus at least four idle issue cycles (see
-`Command acceptance and latency`_) plus any wait for a held tail packet, so the sustained rate is about 2.5 Gpixel/s.
-The speed grade ``svh_top_1600`` runs ``core_clk`` at 625.0 ps (1.6 GHz) with the same cycles (see `Speed grade`_).
+`Command acceptance and latency`_), so two lanes sustain at most 2 x 1.485 x 256 / 260 = 2.92 Gpixel/s. The speed
+grade ``svh_top_1600`` runs ``core_clk`` at 625.0 ps (1.6 GHz) with the same cycles (see `Speed grade`_).
+
+How close the block comes to that bound depends on the order in which the fetch engine sends commands and fill
+packets, because the two lanes share both input ports. Keep to these rules:
+
+* Send a tail packet shortly before the running block's last read, not right after the ahead packet. Its first beat
+  is held until that read (see `Fill`_), and while it is held the fill port takes no beat for either lane.
+* Send a lane's command shortly before the lane can take it, which is after its tail packet or, for a block without
+  one, near the end of the running block's issue. A last beat that waits holds the command port, so the other lane's
+  command waits behind it. The two lanes' commands then alternate on the port.
+* Keep every frame longer than a solve (see `Solve time`_), because the first command of a frame waits for the solve
+  of the frame before last (see `Frames`_). Two 4K60 views make a frame of 64,800 blocks on each lane.
+
+The testbench's ``workload`` run keeps the first and third rules but not the second. The bench gives each input port
+to the lanes in turn, for a whole command or fill packet. Once a lane's command has been taken, the lane sends the
+next block's ahead packets at once, its tail packets 240 cycles after that command less the ahead packets' beats
+(about 20 cycles before the running block's last read), and its command right after its packets. A block without a
+tail packet therefore sends its command early, and its last beat holds the command port until the lane can take it.
+Each lane sends 6 blocks in its first frame and 8 in its second, so no frame waits for a solve.
+
+Run r36 sent the same traffic in other orders and frames on ``svh_top``. With commands held back, a block without a
+tail packet waits as one with a tail packet does, so every command comes about 240 cycles after the lane's previous
+one. With tail packets at once, they follow the ahead packets without the wait.
+
+========================================  ==============================  ========  ===========
+order                                     blocks of a lane in each frame  Gpixel/s  run
+========================================  ==============================  ========  ===========
+``workload``                              6 and 8                         2.3323    r17 and r36
+``workload``                              24 and 26                       2.5720    r36
+commands held back                        6 and 8                         2.7541    r36
+commands held back                        24 and 26                       2.7824    r36
+commands held back, tail packets at once  6 and 8                         1.7765    r36
+``workload``                              24, 24, 24 and 24               2.1519    r36
+``workload``                              6, 6, 6 and 6                   0.8176    r36
+========================================  ==============================  ========  ===========
+
+A fetch engine that breaks the first rule or the third can therefore fall below the 2.0 Gpixel/s of four views.
 
 Lanes
 -----
@@ -70,8 +106,9 @@ of a packet is written, the slot's completed packet number becomes that number. 
 
 A packet whose first beat carries the tail flag is a tail packet. Its first beat is held at the fill input, and
 ``fill_tready`` stays low, until no block started on that slot has a bank read still to issue. The rest of the packet
-then follows without a hold. Other packets are written on arrival. The fetch engine must keep these rules, and the
-design relies on them to read consistent windows:
+then follows without a hold. ``fill_tready`` is low for at least the cycle after the first beat of every tail packet
+is taken, also when nothing holds it. Other packets are written on arrival. The fetch engine must keep these rules,
+and the design relies on them to read consistent windows:
 
 1. A block's packets for a slot are an ahead packet, written outside the footprint of the block running on that slot,
    and a tail packet for the part that aliases it. Either can be missing.
@@ -95,13 +132,16 @@ counter when any of these holds:
 * statistics are enabled on a two-camera command whose cameras are not the seam's cameras s and s+1 mod 4 (in either
   order), where s is bits 7:6 of the seam cell index.
 
-A discarded command is accepted at the port as usual and has no other effect.
+A discarded command is taken at the port and has no other effect. A command discarded for its header (the last two
+cases) is taken without waiting for the lane, packet and frame conditions of `Command acceptance and latency`_. So
+is a beat 4 without ``cmd_tlast``, which is taken at most one cycle after it appears.
 
 Command acceptance and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first four beats are accepted whenever the command input has room. The last beat is accepted only when all of
-these hold, so that the latency does not depend on what came before:
+The first four beats are accepted whenever the command input has room. The last beat of a command that is not
+discarded (beat 4 with ``cmd_tlast``) is accepted only when all of these hold, so that the latency does not depend on
+what came before:
 
 * the lane's issue stage has issued the last pixel of its previous block (if any),
 * the lane's output path holds no backlog (no word that has waited longer than its fixed passage),
@@ -114,9 +154,10 @@ issued three cycles after the cycle in which the last beat is accepted, so at le
 two blocks of a lane. An output stall in the cycle before acceptance, which ``cmd_tready`` cannot see, leaves at most one
 word of backlog, and that word drains in the idle cycles.
 
-With every source pixel resident and ``out_tready`` high from the acceptance on, the block's first pixel is valid on
-``out_tdata`` exactly 22 cycles after the cycle in which the last beat was accepted. Its remaining pixels follow one per
-cycle in raster order. An output stall only stops the issue stage (see `Output`_), never the pipeline.
+With every source pixel resident and ``out_tready`` high from the acceptance on, the block's first pixel is taken at
+exactly the 22nd core edge after the edge that takes the last beat. It stands on ``out_tdata``, with its lane's
+``out_tkeep`` bits high, from the 21st edge. Its remaining pixels follow one per cycle in raster order. An output
+stall only stops the issue stage (see `Output`_), never the pipeline.
 
 Pixel pipeline
 --------------
@@ -277,9 +318,18 @@ parity p to the other parity, memory p becomes closing. A closing memory goes to
 its frame, no block of its parity is in any lane's pipeline, and the update queue holds no update for it. The solver
 then reads and clears the memory and computes new gains, and the memory returns to free.
 
+Send every enabled lane's first command of frame f+1 before any lane's first command of frame f+2. A command of frame
+f+2 waits for the memory that a lane still in frame f holds, and while it waits it holds the command port that this
+lane needs to move on, so the port stops for good.
+
 A lane takes the current applied gains (or the manual gains, in manual mode) when it starts a frame, and keeps them
 for the whole frame. Because memory p can only be reopened after it has been solved, the blocks of frame f use the gains
-that result from solving frames 0 to f-2 in order. The first two frames after reset use gains of 1.0 (16384).
+that result from solving frames 0 to f-2 in order, except those of a lane that was dropped from a frame while it was
+disabled (see below). The first two frames after reset use gains of 1.0 (16384).
+
+A disabled lane stays in its frame until that frame's memory starts its solve, and is then dropped from it. Enabled
+again after that, it starts a new frame with its next command and takes the gains applied at that time, which can be
+newer than those of the other lane's blocks in the same frame.
 
 Gain solver
 -----------
@@ -322,6 +372,17 @@ For every camera and channel, the applied gain h moves toward the solution g:
     d = g - h,  step = min(((abs(d) (fraction + 1)) >> 8), max_step),  h = h + sign(d) step
 
 where fraction (8 bits) and max_step (16 bits, Q2.14) are registers. The applied gains are 1.0 after a core reset.
+
+Solve time
+~~~~~~~~~~
+
+A solve takes 8,870 core cycles from the memory's change to solving to its return to free when the leading one k of
+every denominator is at bit 24 or below. Each of the 96 divisions (eight sweeps of four cameras in three channels)
+takes k - 24 cycles more where k is above 24, so a solve takes at most 8,870 + 96 x 7 = 9,542 cycles (6.4 us). The
+solve starts three cycles after the command by which the last enabled lane leaves the frame is accepted, or later if
+a block of the frame is still in a pipeline or its update is still queued. The testbench measured
+8,870 cycles in the ``workload`` run and in the first two solves of the ``frames`` run, and 9,254 in its third solve,
+where lambda is 0xFFFF and every k is 28 (run r36).
 
 Register ring
 -------------
@@ -370,9 +431,10 @@ core reset alone           ``cmd_tready``, ``fill_tready`` and ``out_tvalid`` fa
                            every completed packet number is 63, then ``cmd_tready`` and ``fill_tready`` rise. Ring
                            requests that reach the core while it is in reset or clearing its request channels get the
                            status "core not available". Register values return to their reset values.
-ring reset alone           ``ring_out_valid`` falls. Ring words in the node are dropped. A request channel that is
-                           open in the core is finished by the core and its answer is lost. Once released, the
-                           node passes words again after its fixed delay. The core keeps running.
+ring reset alone           ``ring_out_valid`` falls at the third ring edge after the pin falls (the fourth when the
+                           first synchronizer flop resolves late). Ring words in the node are dropped. A request
+                           channel that is open in the core is finished by the core and its answer is lost. Once
+                           released, the node passes words again after its fixed delay. The core keeps running.
 =========================  ==============================================================================
 
 After a core reset, each request channel on the core side ignores its request until it has seen the request low once,
@@ -871,12 +933,12 @@ the uncertainties and derates, the port budgets, the ring at 100 MHz, shift and 
 the IR drop, the starting utilization, the first-pixel latency of exactly 22 cycles, the duplication list, and the
 16 scan chains.
 
-The cycles of the block are those of ``svh_top``. The ``workload`` run sustains 2.3323 Gpixel/s at 673.4 ps, and the
-same cycles give 2.513 Gpixel/s at 625.0 ps. The speed grade's goal is at least 2.5 Gpixel/s, which fails on a loss
-of more than 0.5% of those cycles, and the run measured 2.5129 Gpixel/s with the first pixel 22 cycles after every
-command (run fn1600). The goal guards the cycles and serves no view above 60 frames. A lane carries two views, and a
-4K120 view with a 4K60 view on one lane would need 1.49 Gpixel/s, while one lane sustains 1.26 Gpixel/s at 1.6 GHz.
-The frame and parity rules of `Frames`_ are therefore unchanged.
+The cycles of the block are those of ``svh_top``. The ``workload`` run sustains 2.3323 Gpixel/s at 673.4 ps (run
+r17), and the same cycles give 2.513 Gpixel/s at 625.0 ps. The speed grade's goal is at least 2.5 Gpixel/s, which
+fails on a loss of more than 0.5% of those cycles, and the run measured 2.5129 Gpixel/s with the first pixel 22
+cycles after every command (run fn1600). The goal guards the cycles and serves no view above 60 frames. A lane
+carries two views, and a 4K120 view with a 4K60 view on one lane would need 1.49 Gpixel/s, while one lane sustains
+1.26 Gpixel/s at 1.6 GHz. The frame and parity rules of `Frames`_ are therefore unchanged.
 
 The speed grade's changes to files that ``svh_top``'s build reads are patches in ``levels/svh_top_1600/`` (RTL,
 model, ring case, model test and the bench's instance under test). ``make LEVEL=svh_top_1600`` applies them after
