@@ -36,3 +36,4 @@ r32,951e56d,synthesis and global placement (svh_top_1600),-77.8,,,,,13610,79621,
 r33,6e8410e,detailed route and GDS (svh_top_1600),15.3,0.0,6.5,0,0,15046,92535,first full pass: closed by the flow's repair alone (after the tree -116.5 ps; final +11.4 ps in the flow's timing); slack figures from sign-off's slack item; leakage recovery's slew step swapped back 3 drivers; SLVT 6.3%; duplication 3 registers and no measurable gain against a pass without it
 r34,55899b0,whole sign-off (svh_top_1600),15.3,0.0,6.5,0,0,14888,92535,first whole sign-off of the speed grade with --record: 29 passed and frozen failed (the check read the start under svh_top_1600 and release 1.2s DEF names svh_top); with the start renamed frozen passed 4 of 4; own checks all pass on the same build; bench alone 25 of 30 mutants before the speed grade's cases
 r35,073b463,release sign-off and CI (svh_top_1600),15.3,0.0,6.5,0,0,14888,92535,SIGNOFF PASS with --release: 31 passed with mutants 27 of 30 and 18 of 20 by the bench alone and frozen 4 of 4 and record 20 of 20; make release-layout RELEASE=1.4 rebuilt commit 55899b0 to its digests; make ci passed on a clean clone of aed7cba with an empty home in 1883 s with all four builds at their digests
+r36,e0acc0c,RTL simulation (svh_top),,,,,,,,solve time and throughput by order of traffic with the testbench and probes outside the repository: a solve takes 8870 cycles at k<=24 and 9254 at k=28 (96 divisions); throughput 2.3323 Gpixel/s on the workload as committed; 2.7541 with commands held back; 1.7765 with commands held back and tail packets at once; 2.5720 with frames of 24 and 26 blocks; not run on svh_top_1600 svh_one_lane or a netlist
