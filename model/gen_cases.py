@@ -671,8 +671,24 @@ def build_errors(seed):
     assert case.command_beats(0, beats + [beats[0]], [False] * 5 + [True]) is None
     assert case.command_beats(0, model.encode_command(replace(good, view=2)), [False] * 4 + [True]) is None
     assert case.command_beats(0, model.encode_command(replace(good, camera_b=2)), [False] * 4 + [True]) is None
+
+    # Send a beat 4 without last whose header names a packet that slot 0 has not completed. The beat must be taken
+    # without waiting for that packet, which is never sent. Lane 1's command waits for the port meanwhile, and is
+    # discarded once it gets it, since lane 1 is disabled.
+    completed = case.model.lanes[0].completed[0]
+    assert completed == case.slots[0][0].packet
+    unsent = (completed + 3) % 64
+    unframed = case.dress(replace(single_block(0, 0, 0, view, 0), packet_a=unsent))
+    unframed_beats = model.encode_command(unframed)
+    assert case.command_beats(0, unframed_beats[:1], [False]) is None
+    case.signal(0, 1)
+    assert case.command_beats(0, unframed_beats[1:] + unframed_beats[1:2], [False] * 4 + [True]) is None
+    other = case.dress(replace(single_block(2, 0, 1, view, 0), packet_a=case.slots[1][0].packet))
+    assert case.command_beats(1, model.encode_command(other), [False] * 4 + [True]) is None
+
     case.block(single_block(1, 0, 1, view, 0))
     case.block(stats_first)
+    assert (case.slots[0][0].packet - completed) % 64 < 3, "the unframed command's packet was sent"
 
     # counters
     case.ring_poll(REG_PARITY, case.model.counters[REG_PARITY], 0xFFFF)
@@ -687,7 +703,7 @@ def build_errors(seed):
     for address in (REG_CORRECTED, REG_UNCORRECTED):
         case.ring_write(address, 0x5A5A)
         case.ring_read(address)
-    assert case.model.counters[REG_FRAMING] == 4
+    assert case.model.counters[REG_FRAMING] == 6
     case.counts["corrected"] = 1
     case.counts["uncorrected"] = 1
 
