@@ -15,6 +15,7 @@ module svh_tb;
   localparam int SCAN_RING_CYCLES = 16;
   localparam int MIN_RESET_EDGES = 3;
   localparam int FAULT_WAIT_CYCLES = 2000;
+  localparam int UNFRAMED_WAIT_CYCLES = 4;
   localparam int EDGE_RESETS = 9;
   localparam logic [9:0] CONTROL_ADDRESS = 10'h004;
   localparam logic [31:0] ID_VALUE = 32'h4B53_5648;
@@ -150,6 +151,11 @@ module svh_tb;
   longint last_pixel_edge = -1;
   int ready_run = 0;
   bit ready_level = 1'b1;
+
+  // Beats 4 without cmd_tlast and their wait for cmd_tready
+  int unframed_wait = 0;
+  int unframed_wait_max = 0;
+  int unframed_beats = 0;
 
   // Command framing, as the port sees it
   int beat_count = 0;
@@ -819,6 +825,24 @@ module svh_tb;
       if (!(cmd_handshake && fill_handshake) || wrong_check == "first_beats")
         fail("the command and fill beats waiting since the release were not both taken at the first edge with ready");
       first_beats_edge = -1;
+    end
+
+    // A beat 4 without cmd_tlast drops its command, so it must be taken without waiting for the packet, frame or
+    // issue conditions of its header. Only the port reset and the clearing of the memories may hold it.
+    if (beat_count == 4 && !dropping && cmd_tvalid && !cmd_tlast && core_rst_n && ready_wait_from < 0) begin
+      if (cmd_handshake) begin
+        unframed_beats++;
+        if (unframed_wait > unframed_wait_max) unframed_wait_max = unframed_wait;
+        if (unframed_wait >= UNFRAMED_WAIT_CYCLES)
+          $display("beat 4 without cmd_tlast taken after %0d cycles", unframed_wait);
+        unframed_wait = 0;
+      end else begin
+        unframed_wait++;
+        if (unframed_wait == UNFRAMED_WAIT_CYCLES)
+          fail($sformatf("beat 4 without cmd_tlast not taken within %0d cycles (header %h)", unframed_wait, header[62:0]));
+      end
+    end else begin
+      unframed_wait = 0;
     end
 
     cmd_taken = cmd_handshake;
@@ -1613,6 +1637,8 @@ module svh_tb;
         fail($sformatf("lane %0d: %0d accepted commands gave no block", lane, accepted_at[lane].size()));
     end
     if (faults_posted > 0) $display("%0d memory faults placed", faults_done);
+    if (unframed_beats > 0)
+      $display("%0d beats 4 without cmd_tlast taken, longest wait for cmd_tready %0d cycles", unframed_beats, unframed_wait_max);
     if (edge_run) begin
       $display("ring reads at the end of a core reset: %0d done, %0d refused, synchronized requests from E4%0d to E4+%0d",
                edge_probes_done, edge_probes_refused, edge_margin_low, edge_margin_high);
