@@ -135,3 +135,8 @@ fails = "bench"
 [[fault]]
 patch = "levels/svh_one_lane/faults/lane_half.patch"
 fails = "bench"
+
+# Command port: a beat 4 without cmd_tlast that waits for its header's conditions must fail the errors run
+[[fault]]
+patch = "levels/svh_one_lane/faults/framing_wait.patch"
+fails = "bench"

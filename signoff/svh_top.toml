@@ -110,3 +110,17 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.3367]
 output_ns = [0.0, 0.3367]
+
+# REVISION: a wrong decode or value must fail the bench's ring run
+[[fault]]
+patch = "faults/revision_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "faults/revision_value.patch"
+fails = "bench"
+
+# Command port: a beat 4 without cmd_tlast that waits for its header's conditions must fail the errors run
+[[fault]]
+patch = "faults/framing_wait.patch"
+fails = "bench"

@@ -12,8 +12,9 @@ def = "build/svh_top_1600/final.def"
 gds = "build/svh_top_1600/final.gds"
 
 # The speed grade takes the place of svh_top in the chip, so its ports, pins, pin order and outline are those of
-# release 1.2. The start is release 1.2's final layout as the main line builds it, written under the speed grade's cell
-# name (make LEVEL=svh_top_1600 frozen-start), since the check reads the start under the configuration's top.
+# the main line's release 1.5. The start is that final layout as the main line builds it, written under the speed
+# grade's cell name (make LEVEL=svh_top_1600 frozen-start), since the check reads the start under the
+# configuration's top.
 [frozen]
 start = "build/svh_top_1600/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -132,4 +133,9 @@ fails = "bench"
 
 [[fault]]
 patch = "levels/svh_top_1600/faults/port_map.patch"
+fails = "bench"
+
+# Command port: a beat 4 without cmd_tlast that waits for its header's conditions must fail the errors run
+[[fault]]
+patch = "levels/svh_top_1600/faults/framing_wait.patch"
 fails = "bench"
