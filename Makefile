@@ -382,6 +382,15 @@ check-views: $(VIEWS_DIR)/manifest.txt
 		$(addprefix --settings ,flow/settings.tcl $(LEVEL_SETTINGS)) --config $(SIGNOFF_CONFIG) $(addprefix --driver-lib ,$(VIEW_DRIVER_LIBS)) \
 		--def $(BUILD_DIR)/final.def $(addprefix --lef ,$(KIT_LEFS))
 
+# Worst setup path of each port interface on the final layout at the slow corner, with the views' parasitics
+PORT_PATHS_REPORT := $(BUILD_DIR)/reports/port_paths.txt
+.PHONY: port-paths
+port-paths: $(BUILD_DIR)/final.odb $(VIEWS_DIR)/$(DESIGN).spef flow/port_paths.tcl
+	@mkdir -p $(BUILD_DIR)/reports
+	env STAGE_DB=$(BUILD_DIR)/final.odb STAGE_SPEF=$(VIEWS_DIR)/$(DESIGN).spef $(call layout,flow/port_paths.tcl) \
+		> $(PORT_PATHS_REPORT) 2>&1 || { tail -20 $(PORT_PATHS_REPORT); exit 1; }
+	@grep '^port_paths:' $(PORT_PATHS_REPORT)
+
 # Placed timing at the slow corner
 $(BUILD_DIR)/stamps/report_place: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/settings.tcl flow/report.tcl $(FLOW_SDC),)
