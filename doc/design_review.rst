@@ -320,14 +320,13 @@ gives the case, its severity, the fix and the run that covers it.
        on which the 1.2 digests and the frozen check of 1.2.1 depend.
      - serious
      - Every change of the derivative to a file that ``svh_top``'s build reads is a patch in ``levels/svh_one_lane``
-       (registers, output merge, model, case generator, model tests, testbench), applied after the patches of
-       release 1.2.1 to a copy under ``build/svh_one_lane``. ``REVISION`` reads 0x0000_1300 and the lane mask has
-       lane 0's bit alone (``CONTROL`` reads 0x2 after reset). A patch that no longer applies stops the copy with
-       its name. Only files that ``svh_top``'s build never reads were added on the main line.
+       (registers, output merge, model, case generator, model tests, testbench), applied to a copy under
+       ``build/svh_one_lane``. ``REVISION`` reads the derivative's own value and the lane mask has lane 0's bit
+       alone (``CONTROL`` reads 0x2 after reset). A patch that no longer applies stops the copy with its name. Only
+       files that ``svh_top``'s build never reads were added on the main line.
      - ``ring`` and ``missing_lane`` of the derivative (``REVISION`` and ``CONTROL`` after reset and after a write
-       of 0x6) and its faults ``lane_mask`` and ``revision_value`` in run r29, ``make LEVEL=svh_one_lane
-       check-level-rejects``, ``check-digests`` of 1.2 and 1.2.1 in CI, sign-off of ``svh_top_eco`` in ``make
-       signoff`` (run r30)
+       of 0x6) and its faults ``lane_mask`` and ``revision_value`` (runs r29 and r37), ``make LEVEL=svh_one_lane
+       check-level-rejects`` in CI
    * - D2
      - ``REVISION``'s base-layer field 0x13 would repeat if the two-lane block's next base-layer release were also
        called 1.3, and ``ID`` is the same on both macros. ``make release-layout RELEASE=1.3`` built ``svh_top``, so
@@ -389,9 +388,8 @@ the run that covers it.
        equivalence check adds at least four minutes on 15 cores, and the plan moved nothing out of CI.
      - serious
      - CI runs by a schedule of lanes and threads (verification plan, Continuous integration). It keeps for every
-       configuration what the requirements name, and the checks whose inputs the speed grade leaves alone (release
-       1.2.1's views, wiring and mask comparisons with their reject cases, and the ECO's ``frozen`` check) run in
-       ``make signoff``.
+       configuration what the requirements name. Release 1.2.1's views, wiring and mask comparisons and the ECO's
+       ``frozen`` check ran in ``make signoff`` while the main line built release 1.2, and leave both with it.
      - ``make ci`` timed on a clean clone: 1,883 s (run r35, commit aed7cba), 83 s over the 30-minute aim (README, Status)
    * - S4
      - The testbench instantiates ``svh_top``, so a gate-level run on the ``svh_top_1600`` netlist finds no such
@@ -399,10 +397,11 @@ the run that covers it.
        that does not exist.
      - serious
      - One bench patch, ``levels/svh_top_1600/bench.patch``, names ``svh_top_1600`` as the instance under test.
-       ``REVISION`` reads 0x0000_1400 through the speed grade's RTL, model and ring-case patches.
-     - sign-off ``bench`` and ``gatesim`` on ``svh_top_1600`` (runs fn1600 and r34), ``ring`` reading 0x0000_1400,
-       and the deliberate faults ``revision_value`` (fails ``ring``) and ``port_map`` (``cmd_tlast`` and
-       ``fill_tlast`` swapped in the wrapper, fails all 12 runs)
+       ``REVISION`` reads 0x0000_1700 through the speed grade's RTL, model and ring-case patches.
+     - sign-off ``bench`` and ``gatesim`` on ``svh_top_1600`` (runs fn1600 and r34 on release 1.4, run r37 on
+       release 1.7), ``ring`` reading 0x0000_1700, and the deliberate faults ``revision_value`` (the main line's
+       0x0000_1500, fails ``ring``) and ``port_map`` (``cmd_tlast`` and ``fill_tlast`` swapped in the wrapper, fails
+       all 12 runs)
    * - S5
      - The ``out_tready`` path uses 673.4 - 270 - 20 - 15.1 = 368.3 ps at release 1.2.1, not about 370, so it is 33.3
        ps short at 625.0 ps.
@@ -410,3 +409,33 @@ the run that covers it.
      - The figures of the plan were corrected. The flow's repair closed the path without a change of RTL.
      - sign-off ``slack`` at SS after the first routing: +15.6 ps on ``out_tready`` to ``head_word[3]``, 235 ps
        from the port to the register against 368 ps before repair (run t1600_slack, record r33)
+
+After release
+-------------
+
+This fault was found after release, and releases 1.0 to 1.4 carry it. The row gives the failing case, its severity,
+the fix and the runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - A command whose beat 4 comes without ``cmd_tlast`` is discarded, but the register that drives
+       ``cmd_tready`` decided the beat-4 slot on the header's last-beat conditions alone. The beat waited for the
+       header's packet, frame, issue and clearing conditions. A mis-framed stream often carries a header that names
+       a packet that is never sent, and a fetch engine that keeps rule 2 of Fill sends no more packets until the
+       command is accepted, so the command port stopped for good, with every later command of both lanes behind it.
+     - serious
+     - A beat 4 that waits without ``cmd_tlast`` raises ``cmd_tready`` for the next cycle
+       (``unframed_beat_waiting`` in ``svh_cmd_in.sv``), so it is taken one cycle after it appears, and the lane's
+       start stays low. The mend changes the base layers, so ``svh_top``, ``svh_one_lane`` and ``svh_top_1600``
+       carry it as releases 1.5, 1.6 and 1.7.
+     - ``errors`` with a mis-framed command whose header names packet 7 for slot 0 of lane 0, which slot 0 never
+       completes, and the bench's check that every beat 4 without ``cmd_tlast`` is taken within 4 cycles; the
+       deliberate faults ``framing_wait`` on all three configurations; sign-off ``bench`` (run r37)

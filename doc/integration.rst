@@ -6,13 +6,14 @@ Integration notes
 composited pixels to the east and talks to the register ring on the west. Port behaviour and the register map are in
 the interface description, and the reasons behind the floorplan are in the specification (section Floorplan).
 
-This page describes release 1.2, the final layout that the main line builds (the flow of commit 841dbac), and in
-section Metal-only fixes release 1.2.1, the fix made on it as an ECO. Its last stage is the
-leakage recovery that follows the ECO stage (specification, section Leakage recovery). Release 1.2 keeps the RTL of
-release 1.1. It places every pin where 1.1 placed it, adds 48 groups of spare cells for metal-only fixes and times
-the scan capture mode. Run r17 built it with ``make signoff`` from a clean clone and signed it off (SIGNOFF PASS, 29
-checks passed). Every figure stands in a table with the check or command that produced it, and figures labelled r17
-come from that run.
+This page describes release 1.5, the final layout that the main line builds (commit 84b32e7 at eight threads, to the
+digests of ``releases/1.5.digests``). Its last stage is the leakage recovery that follows the ECO stage
+(specification, section Leakage recovery). Release 1.5 has the RTL of release 1.2 with the register ``REVISION`` and a
+mend of the command port (see `Mis-framed commands on earlier releases`_). It keeps the floorplan, the pins of release
+1.1, the 48 groups of spare cells and the scan structure of release 1.2, which run r17 built with ``make signoff``
+from a clean clone and signed off (SIGNOFF PASS, 29 checks passed). Every figure stands in a table with the check or
+command that produced it. Figures labelled r17 are those of release 1.2's layout, and release 1.5 is signed off in run
+r37.
 
 .. image:: floorplan.png
    :width: 100%
@@ -61,13 +62,13 @@ connects each in the same way and the same software drives all three:
      - 45.53 mW (estimate)
      - 78.91 mW (estimate)
    * - release
-     - 1.2, and 1.2.1 with ``REVISION``
-     - 1.3
-     - 1.4
+     - 1.5
+     - 1.6
+     - 1.7
    * - ``REVISION``
-     - 0x0000_1201 at 1.2.1, zero at 1.2
-     - 0x0000_1300
-     - 0x0000_1400
+     - 0x0000_1500
+     - 0x0000_1600
+     - 0x0000_1700
    * - ``CONTROL`` at reset
      - 0x6
      - 0x2
@@ -77,14 +78,15 @@ connects each in the same way and the same software drives all three:
      - ``build/svh_one_lane/views``
      - ``build/svh_top_1600/views``
 
-Take ``svh_one_lane`` when the chip shows at most two of the four views, and ``svh_top_1600`` when the chip clocks
-the block from a 1.6 GHz clock (see `Choosing a speed grade`_). The derivative's figures are those of run r29, the
-block's those of r24, and the speed grade's those of runs r33 and fn1600. Each throughput is that of the bench's
-``workload`` run, whose order of commands and fill packets `Latency and block spacing`_ describes. The other
-sections of this page describe ``svh_top``. The other two macros are hardened in the same way, and the
-specification's sections One-lane derivative and Speed grade give their outlines and floorplans. The views of each
-carry its name (``svh_one_lane.lef``, ``svh_top_1600_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views`` or
-``make LEVEL=svh_top_1600 views`` builds them.
+Take ``svh_one_lane`` when the chip shows at most two of the four views, and ``svh_top_1600`` when the chip clocks the
+block from a 1.6 GHz clock (see `Choosing a speed grade`_). The throughput and power were measured on each macro's
+release before the mend of the command port: the derivative's in run r29 (release 1.3), the block's in r24 (release
+1.2.1) and the speed grade's in runs r33 and fn1600 (release 1.4). Each throughput is that of the bench's ``workload``
+run, whose order of commands and fill packets `Latency and block spacing`_ describes. The other sections of this page
+describe ``svh_top``. The other two macros are hardened in the same way, and the specification's sections One-lane
+derivative and Speed grade give their outlines and floorplans. The views of each carry its name (``svh_one_lane.lef``,
+``svh_top_1600_SS.lib`` and so on), and ``make LEVEL=svh_one_lane views`` or ``make LEVEL=svh_top_1600 views`` builds
+them.
 
 On the derivative, lane 1's half of the output beat (``out_tdata[63:32]`` and ``out_tkeep[7:4]``) is tied to zero,
 so ``out_tvalid`` follows lane 0 alone; you may leave those outputs unconnected or connect them as for ``svh_top``.
@@ -131,16 +133,31 @@ release  macro             ``REVISION`` (0x028)
 1.2.1    ``svh_top``       0x0000_1201 (base layers of 1.2, metal revision 1)
 1.3      ``svh_one_lane``  0x0000_1300
 1.4      ``svh_top_1600``  0x0000_1400
+1.5      ``svh_top``       0x0000_1500
+1.6      ``svh_one_lane``  0x0000_1600
+1.7      ``svh_top_1600``  0x0000_1700
 =======  ================  ===================================================
 
 ``CONTROL`` reads 0x6 after reset on both grades, so it tells only the derivative apart.
 
+Mis-framed commands on earlier releases
+---------------------------------------
+
+Releases 1.0 to 1.4 carry a defect of the command port. A beat 4 without ``cmd_tlast`` discards its command, but
+these releases hold that beat until the packet, frame and issue conditions of its header are met. If the header names
+a fill packet that the fetch engine never sends, which is likely once the stream has lost its framing,
+``cmd_tready`` stays low and the command port stops for good, with every later command of both lanes behind it. A
+fetch engine that can send a command with ``cmd_tlast`` missing at beat 4 can therefore stop the command port of
+these releases. Releases 1.5, 1.6 and 1.7 take such a beat one cycle after it appears, discard the command and count
+it in ``FRAMING`` (specification, section Commands).
+
 Views
 -----
 
-``make views`` writes the hand-off views of the main line's layout (release 1.2) into ``build/svh_top/views`` from
-the final database, and ``make ECO=1.2.1 views`` those of release 1.2.1 into ``build/eco_1.2.1/views``. Each timing
-model is written in a session of its own mode and corner, so that it carries its own corner's delays.
+``make views`` writes the hand-off views of release 1.5 into ``build/svh_top/views`` from the final database. The
+views of an earlier release are written by ``make views`` in a checkout of its own commit, and those of release 1.2.1
+as `Building a fix`_ describes. Each timing model is written in a session of its own mode and corner, so that it
+carries its own corner's delays.
 
 ==================================  ====================================================================================
 file                                content
@@ -529,9 +546,9 @@ The block carries 48 groups of spare cells for a logic fix after tape-out (the s
 Each group holds 18 spares, all LVT: two NAND2, two NOR2, an AND2, an OR2, two inverters, a buffer, an XOR2, an XNOR2,
 an AO22 that serves as a 2:1 multiplexer, AOI21, OAI21, AOI22, OAI22, a flop (``DFFHQNx2``, output ``QN``) and a clock
 gate. Two ``TIELOx1`` cells a group hold every spare input low, so the groups hold 960 cells in all (864 spares and 96
-tie cells). Every logic cell of the block has a group within 22 um, and the placement log of r17 gives 20.2 um at
-most. Instances are named ``spare_g<group>_<kind>_<copy>`` (``spare_g12_nand2_1``, for example), tie cells
-``spare_g<group>_tielo_<n>`` and their nets ``spare_g<group>_low_<n>``.
+tie cells). Every logic cell of the block has a group within 22 um, or placement stops with an error. Instances are
+named ``spare_g<group>_<kind>_<copy>`` (``spare_g12_nand2_1``, for example), tie cells ``spare_g<group>_tielo_<n>``
+and their nets ``spare_g<group>_low_<n>``. In release 1.5 every spare is free (``make check-views``).
 
 A fix keeps the base layers, so only routing changes:
 
@@ -546,42 +563,53 @@ V7, M8, V8, M9              the power grid, unchanged
 Building a fix
 ~~~~~~~~~~~~~~
 
-A fix is made as an ECO and leaves the frozen design as it is. The main line holds the RTL, model, test cases,
-constraints, flow scripts and sign-off configuration of release 1.2, so that ``make`` rebuilds release 1.2's
-database from the checkout itself; ``make check-digests`` holds its final DEF and GDS to ``releases/1.2.digests``.
-Each fix is a folder of its own under ``eco/``, named by its release:
+A fix is made as an ECO and leaves the released design as it is. The main line holds the RTL, model, test cases,
+constraints, flow scripts and sign-off configuration of release 1.5, so that ``make`` rebuilds release 1.5's
+database from the checkout itself, and ``make check-digests`` holds its final DEF and GDS to
+``releases/1.5.digests``. A fix on release 1.5 goes into a folder of its own, ``eco/1.5.1/``, and the Makefile's
+``ECOS`` names it, so that ``make signoff`` builds and signs it off. ``ECOS`` is empty while no fix is open. The
+fix's base is the main line's final layout, ``build/svh_top/final.def``, and its ``REVISION`` must read 0x0000_1501
+(base layers of 1.5, metal revision 1).
+
+Release 1.2.1, the fix that added ``REVISION`` to release 1.2, is the worked example of this section, and its files
+stay in the tree. Its patches no longer apply to the main line, so there the copy stops with the name of the patch
+that fails. You build it in a checkout of commit 1362230, the last whose main line is release 1.2, with
+``make ECO=1.2.1 final views``, and ``make ECO=1.2.1 check-digests`` then holds its final DEF and GDS to
+``releases/1.2.1.digests``. ``make release-layout RELEASE=1.2.1`` builds the same layout from commit 18425aa.
+
+A fix is made of these files, named by its release:
 
 ===============================  ===================================================================================
 file                             content
 ===============================  ===================================================================================
-``eco/1.2.1/eco.mk``             the order of the patches, the base (the main line) and the fix's settings: the
-                                 address and value of ``REVISION``, the routing layers M2 to M7 and the masks
-                                 that may change
-``eco/1.2.1/*.patch``            the change to the main line's files, one patch each for the RTL, the model, the
-                                 case generator, the generated ring case, the model test, and the view cases of
-                                 ``check-views-rejects`` with used spares
-``eco/1.2.1/faults/``            the two deliberate faults of the change for sign-off's ``faults`` check, written
+``eco/NAME/eco.mk``              the order of the patches, the base (empty for the main line's layout) and the fix's
+                                 settings. For 1.2.1 these are the address and value of ``REVISION``, the routing
+                                 layers M2 to M7 and the masks that may change.
+``eco/NAME/*.patch``             the change to the main line's files. For 1.2.1 there is one patch each for the RTL,
+                                 the model, the case generator, the generated ring case, the model test, and the
+                                 view cases of ``check-views-rejects`` with used spares.
+``eco/NAME/faults/``             the deliberate faults of the change for sign-off's ``faults`` check, written
                                  against the patched copy
-``signoff/svh_top_eco.toml``     the fix's sign-off configuration (see Sign-off of a fix)
+``signoff/svh_top_eco.toml``     the fix's sign-off configuration (see `Sign-off of a fix`_)
 ===============================  ===================================================================================
 
-``make ECO=1.2.1 final`` runs these steps, and every other target takes ``ECO=1.2.1`` in the same way (``views``,
+``make ECO=NAME final`` runs these steps, and every other target takes ``ECO=NAME`` in the same way (``views``,
 ``check-views``, ``test-model``, ``verify``, ``check-equivalence``, ``compare-wiring``, ``compare-masks``,
 ``check-frozen``, ``check-digests``):
 
 ====================================  ==============================================================================
 step                                  what it does
 ====================================  ==============================================================================
-``scripts/eco_tree.py``               copies every file that git tracks into ``build/eco_1.2.1/src`` and applies the
+``scripts/eco_tree.py``               copies every file that git tracks into ``build/eco_NAME/src`` and applies the
                                       patches there in the order of ``eco.mk``, with ``patch -p1`` and no fuzz, so
                                       that a patch whose context has changed on the main line is not applied at a
                                       guessed place. A patch that no longer applies stops the build with its name and
                                       the failing hunks, and no copy is left (``make check-eco-rejects``). The copy
                                       is made again whenever a tracked file or a patch changes.
-``scripts/eco_design.py``             writes ``build/eco_1.2.1/design.json``, the copy's design description with the
+``scripts/eco_design.py``             writes ``build/eco_NAME/design.json``, the copy's design description with the
                                       copy's paths and its test cases on every bench run, for sign-off.
 synthesis in the copy                 the copy's own ``make synth`` synthesizes the patched RTL into
-                                      ``build/eco_1.2.1``, with the reference of the equivalence check.
+                                      ``build/eco_NAME``, with the reference of the equivalence check.
 the base                              ``make gds`` brings the main line's build up to date; the fix starts from
                                       ``build/svh_top/final.def``.
 ``flow/metal_fix_slack.tcl``          times the extracted base layout and writes the setup slack at SS and the hold
@@ -597,17 +625,18 @@ the base                              ``make gds`` brings the main line's build 
                                       and FF, with the worst paths through the patch.
 ====================================  ==============================================================================
 
-The layout of release 1.2.1 is written to ``build/eco_1.2.1``, and its final DEF and GDS equal
-``releases/1.2.1.digests`` (``make ECO=1.2.1 check-digests``). ``make release-layout RELEASE=1.2.1`` still builds
-it from commit 18425aa, where the fix stage ran on the main line, and ends at the same digests.
+The layout of a fix is written to ``build/eco_NAME``, and once its release is made, ``make ECO=NAME check-digests``
+holds its final DEF and GDS to ``releases/NAME.digests``.
 
-The patch script builds the fix from nets that the base already has. It gives every net that the eight address
-registers alone drive its truth table over the address, and takes the fewest of those product terms that together
-select word address 0x0A, the ones with the most setup slack first. The select then joins each bit that the new value
-sets at the gate that drives that bit of the read value, at that gate's input with the most setup slack. An OR gate
-takes the select through an OR2. An AND gate behind an inverter takes the inverted select through an AND2, or through
-the AO22, whose B inputs stay low so that it is an AND2 of its A inputs. The script then picks the spare group nearest
-to these gates that still has every kind of cell needed.
+The patch script maps a change of the read value at one register address. It builds the fix from nets that the base
+already has. It gives every net that the eight address registers alone drive its truth table over the address, and
+takes the fewest of those product terms that together select the word address of the fix (0x0A for 1.2.1), the ones
+with the most setup slack first. The select then joins each bit that the new value sets at the gate that drives that
+bit of the read value, at that gate's input with the most setup slack. An OR gate takes the select through an OR2.
+An AND gate behind an inverter takes the inverted select through an AND2, or through the AO22, whose B inputs stay
+low so that it is an AND2 of its A inputs. The script then picks the spare group nearest to these gates that still
+has every kind of cell needed. Any other logic needs patch table rows of its own in the same columns, derived as the
+script derives its own, from the base's nets and their slack.
 
 The patch table has one row for each connection that the fix makes:
 
@@ -621,8 +650,8 @@ action      meaning of the row
 
 A spare's tie is cut only where its input is reconnected, and the tie cells stay with their other loads. Only the
 patch nets and the cut tie nets are routed, 15 nets for 1.2.1, because the router would otherwise move neighbouring
-wires and clock trunks, and hold at FF has only a few picoseconds of margin. For release 1.2.1 the script chose
-group 27, 9.2 um from the gates of the patch, and used seven of its spares:
+wires and clock trunks, and hold at FF has only a few picoseconds of margin. On the layout of release 1.2 the script
+chose group 27 for 1.2.1, 9.2 um from the gates of the patch, and used seven of its spares:
 
 =====================  ===========  =======================  ============================================
 spare                  cell         output                   inputs
@@ -640,7 +669,7 @@ spare                  cell         output                   inputs
 
 The ``revision_read`` nets take the place of the three nets in the inputs column at the inputs B of ``_124648_``
 (bit 0), A of ``_135046_`` (bit 9) and B of ``_134969_`` (bit 12), which feed the read value that all three ring
-channels load.
+channels load. Net and cell names are those of release 1.2's netlist, and a fix on release 1.5 finds its own.
 
 The patch script maps only combinational logic. If your fix needs the spare flop or clock gate, connect its ``CLK``
 to the leaf net of its clock nearest to the group, and check the skew that it adds there.
@@ -661,29 +690,31 @@ column        content
 ============  =========================================================================================
 
 The ``ties`` column of a used spare keeps only the inputs that stay on the tie net (``B1`` and ``B2`` of
-``spare_g27_mux2_0``). The first seven columns are those of release 1.2, so a reader of that table can read this one.
-``scripts/spare_table.py`` takes the connections from the final DEF and fails if they differ from the patch table.
+``spare_g27_mux2_0`` in 1.2.1). ``scripts/spare_table.py`` takes the connections from the final DEF and fails if
+they differ from the patch table.
 
-``make check-views`` holds a used spare to the table. Each pin in ``nets`` must be on its net in
-the netlist, the kind in ``function`` must match the instance name, and every other input must be on a tie cell. Any
-spare that the table does not list as used must still have every input on a tie cell and its output open, so a
-spare output that drives a net without a row in the table fails. ``make check-views-rejects`` runs a small case in
-``tests/cases/views`` that holds both faults. On release 1.2.1 the check found the 7 used spares among the 960 cells
-as the table lists them.
+``make check-views`` holds a used spare to the table. Each pin in ``nets`` must be on its net in the netlist, the
+kind in ``function`` must match the instance name, and every other input must be on a tie cell. Any spare that the
+table does not list as used must still have every input on a tie cell and its output open, so a spare output that
+drives a net without a row in the table fails. ``make check-views-rejects`` runs a small case in
+``tests/cases/views`` that holds both faults. On release 1.5 the check finds all 960 cells free or tie, and on
+release 1.2.1 it found the 7 used spares as the table lists them.
 
 Sign-off of a fix
 ~~~~~~~~~~~~~~~~~
 
-A fix has a sign-off configuration of its own, ``signoff/svh_top_eco.toml`` (name ``svh_top_eco``), which
-includes the locked ``signoff/svh_top_eco.limits.toml`` with the same bars as the design's. Its design is the
-patched copy (``build/eco_1.2.1/design.json``), its bench reads the copy's test cases, and its files are the copy's
-synthesis and the fix's layout. The ``[frozen]`` table takes the main line's final layout, ``build/svh_top/final.def``,
+A fix has a sign-off configuration of its own, ``signoff/svh_top_eco.toml`` (name ``svh_top_eco``), which includes the
+locked ``signoff/svh_top_eco.limits.toml`` with the same bars as the design's. Its design is the patched copy
+(``build/eco_NAME/design.json``), its bench reads the copy's test cases, and its files are the copy's synthesis and
+the fix's layout. The ``[frozen]`` table takes the base's final layout (``build/svh_top/final.def`` for a first fix)
 as its start and keeps the cells, fill, pins, pin order, outline, M1 and the supply grid, with the patch nets under
-``except`` and a reason. The fix's own targets are ``[[goal]]`` entries on the run's figures, each with its reason:
-no cell added, removed, moved or resized, at most the 15 patch nets rerouted, power within 0.5% of release 1.2's,
-setup and hold slack no worse than release 1.2's and the wire length at most 0.1% over it. The two deliberate faults
-of ``eco/1.2.1/faults`` must fail the bench. ``signoff/svh_top.toml`` stays the configuration of release 1.2, and
-``make signoff`` runs both. These sign-off items judge a fix:
+``except`` and a reason. The fix's own targets are ``[[goal]]`` entries on the run's figures, each with its reason: no
+cell added, removed, moved or resized, at most the patch nets rerouted, power within 0.5% of the base's, setup and
+hold slack no worse than the base's and the wire length at most 0.1% over it. The deliberate faults of
+``eco/NAME/faults`` must fail the bench. The configuration in the tree is that of release 1.2.1, with its goals
+against release 1.2 as run r17 signed it off. A fix on release 1.5 gives it its own paths, ``except`` list, faults and
+goals against release 1.5's sign-off (run r37). ``signoff/svh_top.toml`` stays the configuration of the main line, and
+``make signoff`` runs both once ``ECOS`` names the fix. These sign-off items judge a fix:
 
 * ``frozen``: no cell was added, removed or moved, and the base layers are those of the release.
 * ``equiv`` and ``rtl``: the patched netlist against the newly synthesized netlist and the changed RTL.
@@ -693,47 +724,34 @@ of ``eco/1.2.1/faults`` must fail the bench. ``signoff/svh_top.toml`` stays the 
 * ``routing``, ``antenna``, ``drc``, ``lvs``: the new wires, since rerouted nets can break antenna rules again.
 * ``gatesim``, ``power``, and the scan shift simulation of the patched netlist. A spare flop joins no scan chain.
 
-Two checks of the project compare the fix with its base. ``make ECO=1.2.1 compare-wiring`` lists the nets whose
-wiring differs from the base DEF, which must be the patch nets alone, and ``make ECO=1.2.1 compare-masks`` lists the
+Two checks of the project compare the fix with its base. ``make ECO=NAME compare-wiring`` lists the nets whose
+wiring differs from the base DEF, which must be the patch nets alone, and ``make ECO=NAME compare-masks`` lists the
 GDS layers that change, which must be metal and via layers only.
 
 A second fix
 ~~~~~~~~~~~~
 
-A second fix goes into a folder of its own, ``eco/1.2.2/`` for example, and is built with ``make ECO=1.2.2``. The
-silicon of 1.2.1 carries ``REVISION``, so a fix after it starts from the layout of 1.2.1 and from its RTL:
+A second fix on release 1.5 goes into ``eco/1.5.2/`` and is built with ``make ECO=1.5.2``. The silicon of 1.5.1
+carries the first fix, so the second starts from the layout of 1.5.1 and from its RTL:
 
-* ``eco/1.2.2/eco.mk`` sets ``ECO_BASE := 1.2.1``, so that the fix stage takes ``build/eco_1.2.1/final.def`` as
-  its base and builds it first, and lists the patches of 1.2.1 ahead of its own in ``ECO_PATCHES``, so that its
-  copy holds both changes. Its own patches are written against the main line's files with those of 1.2.1 applied
-  (``git diff`` in a copy made by ``make ECO=1.2.1 eco-tree``), and they must bump ``REVISION`` to 0x0000_1202.
-* Its patch table comes from ``scripts/metal_fix_patch.py`` only if the change is a read value at one address, as
-  for 1.2.1. Any other logic needs a patch table of its own in the same columns, derived as the script derives its
-  own, from the base's nets and their slack.
-* The Makefile's ``ECOS`` names it, so that ``make signoff`` builds and signs it off. Its sign-off configuration is
-  ``signoff/svh_top_eco.toml`` with the paths of ``eco_1.2.2``, its ``[frozen]`` start ``build/eco_1.2.1/final.def``,
-  its own ``except`` list, goals and faults; release 1.2.1 keeps the configuration of its own commit.
+* ``eco/1.5.2/eco.mk`` sets ``ECO_BASE := 1.5.1``, so that the fix stage takes ``build/eco_1.5.1/final.def`` as
+  its base and builds it first, and lists the patches of 1.5.1 ahead of its own in ``ECO_PATCHES``, so that its
+  copy holds both changes. Its own patches are written against the main line's files with those of 1.5.1 applied
+  (``git diff`` in a copy made by ``make ECO=1.5.1 eco-tree``), and they must bump ``REVISION`` to 0x0000_1502.
+* ``ECOS`` names it, so that ``make signoff`` builds and signs it off. Its sign-off configuration is
+  ``signoff/svh_top_eco.toml`` with the paths of ``eco_1.5.2``, its ``[frozen]`` start ``build/eco_1.5.1/final.def``,
+  its own ``except`` list, goals and faults. Release 1.5.1 keeps the configuration of its own commit.
 * The spare table of the views must then list the spares of both fixes as used: ``scripts/spare_table.py`` takes
   one patch table, so it must be given both, which it does not do yet.
 
-Spares left for a second fix
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spares for a fix on release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After release 1.2.1, 857 of the 864 spares are free. The 47 other groups are whole. Group 27 keeps 11 spares:
-
-====================================================================  ========  ====
-kind                                                                  at 1.2    free
-====================================================================  ========  ====
-NAND2                                                                 2         0
-NOR2, inverter                                                        2 each    1 each
-AND2, OR2, AO22                                                       1 each    0
-buffer, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, flop, clock gate     1 each    1 each
-====================================================================  ========  ====
-
-A second fix on the read path would therefore find no NAND2, AND2, OR2 or AO22 in group 27. The patch script passes
-over a group that lacks a kind that the fix needs, so a fix that needs one of these would be taken whole from the
-next group, group 41, about 15 um from the gates of this patch. A second fix starts from the layout of 1.2.1 (A
-second fix, above), and its spare table shows the seven spares of this fix as used.
+All 864 spares of release 1.5 are free, and all 48 groups are whole. The patch script takes a fix whole from the
+group nearest to the gates of the patch that still holds every kind of cell the fix needs, and passes over a group
+that lacks one. A first fix therefore takes the group nearest its gates. A second fix near the first finds that
+group short of the kinds that the first used, and is taken from the next group unless the remaining cells suffice.
+The spare table of each fix's views shows what is left.
 
 Latency and block spacing
 -------------------------
@@ -784,14 +802,14 @@ and are estimates:
 What is not signed off
 ----------------------
 
-Run r17 signed this layout off as a whole. These items stay open on it:
+Release 1.5 is signed off as a whole in run r37. These items stay open:
 
-* The DRC deck judges a draw of the die's windows, not all of them. The draw of r17 and eight further draws of run
-  r19 judged 253 of the die's 345 windows on this layout and found no violation. Those windows hold 85.2% of the
-  signal wire. The other 92 windows were not checked (``runs/r19_drc_windows.rst`` lists them). The deck does not
-  judge the 17 rules that stock blocks break too, which held 55,385 markers in r17.
-* The sign-off ``rtl`` check leaves 120 of 54,793 compare points to 64 random runs of 20,000 cycles instead of a
-  proof, and these runs found no difference (r17 sign-off ``rtl``).
+* The DRC deck judges a draw of the die's windows, not all of them. On release 1.2's layout, the draw of r17 and
+  eight further draws of run r19 judged 253 of the die's 345 windows and found no violation. Those windows hold
+  85.2% of the signal wire. The other 92 windows were not checked (``runs/r19_drc_windows.rst`` lists them). The
+  deck does not judge the 17 rules that stock blocks break too, which held 55,385 markers in r17.
+* The sign-off ``rtl`` check leaves some compare points to random runs instead of a proof. On release 1.2 it left
+  120 of 54,793 to 64 random runs of 20,000 cycles, which found no difference (r17 sign-off ``rtl``).
 * The SRAMs have typical views only, so the figures listed under Estimates on typical SRAM views are estimates.
 * The timing models are nominal, and your timer must apply the block's derates to them (see Views).
 * Some mutants survive the testbench. They are listed with the reason for each in the testbench document, section
@@ -801,5 +819,5 @@ Registers duplicated for fan-out
 --------------------------------
 
 The registers that placement copied, with their fan-out and their slack before and after, are listed in
-``duplication.csv`` of the views (25 registers on this layout). The register duplication document describes how
-they are chosen. The copies carry the original's name with ``_dup1`` appended.
+``duplication.csv`` of the views. The register duplication document describes how they are chosen. The copies carry
+the original's name with ``_dup1`` appended.

@@ -153,15 +153,17 @@ address   name        bits   reset     description
 0x01C     CORRECTED   15:0   0         single errors corrected in the statistics memories
 0x020     UNCORRECT   15:0   0         double errors found in the statistics memories
 0x024     FRAMING     15:0   0         discarded commands
-0x028     REVISION    7:0    0x01      metal revision on the base layers (read-only)
-                      15:8   0x12      base-layer release, 1.2
+0x028     REVISION    7:0    0x00      metal revision on the base layers (read-only)
+                      15:8   0x15      base-layer release, 1.5
                       31:16  0
 0x040     MANUAL      15:0   0x4000    manual gain of camera k, channel c at 0x040 + 4 (3 k + c), 12 registers
 0x080     GAIN        15:0   0x4000    applied gain of camera k, channel c at 0x080 + 4 (3 k + c), read-only
 ========  ==========  =====  ========  =======================================================================
 
-``REVISION`` was added in release 1.2.1 and holds 0x00001201 there. At release 1.2 and earlier 0x028 holds no
-register and reads zero. A write to it is ignored at every release.
+``REVISION`` reads 0x0000_1500 on ``svh_top`` (release 1.5) and 0x0000_1700 on the speed grade ``svh_top_1600``
+(release 1.7), whose ports and registers are otherwise those of ``svh_top``. A write to it is ignored. The integration
+notes list the values of earlier releases (section Choosing a speed grade). At release 1.2 and earlier, 0x028 holds
+no register and reads zero.
 
 Resets
 ------
@@ -240,13 +242,13 @@ address   name        bits   reset     description on the derivative
                       1      1         lane 0 enable
                       2      0         reads zero, and a write to it is ignored
 0x028     REVISION    7:0    0x00      metal revision on the base layers (read-only)
-                      15:8   0x13      base-layer release, 1.3
+                      15:8   0x16      base-layer release, 1.6
                       31:16  0
 ========  ==========  =====  ========  =======================================================================
 
 ``CONTROL`` therefore reads 0x2 after a core reset, and 0x2 again after a write of 0x6. On ``svh_top`` it reads 0x6
 after reset. Software can tell the two blocks apart by this bit, since ``ID`` is the same on both. ``REVISION``
-reads 0x0000_1300 whatever is written to it.
+reads 0x0000_1600 whatever is written to it.
 
 With lane 0 disabled (``CONTROL`` bit 1 low), every command is discarded and counted, and no memory can be opened.
 You enable lane 0 again with a write of 0x2 (or 0x3 for manual gains).

@@ -768,21 +768,22 @@ joins no scan chain, because a chained flop with a tied clock would break its ch
 therefore not scanned. The ASAP7 scan flops have no asynchronous reset, so a fix that needs a reset flop builds it
 from the spare flop and an AND or AOI gate on ``D``.
 
-The metal-only fix of release 1.2.1 (``REVISION``) uses seven spares of group 27, the group nearest the register
-file's read multiplexer. Its decode of word address 0x0A is the product of four nets that the decoder of release 1.2
-already drives (``a[7:4] == 0``, ``a3 & !a2``, ``a1`` and ``!a0``), built from two NAND2, a NOR2 and an inverter.
-The select joins bits 0, 9 and 12 of the read value that the three channels load, in front of the gate that drives
-each bit, at that gate's input with the most setup slack: an AND2 and the AO22, with its second pair left tied low,
-before the AND gates that drive bits 0 and 9 through their inverters, and an OR2 before the OR4 of bit 12. The
-integration notes describe the procedure and what the other spares leave for a later fix.
+Release 1.5 leaves every spare free: its final layout holds the 960 spare and tie cells of the 48 groups, and no spare
+is connected (``make check-views``). A fix that adds no flop keeps the 16 scan chains. Its gates, where they lie
+between scan flops, are tested by a capture cycle like the logic around them, and the spares left unused stay
+untestable, with inputs tied and outputs open.
 
-The patch adds no flop, so the 16 scan chains are those of release 1.2, and the scan shift of the final netlist
-runs through them again. The patch gates lie between the address registers and the ``ack_data`` registers, which
-are scan flops, so a capture cycle tests them like the decoder around them: the tester loads an address, a read and
-a channel into the access registers through the chains, the channel's ``ack_data`` registers capture the read
-value, and the unload shows it. A stuck-at fault on a patch gate changes the captured bit 0, 9 or 12 for an address
-of 0x0A or one next to it. No fault simulation of the patch has been run; the patterns are the tester's. The
-spares left unused stay untestable, as before, with inputs tied and outputs open.
+Release 1.2.1 was a fix of this kind on release 1.2, and its layout shows how a fix takes the spares. Its ``REVISION``
+used seven spares of group 27, the group nearest the register file's read multiplexer. The decode of word address 0x0A
+was the product of four nets that the decoder of release 1.2 already drove (``a[7:4] == 0``, ``a3 & !a2``, ``a1`` and
+``!a0``), built from two NAND2, a NOR2 and an inverter. The select joined bits 0, 9 and 12 of the read value that the
+three channels load, in front of the gate that drives each bit, at that gate's input with the most setup slack: an
+AND2 and the AO22, with its second pair left tied low, before the AND gates that drive bits 0 and 9 through their
+inverters, and an OR2 before the OR4 of bit 12. Those gates lie between the address registers and the ``ack_data``
+registers, both scan flops, so the tester loads an address, a read and a channel through the chains, the channel's
+``ack_data`` registers capture the read value, and the unload shows a stuck-at fault as a wrong bit 0, 9 or 12 for an
+address of 0x0A or one next to it. No fault simulation of that patch has been run. The integration notes describe the
+procedure for a fix on release 1.5 (Metal-only fixes).
 
 RTL freeze
 ~~~~~~~~~~
@@ -819,19 +820,33 @@ e47ff7f  Each memory clock is gated with its access: a tile    Release 1.0 drew 
          ``levels/svh_top_1600/``: ``REVISION`` reads          of ``REVISION`` names. No change was made for
          0x0000_1400. The wrapper ``svh_top_1600`` is a new    timing, because the flow's repair closed every
          file on the main line.                                path class at 625.0 ps (run r33).
+e0acc0c  A beat 4 that waits without ``cmd_tlast`` raises      Such a beat waited for the packet, frame, issue
+         ``cmd_tready`` for the next cycle, so it is taken     and clearing conditions of a header that is
+         one cycle after it appears (``svh_cmd_in.sv``,        dropped. Where the header named a packet that
+         ``unframed_beat_waiting``).                           was never sent, the command port stopped for
+                                                               good.
+1.5      On the main line, release 1.2.1's ``REVISION`` in     The mend changes the base layers of all three
+         ``rtl/svh_regs.sv`` with the model, case generator,   macros, so each is a new set of masks with a
+         ring case and model test, reading 0x0000_1500.        base-layer release of its own.
+1.6      On the derivative, its patches of release 1.3 on      As for 1.5.
+         the main line: ``REVISION`` reads 0x0000_1600.
+1.7      On the speed grade, its patches of release 1.4 on     As for 1.5.
+         the main line: ``REVISION`` reads 0x0000_1700.
 =======  ====================================================  ==============================================
 
-The main line holds the RTL of release 1.2, which is the frozen design: ``rtl/`` has no ``REVISION``, and 0x028
-reads zero there. A change made after the freeze of the base layers is an ECO, a set of patches on the main line's
-files in a folder of its own. ``REVISION`` is in ``eco/1.2.1/rtl.patch``, with the model, the case generator, the
-generated ring case and the model test in the same folder, and the build of release 1.2.1 applies them to a copy
-of the tree (integration notes, section Metal-only fixes).
+The main line holds the RTL of release 1.5: that of release 1.2 with ``REVISION`` (0x0000_1500) and the mend of the
+command input. A change that needs new base layers is a new release of the main line, as 1.5 is, and a change made in
+the metal layers alone is an ECO: a set of patches on the main line's files in a folder of its own under ``eco/``,
+built on the main line's final layout (integration notes, section Metal-only fixes). None is open on release 1.5.
+Release 1.2.1 was made in this way on release 1.2, and ``eco/1.2.1/`` stays as the record of that build. Its patches
+apply to the tree of commit 1362230, the last whose main line is release 1.2, and no longer to the main line.
 
 The first two changes are not visible at the ports, since the indexes cannot reach past their arrays in operation.
 The equivalence job now takes an x of the RTL as a free value that the netlist must match for every value, and
 passes. The gating is not visible at the ports either, because a gated cycle is one in which the macro's enable is
-low and no register takes its read data. ``REVISION`` is seen only in a read of 0x028. Every other register and
-port keeps its behaviour, cycle for cycle.
+low and no register takes its read data. The mend changes ``cmd_tready`` only while a beat 4 without ``cmd_tlast``
+waits, and such a command is discarded as before (see `Commands`_). ``REVISION`` is seen only in a read of 0x028.
+Every other register and port keeps its behaviour, cycle for cycle.
 
 One-lane derivative
 -------------------
@@ -840,13 +855,13 @@ One-lane derivative
 views. It has one lane with its two camera slots and eight tile banks, the command, fill and output units, the
 statistics unit with both statistics memories, the gain solver and the ring node. Its top is a wrapper in
 ``rtl/svh_one_lane.sv`` with exactly the ports of ``svh_top``, so a chip connects either macro the same way. It
-carries every RTL change of release 1.2.1 and is release 1.3. What it does at its ports and registers is in the
+has the main line's RTL with its own patches and is release 1.6. What it does at its ports and registers is in the
 interface description (One-lane derivative).
 
 The derivative's changes to files that both macros share are patches in ``levels/svh_one_lane/``, which
-``make LEVEL=svh_one_lane`` applies after release 1.2.1's patches to a copy of the tree under
-``build/svh_one_lane/src``. The main line keeps release 1.2 exactly and still builds it to its digests. A patch that
-no longer applies stops the copy with its name (``make LEVEL=svh_one_lane check-level-rejects``).
+``make LEVEL=svh_one_lane`` applies to a copy of the tree under ``build/svh_one_lane/src``, so the main line's
+files stay those of release 1.5. A patch that no longer applies stops the copy with its name
+(``make LEVEL=svh_one_lane check-level-rejects``).
 
 Outline
 ~~~~~~~
@@ -910,11 +925,12 @@ Pins, spares, scan and clocks
 
 The first complete layout placed the pins by edge, and its pins are frozen in ``flow/svh_one_lane_pins.csv`` from
 release 1.3 on, in the same way as the block's: 390 on the north edge (M5), 74 on the east (M4), 36 on the south (M5)
-and 68 on the west (M4). The derivative holds 31 spare groups of the block's 18 cells, the block's 48 groups on
-31,608 um2 of core scaled to 20,143 um2, and every standard cell lies within 22 um of a group. It has the block's 16
-scan chains (15 in ``core_clk``, one in ``ring_clk``), capture mode and clock structure, with the memory clock pins
-on the register tree. Its shift-mode hold repair aims at 12 ps rather than 5, so that the reset pin meets its hold
-budget in the timing models at FF (run r28).
+and 68 on the west (M4). The derivative holds 31 spare groups of the block's 18 cells, the block's 48 groups on 31,608
+um2 of core scaled to 20,143 um2, and every standard cell lies within 22 um of a group. In release 1.6 the groups hold
+620 spare and tie cells, and no spare is connected (``make LEVEL=svh_one_lane check-views``). It has the block's 16
+scan chains (15 in ``core_clk``, one in ``ring_clk``), capture mode and clock structure, with the memory clock pins on
+the register tree. Its shift-mode hold repair aims at 12 ps rather than 5, so that the reset pin meets its hold budget
+in the timing models at FF (run r28).
 
 Speed grade
 -----------
@@ -923,8 +939,8 @@ Speed grade
 that clocks the block from a 1.6 GHz clock it already has rather than from a clock at 2.5 times the pixel clock. Its
 top is a wrapper in ``rtl/svh_top_1600.sv`` with exactly the ports of ``svh_top``, which holds the block as
 ``u_block`` at ``LANES = 2``. The cell name is the only difference that a chip sees, so a chip library can hold both
-grades. It is a new set of masks, so it carries every RTL change of release 1.2.1, and it is release 1.4:
-``REVISION`` reads 0x0000_1400, and ``CONTROL`` reads 0x6 after reset as on ``svh_top``.
+grades. It has the main line's RTL with its own patches and is release 1.7: ``REVISION`` reads 0x0000_1700, and
+``CONTROL`` reads 0x6 after reset as on ``svh_top``.
 
 The speed grade takes the place of ``svh_top`` in the chip. It keeps the ports, the pins of ``flow/pin_table.csv``
 (frozen at release 1.1), the pin order, the outline of 227.286 x 142.560 um with its core of 225.126 x 140.400 um,
@@ -941,9 +957,8 @@ carries two views, and a 4K120 view with a 4K60 view on one lane would need 1.49
 1.26 Gpixel/s at 1.6 GHz. The frame and parity rules of `Frames`_ are therefore unchanged.
 
 The speed grade's changes to files that ``svh_top``'s build reads are patches in ``levels/svh_top_1600/`` (RTL,
-model, ring case, model test and the bench's instance under test). ``make LEVEL=svh_top_1600`` applies them after
-release 1.2.1's patches to a copy of the tree under ``build/svh_top_1600/src``, so the main line keeps release 1.2
-and still builds it, release 1.2.1 and release 1.3 to their digests.
+model, ring case, model test and the bench's instance under test). ``make LEVEL=svh_top_1600`` applies them to a
+copy of the tree under ``build/svh_top_1600/src``, so the main line's files stay those of release 1.5.
 
 Period and the bounds derived from it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -953,7 +968,7 @@ from it every bound that follows the period. The level's setting ``CORE_PERIOD :
 (``levels/svh_top_1600/level.mk``) is written onto that line of the copy's ``func.sdc``, ``shift.sdc`` and
 ``capture.sdc`` by ``scripts/level_period.py``, which fails where a file has no such line or more than one.
 Synthesis, the layout flow, the views and sign-off all read the copy's constraints, and ``svh_top``'s constraints
-keep 673.4 ps (release 1.2's digests still match after this change).
+keep 673.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1002,7 +1017,8 @@ Timing closure
 The speed grade has no RTL change for timing. Its only RTL patch sets the value of ``REVISION``. The levers were
 to be tried in order: cell flavours and sizes first, then register duplication and macro placement from the worst
 placed paths, and rebalancing between pipeline stages within the 22 cycles last. The flow's own repair closed every
-path class with the first lever, so the pipeline of ``svh_top`` stands as it is.
+path class with the first lever, so the pipeline of ``svh_top`` stands as it is. The figures below were measured
+on release 1.4, before the mend of the command input.
 
 Synthesis at 625.0 ps gave 79,621 cells and 19,504.0 um2, against 78,141 cells and 19,418.1 um2 for ``svh_top`` at
 673.4 ps from the same flow (+0.44%, run r32). At placement, with ideal clocks and before any repair, the worst
@@ -1046,14 +1062,14 @@ Floorplan
 ~~~~~~~~~
 
 The speed grade has no change of floorplan. Its outline, pins and pin order must stay those of ``svh_top`` for the
-chip to take either grade in one place, and sign-off's ``frozen`` check holds them to release 1.2's final layout as
-the main line builds it. The macros and the bank channels' blockages could have moved where a worst placed path
-showed their placement as the cause, but none did (run r33), so they stand as ``svh_top`` places them.
+chip to take either grade in one place, and sign-off's ``frozen`` check holds them to release 1.5's final layout as
+the main line builds it, written under the speed grade's cell name (``make LEVEL=svh_top_1600 frozen-start``). The
+macros and the bank channels' blockages could have moved where a worst placed path showed their placement as the
+cause, but none did (run r33), so they stand as ``svh_top`` places them.
 
-The cells still fit the outline. The floorplan check counts 13,610 um2 of cells with every flop as its scan flop
-and 7,303 um2 of macros in the core of 31,608 um2, 66.2% against its bound of 67% (``svh_top`` 65.9%), and 16
-chains that hold 17,289 scan flops.
-Global routing left 101 tracks over the adjusted capacity on 99 gcell edges, none short of a track, against 82 on 82
-for ``svh_top``, and detailed routing ended with no violation. The flow scripts serve the speed grade with three
-settings of its own (``flow/svh_top_1600.tcl``: design name, lane count and the wrapper's instance), and the whole
-flow takes 6.3 minutes at eight threads.
+The cells still fit the outline. The floorplan check of release 1.4 counts 13,610 um2 of cells with every flop as its
+scan flop and 7,303 um2 of macros in the core of 31,608 um2, 66.2% against its bound of 67% (``svh_top`` 65.9%), and
+16 chains that hold 17,289 scan flops. Global routing left 101 tracks over the adjusted capacity on 99 gcell edges,
+none short of a track, against 82 on 82 for ``svh_top``, and detailed routing ended with no violation. The flow
+scripts serve the speed grade with three settings of its own (``flow/svh_top_1600.tcl``: design name, lane count and
+the wrapper's instance), and the whole flow takes 6.3 minutes at eight threads.

@@ -52,7 +52,12 @@ run                            what it shows
                                written and read again before it resumes.
 ``test=errors``                Parity injection on a fill beat and the flagged pixels, single and double errors in a
                                statistics word, the four kinds of discarded command, the counters and their clearing
-                               by a write. 65538 one-beat commands then drive the framing counter into saturation.
+                               by a write. A further mis-framed command on lane 0 sends beat 4 without ``cmd_tlast``
+                               and a sixth beat with it, and its header names packet 7 for slot 0, which is never
+                               sent (the slot's completed packet is 4). Its beat 4 must be taken within 4 cycles.
+                               Lane 1, which is disabled, sends a command behind it, and ``FRAMING`` reads 6 before
+                               it is cleared. One-beat commands then drive the framing counter into saturation,
+                               65538 discarded commands in all.
 ``test=frames``                Four frames with alternating parity and three solves, lambda and filter settings, the
                                largest lambda, and gains read back after the first and the last solve.
 ``test=lane_disabled``         Lane 1 disabled. Three frames on lane 0 alone, five bright blocks that saturate one
@@ -87,6 +92,9 @@ The bench checks these in every run:
 * ``out_tkeep`` in whole lanes, ``out_tvalid`` as its OR, zero in an unkept half, and a beat that holds until taken,
 * no handshake from the fourth core edge after ``core_rst_n`` falls, and no command or fill transfer before the
   statistics memories can be cleared,
+* every beat 4 without ``cmd_tlast`` taken within 4 cycles, while the port is out of reset, the memories are cleared
+  and the command is not being dropped. The summary gives the number of such beats and the longest wait (``2 beats
+  4 without cmd_tlast taken, longest wait for cmd_tready 1 cycles``),
 * each reset pin low for at least three edges of its clock, the specification's shortest pulse (an assertion),
 * every ring word back after exactly six ring cycles, each answer's header, status and data,
 * the counts that a case states (blocks, words, discarded commands, memory faults),
@@ -345,18 +353,46 @@ cycles.
 A ring header one edge earlier, at the third ring edge after the release, was also tried in a copy of the bench. The
 node dropped it and read the data word as a header, and the run failed on the answers that did not come back.
 
+The check on a beat 4 without ``cmd_tlast`` was seen failing on the RTL before commit e0acc0c, whose ``cmd_tready``
+term ``faults/framing_wait.patch`` removes again. ``errors`` then ends with ``BENCH FAIL`` after this line:
+
+``BENCH ERROR ... beat 4 without cmd_tlast not taken within 4 cycles (header 7fe00f1d80888050)``
+
+There the earlier command whose beat 4 comes without ``cmd_tlast`` waited 252 cycles for that beat, and the beat 4 of
+the command that names packet 7 was never taken, so the watchdog ended the run. The derivative and the speed grade
+fail in the same way. The check has no case in ``tests/cases/bench_rejects``, and sign-off's ``faults`` check plants
+``framing_wait`` on every configuration (see `Deliberate faults`_).
+
+Deliberate faults
+-----------------
+
+Three deliberate faults of ``svh_top`` stand in ``faults/`` and are listed under ``[[fault]]`` in
+``signoff/svh_top.toml``, so every whole sign-off plants each in a copy of the project and requires the bench to
+fail:
+
+==========================  ==========================================================  ==========================
+fault                       change                                                      failing run
+==========================  ==========================================================  ==========================
+``revision_address.patch``  ``REVISION`` decoded at word address 0x0B, where 0x02C      ``ring``
+                            must read zero
+``revision_value.patch``    ``REVISION`` reads 0x0000_0500 (bit 12 lost)                ``ring``
+``framing_wait.patch``      ``cmd_tready`` without the term for a beat 4 that waits     ``errors``, with the line
+                            without ``cmd_tlast``, so the beat waits for its header's   above
+                            packet, frame and issue conditions
+==========================  ==========================================================  ==========================
+
 One-lane derivative
 -------------------
 
 The derivative's testbench is ``tb/svh_tb.sv`` as the derivative's patch ``levels/svh_one_lane/bench.patch``
 changes it in the copy under ``build/svh_one_lane/src``. It drives ``svh_one_lane``, takes ``CONTROL``'s lane mask
 as one lane's, and checks at every core edge, in reset too, that lane 1's half of the output beat is zero. Every
-other check of the bench is unchanged. The main line's ``tb/svh_tb.sv``, its cases and ``svh_top``'s runs stay as
-they are, because the 1.2 and 1.2.1 builds must stay equal to their releases.
+other check of the bench is unchanged. The patch acts only in the copy, so ``svh_top``'s bench, cases and runs are
+those of the main line.
 
 The model and the case generator learn the lane count in the same way, through ``levels/svh_one_lane/model.patch``
 and ``case_generator.patch``. At one lane the generator moves lane 1's blocks to lane 0 where a run needs them, and
-at two lanes it writes the cases of release 1.2.1 byte for byte. The derivative's cases stand in a folder of their
+at two lanes it writes the main line's cases byte for byte. The derivative's cases stand in a folder of their
 own, ``tests/cases/one_lane``, so that ``svh_top``'s cases keep their files. Each file's first line names the
 generator and its patches. You regenerate them with:
 
@@ -391,8 +427,11 @@ run                            what it shows on the derivative
 ``test=reset_ring,seed=5``     A ring reset in mid-traffic. Writes at the second and third ring edges after the
                                release are dropped, and the first request at the fourth edge is served.
 ``test=errors``                Parity injection, single and double errors in a statistics word, the four kinds of
-                               discarded command (one of them a lane 1 command), and 65,538 one-beat commands that
-                               saturate ``FRAMING``.
+                               discarded command (one of them a lane 1 command), and the mis-framed command of
+                               ``svh_top``'s run: beat 4 without ``cmd_tlast`` and a header that names packet 7 for
+                               slot 0, which is never sent, with its beat 4 taken within 4 cycles. Lane 1's command
+                               behind it is discarded, ``FRAMING`` reads 6 before it is cleared, and one-beat
+                               commands then saturate it (65,538 discarded commands in all).
 ``test=frames``                Four frames with three solves, lane 0 visiting all four seams. One block updates cell
                                191, so the last two words that the solver reads differ.
 ``test=missing_lane``          Three frames on lane 0, with bright blocks that saturate a cell and dark blocks. Before
@@ -401,7 +440,7 @@ run                            what it shows on the derivative
                                are dropped, the block's output is unchanged, and the commands are counted. Lane 0 is
                                then disabled, its command discarded, and enabled again. ``CONTROL`` reads 0x2 after
                                reset and after a write of 0x6, and ``FRAMING`` ends at 7.
-``test=ring``                  ``REVISION`` reads 0x0000_1300 after reset, and ``CONTROL`` reads 0x2 after reset and
+``test=ring``                  ``REVISION`` reads 0x0000_1600 after reset, and ``CONTROL`` reads 0x2 after reset and
                                after a write of 0x6. Then every register as on ``svh_top``, with lane 0 alone opening
                                and closing the memories, and ``REVISION`` written with all ones and all zeros.
 ``test=tail_alias``            Tail packets that alias the running footprint, some sent early and held, with lane 1's
@@ -459,28 +498,30 @@ reset of the fill input's first-beat flag lost     after a reset in mid-packet, 
                                                    free.
 =================================================  ================================================================
 
-Three deliberate faults stand in ``levels/svh_one_lane/faults`` and are listed under ``[[fault]]`` in
-``signoff/svh_one_lane.toml``. Each was applied to a copy of the derivative's tree and failed the bench with the
-line shown, and sign-off's ``faults`` check saw all three fail the bench (run r29).
+Four deliberate faults stand in ``levels/svh_one_lane/faults`` and are listed under ``[[fault]]`` in
+``signoff/svh_one_lane.toml``. Sign-off's ``faults`` check saw the first three fail the bench in run r29, and all four
+are judged in run r37.
 
 ========================  =====================================================  ======================================
 fault                     change                                                 failing run and line
 ========================  =====================================================  ======================================
 ``lane_mask.patch``       CONTROL keeps lane 1's bit (reads 0x6 after reset)     ``ring``, ``missing_lane``: ring read
                                                                                  004: got 00000006, expected 00000002
-``revision_value.patch``  REVISION reads 0x0000_1201                             ``ring``: ring read 028: got 00001201,
-                                                                                 expected 00001300
+``revision_value.patch``  REVISION reads 0x0000_1500, the main line's value      ``ring``, whose read of 028 expects
+                                                                                 00001600
 ``lane_half.patch``       lane 1's half of ``out_tdata`` repeats lane 0's word   ``workload``: lane 1's half of the
                                                                                  output beat is not zero
+``framing_wait.patch``    ``cmd_tready`` without the term for a beat 4 that      ``errors``, with the line of
+                          waits without ``cmd_tlast``                            `Checks seen failing`_
 ========================  =====================================================  ======================================
 
 Speed grade
 -----------
 
-The speed grade's testbench is the locked one with a single patch, ``levels/svh_top_1600/bench.patch``, which names
+The speed grade's testbench is the main line's with a single patch, ``levels/svh_top_1600/bench.patch``, which names
 ``svh_top_1600`` as the instance under test, so that the RTL runs exercise the wrapper and the gate-level runs find
 the netlist's top. In the copy under ``build/svh_top_1600/src`` it differs from the checkout's ``tb/`` by that one
-line, and ``bench/`` is the same. Every run passes ``+period_ns=0.625``. ``REVISION`` reads 0x0000_1400 through the
+line, and ``bench/`` is the same. Every run passes ``+period_ns=0.625``. ``REVISION`` reads 0x0000_1700 through the
 model and ring case patches, and ``ring`` checks it.
 
 The speed grade has its own stimulus in three runs, so that its bench alone catches mutants that the block's cases
@@ -499,16 +540,18 @@ run                Gpixel/s, block's cases     Gpixel/s, speed grade's
 ``lane_disabled``  0.3830 (21,561 cycles)      0.2329 (31,193 cycles)
 =================  ==========================  ==========================
 
-Two deliberate faults must fail the bench on the patched copy:
+Three deliberate faults must fail the bench on the patched copy:
 
 ========================  ======================================================  =====================================
 fault                     change                                                  how the bench fails
 ========================  ======================================================  =====================================
-``revision_value.patch``  REVISION reads 0x0000_1201                              ``ring``: ring read 028: got
-                                                                                  00001201, expected 00001400
+``revision_value.patch``  REVISION reads 0x0000_1500, the main line's value       ``ring``, whose read of 028 expects
+                                                                                  00001700
 ``port_map.patch``        ``cmd_tlast`` and ``fill_tlast`` swapped in the         all 12 runs; ``workload``: lane 0
                           wrapper's port map                                      output word 0: expected 1063d55d,
                                                                                   got 00100402
+``framing_wait.patch``    ``cmd_tready`` without the term for a beat 4 that       ``errors``, with the line of
+                          waits without ``cmd_tlast``                             `Checks seen failing`_
 ========================  ======================================================  =====================================
 
 The speed grade's mutant draw differs from ``svh_top``'s, whose two survivors are not in it. With the speed grade's
@@ -605,10 +648,8 @@ place                             change                                        
                                                                                   00000201
 ================================  ==============================================  ============================
 
-Both stay in the project as deliberate faults (``eco/1.2.1/faults/revision_address.patch`` and
-``revision_value.patch``, written against the patched copy of the tree that the build of 1.2.1 makes), listed under
-``[[fault]]`` in the ECO's sign-off configuration ``signoff/svh_top_eco.toml``, so every whole sign-off of 1.2.1
-plants each in a copy of the project and requires the bench to fail. Runs r21 and r22 caught both.
+Both stay in the project as deliberate faults of the main line (see `Deliberate faults`_). Runs r21 and r22 caught
+both on release 1.2.1, whose sign-off configuration lists its own copies in ``eco/1.2.1/faults``.
 
 The fault runs catch the three mutants that survived the port-level runs before:
 
@@ -757,80 +798,71 @@ check 129 s and the mutant check 397 s.
 Continuous integration
 ----------------------
 
-``make ci`` is the test command, and ``.ci/run`` calls it with ``NUM_CORES=8`` on every landing. It checks the four
-configurations ``svh_top``, ``svh_top_eco``, ``svh_one_lane`` and ``svh_top_1600`` from a clean clone, each with the
-items below. The ECO has no placement of its own, since it keeps the main line's, so its floorplan and early run are
-those of ``svh_top``.
+``make ci`` is the test command, and ``.ci/run`` calls it with ``NUM_CORES=8`` on every landing. It checks the three
+configurations ``svh_top``, ``svh_one_lane`` and ``svh_top_1600`` from a clean clone, each with the items below.
 
 =================================  ==================================================================================
 item                               make targets, for each configuration
 =================================  ==================================================================================
 model tests and function items     ``test-model`` and ``signoff-function`` with lock, design, bench, mutants and
                                    coverage (``CI_FUNCTION_CHECKS``)
-flow through detailed routing      ``flow-place`` and ``route`` (for the ECO, its copy, synthesis and fix stage), then
-                                   ``check-route``, which fails on a router violation or negative slack that
-                                   ``signoff/pending`` does not list
+flow through detailed routing      ``flow-place`` and ``route``, then ``check-route``, which fails on a router
+                                   violation or negative slack that ``signoff/pending`` does not list
 floorplan and scan targets         ``check-floorplan`` and ``check-duplication`` after placement, ``check-scan`` in
                                    ``verify``
 early run                          ``signoff-early`` on the placed DEF of each level
-digests                            ``check-digests`` of releases 1.2, 1.2.1, 1.3 and 1.4
+digests                            ``check-digests`` of releases 1.5, 1.6 and 1.7
 equivalence                        ``check-equivalence`` of the last netlist of each flow
 own checks                         ``verify`` (reset, scan shift, SLVT share, port clocks, latency, connectivity,
-                                   macro duty); ``verify-rejects`` on ``svh_top``, ``check-eco-rejects`` on the ECO,
-                                   ``check-level-rejects`` and ``check-frozen-start-rejects`` on each level
+                                   macro duty); ``verify-rejects`` on ``svh_top``, ``check-level-rejects`` and
+                                   ``check-frozen-start-rejects`` on each level
 =================================  ==================================================================================
 
-CI runs in lanes of fixed thread counts. The layout lane builds the four configurations one after the other at eight
-threads, the count at which every release repeats its digests, and then runs the own checks of the two levels side
-by side at four threads each. Beside it, a lane of four and a lane of three run the function items and the other
-own checks. Each early run starts on its own, at two threads, as soon as its placement is there: it spends most of
-its time in one timing session of one thread (855 s at three threads on ``svh_top`` in a run that waited its turn
-in a lane, with the machine's load near one), so in a lane it held back every step behind it. Each step has its own
-log in ``build/ci`` and waits for the steps whose results it reads. A step whose input failed is not run and counts
-as failed, and the other lanes go on, so one run of CI reports every configuration. The own checks read their
-configuration's function report, so they follow its function step. The threads given add up to 15, and to 21 while
-the three early runs overlap; the machine's load stayed between 7 and 12.
+CI runs in lanes of fixed thread counts. The layout lane builds the three configurations one after the other at
+eight threads, the count at which every release repeats its digests, and then runs the own checks of the two levels
+side by side at four threads each. Beside it, a lane of four runs ``svh_top``'s function items and then its own
+checks, and a lane of three runs the function items of ``svh_one_lane`` and then those of ``svh_top_1600``. Each
+early run starts on its own, at two threads, as soon as its placement is there: it spends most of its time in one
+timing session of one thread (855 s at three threads on ``svh_top`` in a run that waited its turn in a lane, with the
+machine's load near one), so in a lane it held back every step behind it. Each step has its own log in ``build/ci``
+and waits for the steps whose results it reads. A step whose input failed is not run and counts as failed, and the
+other lanes go on, so one run of CI reports every configuration. The own checks read their configuration's function
+report, so they follow its function step. The threads given add up to 15, and to 21 while the three early runs
+overlap.
 
 Only one make at a time may work in a build folder, because every make stamps the stages that it reads. The copies
-of the tree for the ECO and the levels are therefore made before the lanes start, and the later makes take them as
-made. The ECO's makes leave the main line's stages alone, and an early run reads the placement while the flow goes
-on, without stamping it.
+of the tree for the levels are therefore made before the lanes start, and the later makes take them as made. An
+early run reads the placement while the flow goes on, without stamping it.
 
-The times are those of ``.ci/run`` on a clean clone of commit aed7cba with an empty home (run r35), counted from the
-start of the lanes:
+Times are given for the steps that run as they did in ``.ci/run`` on a clean clone of commit aed7cba with an empty
+home (run r35), counted from the start of the lanes. The other steps have not yet been timed on this schedule.
 
 =========================  ============  ===========================================================  ===============
 step                       lane          make targets                                                 time (s)
 =========================  ============  ===========================================================  ===============
 ``place_svh_top``          layout, 8     ``flow-place``                                               0 to 81
 ``layout_svh_top``         layout, 8     ``route gds check-route check-digests``                      81 to 511
-``layout_eco``             layout, 8     ``ECO=1.2.1 synth route gds check-route check-digests        511 to 648
-                                         check-eco-rejects``
-``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            648 to 734
-``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route check-digests``       734 to 1,161
-``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            1,161 to 1,220
-``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       1,220 to 1,403
-``checks_svh_top_1600``    layout, 4     ``check-equivalence verify check-level-rejects               1,403 to 1,686
+``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            not yet timed
+``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route check-digests``       not yet timed
+``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            not yet timed
+``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       not yet timed
+``checks_svh_top_1600``    layout, 4     ``check-equivalence verify check-level-rejects               not yet timed
                                          check-frozen-start-rejects``
-``checks_svh_one_lane``    layout, 4     the same on ``svh_one_lane``                                 1,403 to 1,546
+``checks_svh_one_lane``    layout, 4     the same on ``svh_one_lane``                                 not yet timed
 ``function_svh_top``       second, 4     ``test-model signoff-function``                              0 to 501
-``function_svh_top_1600``  second, 4     ``test-model signoff-function``                              501 to 1,053
-``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  1,053 to 1,374
-``function_eco``           third, 3      ``test-model signoff-function``                              0 to 643
-``function_svh_one_lane``  third, 3      ``test-model signoff-function``                              643 to 1,206
-``checks_eco``             third, 3      ``check-equivalence verify``                                 1,206 to 1,516
+``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  not yet timed
+``function_svh_one_lane``  third, 3      ``test-model signoff-function``                              not yet timed
+``function_svh_top_1600``  third, 3      ``test-model signoff-function``                              not yet timed
 ``early_svh_top``          own, 2        ``signoff-early``                                            81 to 1,198
-``early_svh_top_1600``     own, 2        ``signoff-early``                                            734 to 1,734
-``early_svh_one_lane``     own, 2        ``signoff-early``                                            1,220 to 1,878
+``early_svh_top_1600``     own, 2        ``signoff-early``                                            not yet timed
+``early_svh_one_lane``     own, 2        ``signoff-early``                                            not yet timed
 =========================  ============  ===========================================================  ===============
 
-The lanes ended after 1,878 s, and ``.ci/run`` took 1,883 s in all, 83 s over the 30-minute aim. The early runs of
-the two-lane configurations, 1,117 s and 1,000 s, set the length. A sign-off of the speed grade started on the
-machine in the last four minutes, while only ``early_svh_one_lane`` was left.
+The whole of ``make ci`` on this schedule has not yet been timed against the 30-minute aim.
 
-Some checks run in ``make signoff`` and not in CI, because the speed grade changes none of their inputs and CI
-must stay near its aim. These are the views of release 1.2.1 with ``check-views`` and ``check-views-rejects``, the
-wiring and mask comparisons with release 1.2 (``compare-wiring``, ``compare-masks``) with their reject cases
-(``check-wiring-rejects``, ``check-masks-rejects``), and sign-off's ``frozen`` check of the ECO. ``make signoff``
-runs every one of them on its builds. The views alone take about four minutes at eight threads (244 s for the
-eleven view steps of a two-lane build).
+Some checks run in ``make signoff`` and not in CI, because CI must stay near its aim: the views of each configuration
+with ``check-views``. The checks of a metal-only fix (its views, the wiring and mask comparisons with its base,
+``compare-wiring`` and ``compare-masks``, with their reject cases ``check-wiring-rejects`` and
+``check-masks-rejects``, and sign-off's ``frozen`` check of the fix) run in ``make signoff`` for each fix that
+``ECOS`` names, and no fix is named on release 1.5. The views alone take about four minutes at eight threads (244 s
+for the eleven view steps of a two-lane build).
