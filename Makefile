@@ -200,7 +200,7 @@ memory-clock: $(MEMORY_CLOCK_REPORT)
 # numbers count for the repository as a whole, so no two levels share one. A later release takes the layout of an
 # earlier one as the start of sign-off's frozen check, and a fix on a release takes its base from here.
 RELEASES := 1.0=430d76a 1.1=02628af 1.2=841dbac 1.2.1=18425aa 1.3=50e879c 1.4=55899b0 1.5=84b32e7 1.6=84b32e7 \
-	1.7=84b32e7
+	1.7=0b5f2c3
 RELEASE_LEVELS := 1.3=svh_one_lane 1.4=svh_top_1600 1.6=svh_one_lane 1.7=svh_top_1600
 RELEASE ?= 1.1
 RELEASE_COMMIT = $(patsubst $(RELEASE)=%,%,$(filter $(RELEASE)=%,$(RELEASES)))
