@@ -21,20 +21,20 @@ svh_top,bench_cycles,13100
 svh_top,bench_first_pixel_cycles_max,22
 svh_top,bench_first_pixel_cycles_min,22
 svh_top,bench_gpixels_per_s,2.3323
-svh_top,cell_area_um2,14817.1
+svh_top,cell_area_um2,14735
 svh_top,core_area_um2,31607.7
 svh_top,die_area_um2,32401.9
-svh_top,excepted_endpoints,438
+svh_top,excepted_endpoints,442
 svh_top,exceptions,22
 svh_top,first_pixel_cycles_spread,0
-svh_top,hold_slack_ns,0.005752
+svh_top,hold_slack_ns,0.005851
 svh_top,max_delays_ns,4.6734
 svh_top,period_ns,0.6734
-svh_top,power_mw,75.8989
-svh_top,setup_slack_ns,0.014481
-svh_top,synth_cells,78123
-svh_top,timed_endpoints,117280
-svh_top,wire_length_um,518953
+svh_top,power_mw,76.1038
+svh_top,setup_slack_ns,0.014939
+svh_top,synth_cells,78174
+svh_top,timed_endpoints,117246
+svh_top,wire_length_um,534674
 svh_top_1600,bench_cycles,13174
 svh_top_1600,bench_first_pixel_cycles_max,22
 svh_top_1600,bench_first_pixel_cycles_min,22
