@@ -399,6 +399,8 @@ check-masks-rejects:
 # A patch that no longer applies: a copy of the main line's tree in which ADDRESS_MANUAL, context of the REVISION
 # patch's second hunk, has moved, as a later change on the main line might move it. The copy of the tree must stop
 # with the patch's name, and leave no folder behind.
+# Release 1.2.1's patches apply to the main line of commit 1362230 (release 1.2), where this target and the ECO's
+# wiring and mask comparisons run. On release 1.5's main line, which holds REVISION, every patch of 1.2.1 fails.
 .PHONY: check-eco-rejects
 check-eco-rejects:
 	@mkdir -p $(REJECT_DIR)
