@@ -466,15 +466,15 @@ check-route-rejects:
 	else echo "check-route-rejects: the failing route was rejected, as it must be"; fi
 
 # Whole sign-off from a clean build, then the project's own checks
-# make signoff builds release 1.1, whose layout starts the main line's frozen check, the main line (release 1.2),
-# every ECO on it and the other levels, each final layout checked against its release's digests. The main line comes
-# first, because its final layout also starts the frozen checks of the ECOs and of the speed grade. Sign-off then
+# make signoff builds release 1.1, whose layout starts the main line's frozen check, the main line (release 1.5),
+# every ECO in ECOS (none at release 1.5) and the other levels, each final layout checked against its release's
+# digests. The main line comes first, because its final layout also starts the frozen checks of the ECOs and of the
+# speed grade. Sign-off then
 # runs on the configuration of the main line, of each ECO and of each other level, each with its own --out, one
 # after the other: two runs side by side at seven cores each took 44 of the machine's 47 GB within seven minutes
 # and had to be stopped, so SIGNOFF_SIDE_BY_SIDE=1 is only for a machine with more memory. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the figures; each configuration writes its own rows. The
-# project's own checks follow on each build, with the ECO's views, wiring and mask checks and their reject cases,
-# which CI leaves to this target.
+# project's own checks follow on each build, with an ECO's views, wiring and mask checks and their reject cases.
 SIGNOFF_ARGS ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
 SIGNOFF_JOBS ?= $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),-j 7)
@@ -489,7 +489,7 @@ LEVEL_CHECKS := test-model verify check-floorplan check-duplication check-equiva
 .PHONY: signoff signoff-all
 
 # The other levels are built one after the other beside the ECOs, so that at most two layouts of eight threads run
-# at once.
+# at once. With no ECO they are built one after the other alone.
 signoff:
 	rm -rf build/$(DESIGN) $(addprefix build/eco_,$(ECOS)) $(addprefix build/,$(LEVELS)) build/signoff/full \
 		$(addprefix build/signoff/eco_,$(ECOS)) $(addprefix build/signoff/,$(LEVELS))
