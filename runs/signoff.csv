@@ -39,20 +39,20 @@ svh_top_1600,bench_cycles,13174
 svh_top_1600,bench_first_pixel_cycles_max,22
 svh_top_1600,bench_first_pixel_cycles_min,22
 svh_top_1600,bench_gpixels_per_s,2.5129
-svh_top_1600,cell_area_um2,14888.3
+svh_top_1600,cell_area_um2,14958.8
 svh_top_1600,core_area_um2,31607.7
 svh_top_1600,die_area_um2,32401.9
 svh_top_1600,excepted_endpoints,438
 svh_top_1600,exceptions,22
 svh_top_1600,first_pixel_cycles_spread,0
-svh_top_1600,hold_slack_ns,0.006523
+svh_top_1600,hold_slack_ns,0.006323
 svh_top_1600,max_delays_ns,4.625
 svh_top_1600,period_ns,0.625
-svh_top_1600,power_mw,78.9086
-svh_top_1600,setup_slack_ns,0.015313
-svh_top_1600,synth_cells,79603
-svh_top_1600,timed_endpoints,117148
-svh_top_1600,wire_length_um,528761
+svh_top_1600,power_mw,78.8458
+svh_top_1600,setup_slack_ns,0.013337
+svh_top_1600,synth_cells,79510
+svh_top_1600,timed_endpoints,117178
+svh_top_1600,wire_length_um,532008
 svh_top_eco,bench_cycles,13100
 svh_top_eco,bench_first_pixel_cycles_max,22
 svh_top_eco,bench_first_pixel_cycles_min,22
