@@ -3,20 +3,20 @@ svh_one_lane,bench_cycles,12551
 svh_one_lane,bench_first_pixel_cycles_max,22
 svh_one_lane,bench_first_pixel_cycles_min,22
 svh_one_lane,bench_gpixels_per_s,1.4448
-svh_one_lane,cell_area_um2,8913.86
+svh_one_lane,cell_area_um2,8967.4
 svh_one_lane,core_area_um2,20142.8
 svh_one_lane,die_area_um2,20777.4
-svh_one_lane,excepted_endpoints,442
+svh_one_lane,excepted_endpoints,438
 svh_one_lane,exceptions,22
 svh_one_lane,first_pixel_cycles_spread,0
-svh_one_lane,hold_slack_ns,0.006883
+svh_one_lane,hold_slack_ns,0.007264
 svh_one_lane,max_delays_ns,4.6734
 svh_one_lane,period_ns,0.6734
-svh_one_lane,power_mw,45.5341
-svh_one_lane,setup_slack_ns,0.016218
-svh_one_lane,synth_cells,46748
-svh_one_lane,timed_endpoints,73617
-svh_one_lane,wire_length_um,280312
+svh_one_lane,power_mw,45.8315
+svh_one_lane,setup_slack_ns,0.018245
+svh_one_lane,synth_cells,47677
+svh_one_lane,timed_endpoints,73597
+svh_one_lane,wire_length_um,284526
 svh_top,bench_cycles,13100
 svh_top,bench_first_pixel_cycles_max,22
 svh_top,bench_first_pixel_cycles_min,22
