@@ -46,8 +46,8 @@ connects each in the same way and the same software drives all three:
      - 1.485 GHz (673.4 ps)
      - 1.6 GHz (625.0 ps)
    * - throughput
-     - 2.33 Gpixel/s on the workload, four 4K60 views need 2.0
-     - 1.445 Gpixel/s on the workload, two 4K60 views need 1.0
+     - 2.3323 Gpixel/s on the workload, four 4K60 views need 2.0
+     - 1.4448 Gpixel/s on the workload, two 4K60 views need 1.0
      - 2.5129 Gpixel/s on the workload, four 4K60 views need 2.0
    * - die
      - 227.286 x 142.560 um
@@ -58,9 +58,9 @@ connects each in the same way and the same software drives all three:
      - 10
      - 18
    * - power on the workload
-     - 75.90 mW (estimate)
-     - 45.53 mW (estimate)
-     - 78.91 mW (estimate)
+     - 76.10 mW (estimate)
+     - 45.83 mW (estimate)
+     - 78.85 mW (estimate)
    * - release
      - 1.5
      - 1.6
@@ -79,9 +79,8 @@ connects each in the same way and the same software drives all three:
      - ``build/svh_top_1600/views``
 
 Take ``svh_one_lane`` when the chip shows at most two of the four views, and ``svh_top_1600`` when the chip clocks the
-block from a 1.6 GHz clock (see `Choosing a speed grade`_). The throughput and power were measured on each macro's
-release before the mend of the command port: the derivative's in run r29 (release 1.3), the block's in r24 (release
-1.2.1) and the speed grade's in runs r33 and fn1600 (release 1.4). Each throughput is that of the bench's ``workload``
+block from a 1.6 GHz clock (see `Choosing a speed grade`_). The throughput and power are those of the whole sign-off
+of each macro's release (run r37). Each throughput is that of the bench's ``workload``
 run, whose order of commands and fill packets `Latency and block spacing`_ describes. The other sections of this page
 describe ``svh_top``. The other two macros are hardened in the same way, and the specification's sections One-lane
 derivative and Speed grade give their outlines and floorplans. The views of each carry its name (``svh_one_lane.lef``,

@@ -1,6 +1,154 @@
 Release notes
 =============
 
+Releases 1.5, 1.6 and 1.7
+-------------------------
+
+Releases 1.5 (``svh_top``), 1.6 (``svh_one_lane``) and 1.7 (``svh_top_1600``) mend the command port of all three
+macros. Each is a new set of masks with its own base-layer release in ``REVISION``, and each keeps the ports, pins,
+outline, floorplan and macros of the release that it follows (1.2.1, 1.3 and 1.4). The main line now holds release
+1.5, and the levels apply their own patches to it. Releases 1.5 and 1.6 are the layouts that commit 84b32e7 builds
+at eight threads, and release 1.7 the one that commit 0b5f2c3 builds, to the digests in ``releases/``.
+
+Change
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - reason
+   * - A beat 4 that waits without ``cmd_tlast`` raises ``cmd_tready`` for the next cycle, so it is taken one cycle
+       after it appears, whatever its header names (``rtl/svh_cmd_in.sv``). The command is discarded and counted in
+       ``FRAMING`` as before.
+     - Up to release 1.4 such a beat waited for the packet, frame, issue and clearing conditions of a header that is
+       dropped. Where the header named a fill packet that the fetch engine never sends, the command port stopped for
+       good, with every later command of both lanes behind it.
+   * - ``REVISION`` is part of the main line's RTL and reads 0x0000_1500 on ``svh_top``, 0x0000_1600 on
+       ``svh_one_lane`` and 0x0000_1700 on ``svh_top_1600``.
+     - Each macro is a new base layer, so software can tell the mended macros from the earlier releases.
+   * - The ``errors`` run sends a mis-framed command whose header names a fill packet that its slot never completes,
+       and the bench checks that every beat 4 without ``cmd_tlast`` is taken within 4 cycles.
+     - On the earlier RTL the run fails at that check, and the port then stops until the watchdog ends the run.
+   * - The speed grade's shift-mode hold repair aims at 12 ps.
+     - The views timed ``core_rst_n`` 1.0 ps short of its shift and capture hold budgets at FF after a repair to 5
+       ps.
+
+Every other register and port keeps its behaviour, cycle for cycle. The workload run gives the same cycles as
+before (2.3323 Gpixel/s on ``svh_top``).
+
+Sign-off
+~~~~~~~~
+
+Run r37 signed off each configuration with ``signoff run signoff/NAME.toml --record``, each with its own ``--out``,
+one after the other on the builds of the release commits (``runs/r37_command_port_releases.rst``):
+
+=============================  ==========================================================================
+configuration                  verdict
+=============================  ==========================================================================
+``svh_top`` (1.5)              **SIGNOFF PASS**, 30 passed, ``frozen`` 4 of 4, ``faults`` 3 of 3
+``svh_one_lane`` (1.6)         **SIGNOFF PASS**, 29 passed, ``faults`` 4 of 4
+``svh_top_1600`` (1.7)         **SIGNOFF PASS**, 30 passed, ``frozen`` 4 of 4, ``faults`` 3 of 3
+=============================  ==========================================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - figure (run r37)
+     - ``svh_top``
+     - ``svh_one_lane``
+     - ``svh_top_1600``
+   * - setup slack, func, SS
+     - +14.9 ps
+     - +18.2 ps
+     - +13.3 ps at 625.0 ps
+   * - hold slack, func, FF
+     - +5.9 ps
+     - +7.3 ps
+     - +7.6 ps
+   * - setup and hold, shift and capture
+     - +371.3 ps, +5.9 ps
+     - +414.1 ps, +7.3 ps
+     - +325.2 ps, +6.3 ps
+   * - ``cmd_tlast`` into the ``cmd_tready`` register, SS (``make port-paths``)
+     - +15.6 ps
+     - +33.4 ps
+     - +15.3 ps
+   * - power on the workload (estimate)
+     - 76.10 mW
+     - 45.83 mW
+     - 78.85 mW
+   * - static IR drop
+     - 1.20%
+     - 1.05%
+     - 1.42%
+   * - synthesized and placed cells
+     - 78,174 and 90,402
+     - 47,677 synthesized, 55,006 placed (ceiling 96,000)
+     - 79,510 synthesized, 93,319 placed (ceiling 160,000)
+   * - SLVT share
+     - 4.2%
+     - 4.0%
+     - 6.5%
+   * - throughput, workload
+     - 2.3323 Gpixel/s
+     - 1.4448 Gpixel/s (goal 1.0)
+     - 2.5129 Gpixel/s (goal 2.5)
+   * - first pixel
+     - 22 and 22 cycles
+     - 22 and 22 cycles
+     - 22 and 22 cycles
+   * - mutants, all / control
+     - 29 of 30, 19 of 20
+     - 28 and 18
+     - 29 and 18
+   * - coverage, lines / branches
+     - 99.7% / 99.1%
+     - 99.5% and 99.0%
+     - 99.7% and 99.1%
+   * - ``rtl`` compare points on random cycles
+     - 129 of 54,775
+     - 87 of 34,369
+     - 131 of 54,742
+   * - duplicated registers
+     - 19
+     - 9
+     - 8 registers
+
+The ``framing_wait`` fault of each configuration fails the ``errors`` run with ``beat 4 without cmd_tlast not
+taken within 4 cycles``. On ``svh_top`` the ``REVISION`` faults fail ``ring`` (``got 00000500`` and ``got
+00000000``, ``expected 00001500``).
+
+Views
+~~~~~
+
+``make views check-views``, with ``LEVEL=svh_one_lane`` and ``LEVEL=svh_top_1600``, writes each macro's views to
+its build folder and passes 41,479, 37,079 and 41,468 checks. Every spare is free: 960 spare and tie cells in
+48 groups on ``svh_top`` and ``svh_top_1600``, and 620 in 31 groups on ``svh_one_lane``.
+
+Building
+~~~~~~~~
+
+``make final views`` builds release 1.5 on the main line, and ``make LEVEL=svh_one_lane final views`` and ``make
+LEVEL=svh_top_1600 final views`` the other two. ``make release-layout RELEASE=1.5`` (and ``1.6``, ``1.7``) rebuilds a
+release from its commit in a clean worktree to its digests. The ECO of release 1.2.1 stays in ``eco/1.2.1/`` and runs
+at commit 1362230, whose main line is release 1.2.
+
+Open
+~~~~
+
+* The release bars (``--release``) were not applied to these releases, so the mutant figures count the fault and
+  gate benches beside the design's bench.
+* The DRC deck judged its draw of 69 of 345 on ``svh_top`` and ``svh_top_1600`` and 46 of 228 on ``svh_one_lane`` windows on each layout, and the windows outside the draw are not
+  judged.
+* ``make signoff`` with the three configurations has not run end to end from one clean checkout.
+* The SRAMs have typical views only, so power, IR drop and every timing figure on a path through them are
+  estimates.
+* Releases 1.0 to 1.4 keep the defect of the command port (integration notes, Mis-framed commands on earlier
+  releases).
+
 Release 1.4
 -----------
 

@@ -477,10 +477,10 @@ The counts are from the derivative's coverage run in the working folder, before 
 pin edge of the 10 macros in each run, with no failure.
 
 Together the twelve runs and the two extra builds reach 99.5% of the RTL's lines and 99.0% of its branches
-(run r29). The branches left are the ring node's and solver's unreachable case
+(runs r29 and r37). The branches left are the ring node's and solver's unreachable case
 defaults, the queue index clamp, and the drop of a disabled lane from the frame being solved, which one lane cannot
 reach, because its lane always leaves a frame before that frame's memory is solved. The mutant check
-(run r29) caught 28 of 30 mutants over all modules and 18 of 20 in control logic.
+(runs r29 and r37) caught 28 of 30 mutants over all modules and 18 of 20 in control logic, with the same survivors.
 
 =================================================  ================================================================
 survivor                                           reason
@@ -556,8 +556,9 @@ fault                     change                                                
 
 The speed grade's mutant draw differs from ``svh_top``'s, whose two survivors are not in it. With the speed grade's
 cases, the bench alone catches 27 of 30 mutants and 18 of 20 in control, and all benches 29 of 30 and 18 of 20
-(run ``mut1600_1``, ``signoff run signoff/svh_top_1600.toml --only lock,design,bench,mutants -j 2``). With the
-block's cases the bench alone caught 25 of 30 and 16 of 20. The survivors:
+(run ``mut1600_1``, ``signoff run signoff/svh_top_1600.toml --only lock,design,bench,mutants -j 2``), and the whole
+sign-off of release 1.7 (run r37) again caught 29 of 30 and 18 of 20 with all benches, leaving 11, 91 and 102. With
+the block's cases the bench alone caught 25 of 30 and 16 of 20. The survivors:
 
 =========================================  ============================================================================
 mutant                                     reason it survives
@@ -610,7 +611,8 @@ The memory clock gating of commit e47ff7f added lines to ``svh_tile_bank.sv``, `
 callers, and so moved the default draw. The run ``signoff run signoff/svh_top.toml --only
 lock,design,bench,mutants,coverage --out build/signoff/gating_bench``, with the gate check bench as a third bench,
 caught 29 of 30 and 19 of 20 (one mutant in all and two in control proved to change no output). The survivors are
-``svh_lane.sv:148`` and ``svh_gain_solver.sv:684``, the same two as in release 1.0 (see the table below). Every
+``svh_lane.sv:148`` and ``svh_gain_solver.sv:684``, the same two as in release 1.0 (see the table below), and the
+whole sign-off of release 1.5 (run r37) left the same two. Every
 mutant drawn in the memory wrappers and their clock gates was caught:
 
 ================================  ==============================================  ============================
@@ -834,31 +836,32 @@ Only one make at a time may work in a build folder, because every make stamps th
 of the tree for the levels are therefore made before the lanes start, and the later makes take them as made. An
 early run reads the placement while the flow goes on, without stamping it.
 
-Times are given for the steps that run as they did in ``.ci/run`` on a clean clone of commit aed7cba with an empty
-home (run r35), counted from the start of the lanes. The other steps have not yet been timed on this schedule.
+Times are those of ``.ci/run`` on a clean clone of commit 2947a24 with an empty home (run r37), counted from the
+start of the lanes.
 
 =========================  ============  ===========================================================  ===============
 step                       lane          make targets                                                 time (s)
 =========================  ============  ===========================================================  ===============
-``place_svh_top``          layout, 8     ``flow-place``                                               0 to 81
-``layout_svh_top``         layout, 8     ``route gds check-route check-digests``                      81 to 511
-``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            not yet timed
-``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route check-digests``       not yet timed
-``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            not yet timed
-``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       not yet timed
-``checks_svh_top_1600``    layout, 4     ``check-equivalence verify check-level-rejects               not yet timed
+``place_svh_top``          layout, 8     ``flow-place``                                               0 to 70
+``layout_svh_top``         layout, 8     ``route gds check-route check-digests``                      70 to 439
+``place_svh_top_1600``     layout, 8     ``LEVEL=svh_top_1600 flow-place``                            439 to 512
+``layout_svh_top_1600``    layout, 8     ``LEVEL=svh_top_1600 route check-route check-digests``       512 to 818
+``place_svh_one_lane``     layout, 8     ``LEVEL=svh_one_lane flow-place``                            818 to 870
+``layout_svh_one_lane``    layout, 8     ``LEVEL=svh_one_lane route check-route check-digests``       870 to 1,005
+``checks_svh_top_1600``    layout, 4     ``check-equivalence verify check-level-rejects               1,135 to 1,380
                                          check-frozen-start-rejects``
-``checks_svh_one_lane``    layout, 4     the same on ``svh_one_lane``                                 not yet timed
-``function_svh_top``       second, 4     ``test-model signoff-function``                              0 to 501
-``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  not yet timed
-``function_svh_one_lane``  third, 3      ``test-model signoff-function``                              not yet timed
-``function_svh_top_1600``  third, 3      ``test-model signoff-function``                              not yet timed
-``early_svh_top``          own, 2        ``signoff-early``                                            81 to 1,198
-``early_svh_top_1600``     own, 2        ``signoff-early``                                            not yet timed
-``early_svh_one_lane``     own, 2        ``signoff-early``                                            not yet timed
+``checks_svh_one_lane``    layout, 4     the same on ``svh_one_lane``                                 1,005 to 1,119
+``function_svh_top``       second, 4     ``test-model signoff-function``                              0 to 461
+``checks_svh_top``         second, 4     ``check-equivalence verify verify-rejects``                  461 to 745
+``function_svh_one_lane``  third, 3      ``test-model signoff-function``                              0 to 468
+``function_svh_top_1600``  third, 3      ``test-model signoff-function``                              468 to 1,133
+``early_svh_top``          own, 2        ``signoff-early``                                            70 to 1,013
+``early_svh_top_1600``     own, 2        ``signoff-early``                                            512 to 1,358
+``early_svh_one_lane``     own, 2        ``signoff-early``                                            870 to 1,424
 =========================  ============  ===========================================================  ===============
 
-The whole of ``make ci`` on this schedule has not yet been timed against the 30-minute aim.
+Every step passed, and the lanes ended after 1,424 s. ``.ci/run`` took 1,429 s in all, under the 30-minute aim. The
+early run of ``svh_one_lane`` ends last, and the early runs of the two-lane configurations take 943 s and 846 s.
 
 Some checks run in ``make signoff`` and not in CI, because CI must stay near its aim: the views of each configuration
 with ``check-views``. The checks of a metal-only fix (its views, the wiring and mask comparisons with its base,

@@ -37,3 +37,7 @@ r33,6e8410e,detailed route and GDS (svh_top_1600),15.3,0.0,6.5,0,0,15046,92535,f
 r34,55899b0,whole sign-off (svh_top_1600),15.3,0.0,6.5,0,0,14888,92535,first whole sign-off of the speed grade with --record: 29 passed and frozen failed (the check read the start under svh_top_1600 and release 1.2s DEF names svh_top); with the start renamed frozen passed 4 of 4; own checks all pass on the same build; bench alone 25 of 30 mutants before the speed grade's cases
 r35,073b463,release sign-off and CI (svh_top_1600),15.3,0.0,6.5,0,0,14888,92535,SIGNOFF PASS with --release: 31 passed with mutants 27 of 30 and 18 of 20 by the bench alone and frozen 4 of 4 and record 20 of 20; make release-layout RELEASE=1.4 rebuilt commit 55899b0 to its digests; make ci passed on a clean clone of aed7cba with an empty home in 1883 s with all four builds at their digests
 r36,e0acc0c,RTL simulation (svh_top),,,,,,,,solve time and throughput by order of traffic with the testbench and probes outside the repository: a solve takes 8870 cycles at k<=24 and 9254 at k=28 (96 divisions); throughput 2.3323 Gpixel/s on the workload as committed; 2.7541 with commands held back; 1.7765 with commands held back and tail packets at once; 2.5720 with frames of 24 and 26 blocks; not run on svh_top_1600 svh_one_lane or a netlist
+r37,84b32e7,whole sign-off (svh_top release 1.5),14.9,0.0,5.9,0,0,14735,90402,command-port mend and REVISION 0x0000_1500 on the main line: new layout from the RTL; SIGNOFF PASS with --record and 30 passed (frozen 4 of 4; faults 3 of 3 with framing_wait failing errors); make port-paths +15.6 ps cmd_tlast into the cmd_tready register; own checks pass; make release-layout RELEASE=1.5 rebuilt commit 84b32e7 to its digests
+r37,84b32e7,whole sign-off (svh_one_lane release 1.6),18.2,0.0,7.3,0,0,8967,55006,command-port mend and REVISION 0x0000_1600: new layout; SIGNOFF PASS with --record and 29 passed (faults 4 of 4); +33.4 ps cmd_tlast into the cmd_tready register; own checks pass
+r37,0b5f2c3,whole sign-off (svh_top_1600 release 1.7),13.3,0.0,6.3,0,0,14959,93319,command-port mend and REVISION 0x0000_1700: new layout with the shift-mode hold margin at 12 ps after check-views failed core_rst_n by 1.0 ps in the first pass; SIGNOFF PASS with --record and 30 passed (frozen 4 of 4 against release 1.5; faults 3 of 3); +15.3 ps cmd_tlast into the cmd_tready register; own checks pass; make release-layout RELEASE=1.7 rebuilt commit 0b5f2c3 to its digests
+r37,2947a24,CI,,,,,,,,make ci on a clean clone with an empty home passed in 1429 s with all three builds at the digests of releases 1.5 1.6 and 1.7
