@@ -61,7 +61,8 @@ timing. The first pass of the speed grade used the shift-mode hold margin of 5 p
 
 The derivative had met the same miss in run r28 and repairs shift-mode hold to 12 ps. The speed grade now does the
 same (commit 0b5f2c3), and its second pass passed all 41,468 checks. ``make release-layout`` rebuilt release 1.5 from
-commit 84b32e7 and release 1.7 from commit 0b5f2c3 to their digests.
+commit 84b32e7, release 1.6 from the same commit and release 1.7 from commit 0b5f2c3, each to its
+digests.
 
 ``make port-paths`` times the path that the mend widened, from ``cmd_tlast`` and ``cmd_tvalid`` into the
 ``cmd_tready`` register, on each final layout at SS with the views' parasitics: +15.6 ps on ``svh_top``,
