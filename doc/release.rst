@@ -52,6 +52,11 @@ configuration                  verdict
 ``svh_top_1600`` (1.7)         **SIGNOFF PASS**, 30 passed, ``frozen`` 4 of 4, ``faults`` 3 of 3
 =============================  ==========================================================================
 
+The same builds then passed the release bars (``signoff run signoff/NAME.toml --release``), in which nothing may be
+open and only the design's bench counts for mutants: **SIGNOFF PASS** with 31 checks passed on ``svh_top``, 30 on
+``svh_one_lane`` and 31 on ``svh_top_1600``, ``record`` 20 of 20 on each. By the bench alone the mutant check caught 27
+of 30 and 19 of 20 on ``svh_top``, 26 of 30 and 18 of 20 on ``svh_one_lane`` and 27 of 30 and 18 of 20 on ``svh_top_1600``.
+
 .. list-table::
    :header-rows: 1
    :widths: 31 23 23 23
@@ -139,8 +144,6 @@ at commit 1362230, whose main line is release 1.2.
 Open
 ~~~~
 
-* The release bars (``--release``) were not applied to these releases, so the mutant figures count the fault and
-  gate benches beside the design's bench.
 * The DRC deck judged its draw of 69 of 345 on ``svh_top`` and ``svh_top_1600`` and 46 of 228 on ``svh_one_lane`` windows on each layout, and the windows outside the draw are not
   judged.
 * ``make signoff`` with the three configurations has not run end to end from one clean checkout.

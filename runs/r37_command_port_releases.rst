@@ -102,6 +102,22 @@ The worst setup path of ``svh_top`` runs from ``out_tready`` to a head word, and
 ``fill_tvalid`` to ``u_fill_in.first_beat``. ``record`` is not applicable in a run with ``--record``, which wrote each
 configuration's rows of ``runs/signoff.csv``.
 
+Release bars
+------------
+
+``signoff run signoff/NAME.toml --release --out build/signoff/release_NAME`` on the same builds, after the rows of
+``runs/signoff.csv`` were written:
+
+=====================================  ====================  ====================  ====================
+figure                                 ``svh_top``           ``svh_one_lane``      ``svh_top_1600``
+=====================================  ====================  ====================  ====================
+verdict                                SIGNOFF PASS, 31      SIGNOFF PASS, 30      SIGNOFF PASS, 31
+``record``                             20 of 20              20 of 20              20 of 20
+mutants by the bench alone             27/30, 19/20          26/30, 18/20          27/30, 18/20
+=====================================  ====================  ====================  ====================
+
+The survivors by the bench alone are those that ``doc/verification.rst`` explains for each configuration.
+
 Own checks
 ----------
 
